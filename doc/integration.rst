@@ -1,0 +1,208 @@
+==========================
+Daly-DMC integration notes
+==========================
+
+Daly-DMC is delivered as a hard block, one per x32 LPDDR5-6400 channel. It sits
+between the SoC interconnect on its north side and the channel's PHY and data
+path on its south side, with APB and the escalation outputs on its east side.
+These notes cover what chip integration needs to place it, connect it, bring
+it up and time it. The ports and registers are specified in *Daly-DMC
+interface*.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Port
+     - Frequency
+     - Edge
+     - Source
+   * - ``clk``
+     - 800 MHz
+     - South
+     - The channel's command clock, the same clock that times the DFI command
+       interface and the completion inputs
+   * - ``apb_pclk``
+     - 100 MHz
+     - East
+     - The SoC's APB clock, asynchronous to ``clk``
+
+The two clocks need no phase relation, and the block synchronizes between them
+internally. If the SoC derives ``apb_pclk`` from the same source as ``clk``, it
+is still treated as asynchronous, and no timing between the two is required at
+chip level. Both clock trees are built inside the block. The client, DFI,
+completion and escalation budgets are counted from the mean arrival of ``clk``
+at the port registers, and the Liberty model gives the insertion delay from the
+``clk`` pin to them, so the chip's clock tree must balance the block's ``clk``
+pin against the flops on the other side of each interface with that delay
+taken into account.
+
+In ``shift`` mode both clocks are driven at 100 MHz by the tester.
+
+
+Resets and bring-up
+===================
+
+``rst_n`` and ``apb_presetn`` are active low, asynchronous in assertion and
+synchronized inside the block for release. They can be asserted together or
+separately, and released in either order.
+
+1. Assert both resets with both clocks running. Every flop but the reset
+   synchronizers resets synchronously, and the synchronizer keeps its domain
+   in reset for two edges after the release, so any pulse width is enough.
+2. Release ``apb_presetn`` and ``rst_n``.
+3. Wait until ``STATUS.drain`` reads 0. The drain time is 1024 ``clk`` cycles
+   (1.28 us) after the release of ``rst_n``. APB accesses get ``apb_pslverr``
+   for the first 64 of them and are answered normally after that.
+4. Program the block as below, then let the clients send requests.
+
+A reset of the ``clk`` domain alone, for example from a channel fault, clears
+all traffic, all configuration and the histograms, so the block must be
+programmed again afterwards. Accesses made while it is held get
+``apb_pslverr``. The data path must return every completion within 512 cycles
+of its column command, or a completion from before the reset could still be
+outstanding at the end of the drain time. A reset of the ``apb_pclk`` domain
+alone loses at most the APB access in progress and does not disturb traffic.
+
+
+Programming
+===========
+
+The scheduling registers (capacity, bounds, entry caps, credits, priorities,
+patterns, timings and histogram control) can be written only while the block
+is quiescent. The block does not stop its clients, so software must do it:
+
+1. Stop new requests at every client that uses the channel.
+2. Poll ``STATUS.quiescent`` until it reads 1. The requests already accepted
+   finish first.
+3. Write the scheduling registers and check every write's response. A write
+   that returns ``apb_pslverr`` had no effect and must be retried. It is
+   refused when a request has arrived in the meantime, and also while a
+   refresh is due, which happens every 3.9 us without any traffic.
+4. Let the clients resume.
+
+``CAPACITY`` resets to 0, which makes every request an address error, so it is
+always part of the first programming. ``REFRESH_INTERVAL`` is the exception to
+the rule and can be written at any time. The SoC's thermal management should
+shorten it when the die is above 85 C, and the block takes the new value at the
+next refresh boundary.
+
+``esc_miss`` and ``esc_fault`` go to the SoC safety manager. They are sticky,
+come straight from flops, and stay high until software writes ``ESC_CLEAR``. A
+client whose miss flag is set is throttled until the flag is cleared.
+
+
+Pins and placement
+==================
+
+The block is a strip of about 257 um by 69 um, estimated from the planned
+cell count. Its final outline is given in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Ports
+     - Faces
+   * - North
+     - ``cli_*``, client 0 at the west end and client 7 at the east end of the
+       client zone
+     - SoC interconnect
+   * - South
+     - ``clk`` and ``rst_n`` below the middle of the client zone, ``dfi_*``
+       just west of them and ``cpl_*`` just east
+     - PHY and data path
+   * - East
+     - ``apb_*``, ``esc_*``
+     - APB fabric and safety manager
+   * - West
+     - ``scan_*``
+     - Test controller
+
+Signal pins are on M5 on the north and south edges and on M4 on the east and
+west edges. The block routes signals on M1 to M7 and keeps M8 and M9 for power,
+with its ``VDD`` and ``VSS`` pins on M9. The chip may route over the block on
+layers above M9 only.
+
+
+Views handed over
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - Full layout of the block with its macros, for chip assembly
+   * - LEF
+     - Abstract with outline, pins and obstructions up to M9
+   * - Liberty
+     - Timing model of the block at the slow and fast corners
+   * - Netlist
+     - Verilog of the routed block, with scan chains stitched
+   * - SPEF
+     - Parasitics extracted from the routed block
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+
+The views are built by ``make`` from the routed database.
+
+
+Power and IR drop
+=================
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps, 1.6 um wide at a
+21.6 um pitch, where the chip grid must land. The block's own static IR drop,
+from those pins to every cell and macro pin, is signed off at no more than 2.5%
+of the supply per rail, at the power of the sustained workload. Drops add
+through the hierarchy, so the chip's grid down to the block's M9 pins needs its
+own share on top of this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Budget
+     - Measured
+   * - Macro power, eight ``fakeregfile_32x46`` at 1.5 mW and two
+       ``fakeram7_256x32`` at 3 mW
+     - 18 mW
+     -
+   * - Block power, sustained workload
+     -
+     - not yet run
+   * - Static IR drop, ``VDD``
+     - 2.5%
+     - not yet run
+   * - Static IR drop, ``VSS``
+     - 2.5%
+     - not yet run
+
+
+Kit
+===
+
+The block uses RVT and LVT cells only. It is built from a copy of the ASAP7
+kit from which every SLVT cell has been removed, and it contains no SLVT
+instance in its netlist or its GDS, so it suits a chip made without the SLVT
+implant mask.
+
+
+Scan
+====
+
+The block has full scan in eight chains, with one ``scan_en`` for all of
+them. Chain 0 holds the ``apb_pclk`` flops and runs on ``apb_pclk``, and chains
+1 to 7 hold the ``clk`` flops and run on ``clk``, so no chain crosses a clock
+domain. ``scan_in[n]`` and ``scan_out[n]`` belong to chain ``n``. While
+``scan_en`` is high the internal reset synchronizers hold both domains out of
+reset, every clock gate is open and the histogram RAMs are disabled, so
+shifting writes no RAM. ``scan_en`` must be held low in functional operation.

@@ -1,0 +1,597 @@
+===================
+Daly-DMC interface
+===================
+
+This is what Daly-DMC shows at its pins and in its registers. The design behind
+it is described in *Daly-DMC specification*, and the DFI command encoding in
+*Daly-DMC command generator*. Client ``c`` (0 to 7) owns bit ``c`` of the
+per-client valid and ready vectors, bits ``[64c+63:64c]`` of ``cli_req_data``
+and bits ``[16c+15:16c]`` of ``cli_cpl_data``.
+
+
+Ports
+=====
+
+The budget is the external delay that the constraints allow, counted from the
+mean clock arrival at the port registers. Every input is constrained with a
+``BUFx2_ASAP7_75t_R`` driver and every output with a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 8 11 9 41
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - South
+     -
+     -
+     - Command clock, 800 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - South
+     - async
+     -
+     - Reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``cli_req_valid``
+     - in
+     - 8
+     - North
+     - ``clk``
+     - 450 ps
+     - Request valid
+   * - ``cli_req_ready``
+     - out
+     - 8
+     - North
+     - ``clk``
+     - 450 ps
+     - Port can accept a request, from a flop
+   * - ``cli_req_data``
+     - in
+     - 512
+     - North
+     - ``clk``
+     - 450 ps
+     - Request word
+   * - ``cli_cpl_valid``
+     - out
+     - 8
+     - North
+     - ``clk``
+     - 450 ps
+     - Completion valid, high for one cycle per request
+   * - ``cli_cpl_data``
+     - out
+     - 128
+     - North
+     - ``clk``
+     - 450 ps
+     - Completion ``{status[1:0], id[13:0]}``
+   * - ``dfi_cs``
+     - out
+     - 1
+     - South
+     - ``clk``
+     - 600 ps
+     - DFI chip select
+   * - ``dfi_address``
+     - out
+     - 14
+     - South
+     - ``clk``
+     - 600 ps
+     - DFI command address ``{CA rise[6:0], CA fall[6:0]}``
+   * - ``dfi_atom_valid``
+     - out
+     - 1
+     - South
+     - ``clk``
+     - 600 ps
+     - High with the column command of every atom
+   * - ``dfi_atom_tag``
+     - out
+     - 9
+     - South
+     - ``clk``
+     - 600 ps
+     - Atom tag ``{last, client[2:0], slot[4:0]}``
+   * - ``cpl_valid``
+     - in
+     - 1
+     - South
+     - ``clk``
+     - 550 ps
+     - Atom completion from the data path
+   * - ``cpl_tag``
+     - in
+     - 9
+     - South
+     - ``clk``
+     - 550 ps
+     - Tag of the completed atom, as issued on ``dfi_atom_tag``
+   * - ``cpl_error``
+     - in
+     - 1
+     - South
+     - ``clk``
+     - 550 ps
+     - The atom's data transfer failed
+   * - ``apb_pclk``
+     - in
+     - 1
+     - East
+     -
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - East
+     - async
+     -
+     - Reset of the ``apb_pclk`` domain, active low
+   * - ``apb_psel``
+     - in
+     - 1
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - APB select
+   * - ``apb_penable``
+     - in
+     - 1
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - APB enable
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - APB write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - Byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - Read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - East
+     - ``apb_pclk``
+     - 4.0 ns
+     - Access refused, valid with ``apb_pready``
+   * - ``esc_miss``
+     - out
+     - 8
+     - East
+     - ``clk``
+     - 650 ps
+     - Sticky deadline-miss flag per client
+   * - ``esc_fault``
+     - out
+     - 1
+     - East
+     - ``clk``
+     - 650 ps
+     - Sticky fault flag
+   * - ``scan_en``
+     - in
+     - 1
+     - West
+     - static
+     -
+     - Scan shift enable, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - West
+     - ``clk``, ``apb_pclk``
+     - shift
+     - Chain inputs, bit 0 for the ``apb_pclk`` chain
+   * - ``scan_out``
+     - out
+     - 8
+     - West
+     - ``clk``, ``apb_pclk``
+     - shift
+     - Chain outputs, bit 0 for the ``apb_pclk`` chain
+
+The block's supplies are ``VDD`` and ``VSS`` on M9.
+
+
+Client ports
+============
+
+Requests
+--------
+
+A request is transferred at a rising edge of ``clk`` at which
+``cli_req_valid[c]`` and ``cli_req_ready[c]`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 62:61
+     - ``class``
+     - Traffic class, selects ``BOUND[c][class]``
+   * - 60:47
+     - ``id``
+     - Returned with the completion
+   * - 46:39
+     - ``length``
+     - Atoms minus one, 1 to 256 atoms of 64 bytes
+   * - 38:0
+     - ``address``
+     - Byte address, must be 64-byte aligned
+
+``cli_req_ready`` is a flop and never depends on ``cli_req_valid`` in the same
+cycle. Nothing is taken before the transfer, so the client may lower valid or
+change the word at any time before it. The request is stamped with the value of
+the time base during the transfer cycle, and its deadline is the stamp plus
+``BOUND[c][class]``.
+
+A port accepts at most one request every two cycles, because ready is always
+low in the cycle after a cycle in which it was high. Ready is also low while:
+
+- the ``clk`` domain is in reset or in the drain time after it,
+- the client's miss register or escalation flag is set (the throttle),
+- the port holds no context slot or no tracker entry for the next transfer,
+  because the client has 32 requests outstanding, or has used its reserved
+  tracker entries and its cap of the pool, or the tracker is full,
+- the skid buffer is full.
+
+Completions
+-----------
+
+``cli_cpl_valid[c]`` is high for one cycle for every accepted request of client
+``c``, with ``cli_cpl_data`` holding ``{status, id}``. There is no
+back-pressure, so the client must take every completion. When several statuses
+apply, the first in the table wins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Status
+     - Name
+     - Meaning
+   * - 2'b10
+     - ADDRESS ERROR
+     - Misaligned, or the last atom at or past the capacity. No atom was
+       issued.
+   * - 2'b11
+     - DATA ERROR
+     - ``cpl_error`` was high on some atom of the request, or the context read
+       back with a parity error
+   * - 2'b01
+     - LATE
+     - The last atom completed after the deadline. The data is good.
+   * - 2'b00
+     - OK
+     - Completed in time
+
+A request is in time when its last completion is presented (``cpl_valid`` high)
+in a cycle *k* in which the time base is at most its deadline, compared modulo
+2^20. Its latency is the time base in cycle *k* minus the stamp. The client sees
+the completion in cycle *k* + 4. Latencies of ADDRESS ERROR requests, and of
+requests whose context failed its parity check, are not binned.
+
+Requests of one client that issue atoms complete in request order. An ADDRESS
+ERROR completion can come back ahead of earlier requests of the same client
+that are still in flight.
+
+
+DFI command and completion
+==========================
+
+The block drives one DFI command slot per ``clk`` cycle on ``dfi_cs`` and
+``dfi_address``. The command encoding, the patterns and the timing registers
+are given in *Daly-DMC command generator*. ``dfi_atom_valid`` is high in the
+cycle of each atom's column command (RD16 or WR16), with ``dfi_atom_tag``
+giving ``{last, client, slot}``. ``last`` is set on the request's last atom.
+
+The data path must answer every atom with exactly one completion: ``cpl_valid``
+high for one cycle, with ``cpl_tag`` equal to the atom's tag and ``cpl_error``
+high if its data transfer failed. Completions must come in the order in which
+the atoms were issued, at most one per cycle, and no later than 512 cycles
+after the cycle of the atom's column command on DFI. The drain time after a
+reset relies on that limit. A completion whose tag matches no outstanding
+request is dropped and sets the unknown-tag fault, except during reset and the
+drain time, when every completion is dropped without a fault.
+
+
+APB
+===
+
+The slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``, and ignores
+``apb_paddr[1:0]``. The bridge takes an access at the ``apb_pclk`` edge that
+ends its setup phase and passes it into the ``clk`` domain through a four-phase
+handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Access
+     - Wait states
+     - Response
+   * - Register read or write
+     - 3
+     - OKAY, or ``apb_pslverr`` as below
+   * - Histogram read
+     - 4
+     - OKAY
+   * - Any access while the ``clk`` domain is in reset or its link is
+       down
+     - 0
+     - ``apb_pslverr``, read data 0
+
+The wait states are counted in ``apb_pclk`` cycles of the access phase with a
+100 MHz ``apb_pclk``. The phase between the clocks can add one, and a histogram
+read can wait one more ``clk`` cycle for the RAM. A new access starts only when
+the previous handshake has returned to idle, so back-to-back accesses run at
+one every six ``apb_pclk`` cycles.
+
+``apb_pslverr`` is valid in the cycle with ``apb_pready`` high, and an access
+that returns it has no effect. It is returned for:
+
+- every access while the ``clk`` domain is in reset or its link is down,
+- a write to a scheduling register while the block is not quiescent,
+- a write to a read-only register,
+- a read or write of an unmapped address (a read returns 0).
+
+A read of the write-only ``ESC_CLEAR`` returns 0 with OKAY. Unused fields read
+0 and ignore writes.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses. Scheduling registers ("sched")
+can be written only while ``STATUS.quiescent`` is 1, and read at any time. The
+quiescent flag is sampled when the write is decoded. The others can be accessed
+at any time. Reset values of the arbitration, pattern and timing registers are
+the LPDDR5-6400 settings listed in *Daly-DMC command generator*, with their
+field layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 18 11 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x444D_0100
+     - Block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     -
+     - [0] quiescent, [1] drain active, [2] refresh pending, [3] histogram
+       clear busy, each one cycle old
+   * - 0x008
+     - ``CAPACITY``
+     - RW sched
+     - 0
+     - [26:0] capacity in 4 KiB units, at most 0x20_0000 (8 GiB)
+   * - 0x00C
+     - ``ESC_STATUS``
+     - RO
+     - 0
+     - [7:0] miss flags, [8] fault, [9] unknown tag, [10] parity error, [11]
+       statistics overflow
+   * - 0x010
+     - ``ESC_CLEAR``
+     - WO
+     -
+     - Write 1 to clear: [7:0] miss flags, [8] fault and its causes
+   * - 0x014
+     - ``REFRESH_INTERVAL``
+     - RW
+     - 3124
+     - [15:0] refresh interval in cycles, taken when the refresh timer next
+       expires, 0 turns refresh off
+   * - 0x018
+     - ``HIST_CTRL``
+     - RW sched
+     - 0x0000_0003
+     - [3:0] bin shift, [8] clear (write 1 to start the sweep, reads 0)
+   * - 0x01C
+     - ``TRACKER_INFO``
+     - RO
+     - 0x0000_0440
+     - [7:0] ``TRACKER_DEPTH``, [15:8] reserved entries per client, [22:16]
+       valid entries
+   * - 0x080 + 4c
+     - ``ENTRY_CAP[c]``
+     - RW sched
+     - pool size
+     - [6:0] largest number of pool entries client ``c`` may hold
+   * - 0x100 + 4(4c + k)
+     - ``BOUND[c][k]``
+     - RW sched
+     - 0xFFFF
+     - [15:0] latency bound in cycles for client ``c``, class ``k``
+   * - 0x200 + 4c
+     - ``CREDIT_RATE[c]``
+     - RW sched
+     - 32
+     - [8:0] credit added every two cycles, in 1/256 atom
+   * - 0x220 + 4c
+     - ``CREDIT_BURST[c]``
+     - RW sched
+     - 1024
+     - [15:0] largest credit, in 1/256 atom
+   * - 0x240 + 4c
+     - ``PRIORITY[c]``
+     - RW sched
+     - ``c``
+     - [2:0] static priority, 0 highest, ties to the lower client
+   * - 0x400 + 0x40p + 4s
+     - ``PATTERN[p][s]``
+     - RW sched
+     - LPDDR5-6400
+     - Delay of slot ``s`` of pattern ``p`` (0 read, 1 write, 2 read to
+       write, 3 write to read, 4 refresh)
+   * - 0x600 + 4n
+     - ``TIMING[n]``
+     - RW sched
+     - LPDDR5-6400
+     - Bank timing ``n`` (0 to 13), 0x638 to 0x67C read 0
+   * - 0x800 + 4(256d + 32c + b)
+     - ``HIST[d][c][b]``
+     - RO
+     - 0
+     - Count of bin ``b`` of client ``c``, ``d`` = 0 reads and 1 writes,
+       saturating at 0xFFFF_FFFF
+
+The reset values of ``ENTRY_CAP`` and ``TRACKER_INFO`` are those of a depth of
+64.
+
+
+Reset and drain
+===============
+
+``cli_req_ready`` stays low from the assertion of ``rst_n`` until at least
+1,026 ``clk`` edges after its release, two for the reset synchronizer and 1,024
+for the drain. Each port then turns ready as soon as it holds a context slot and
+a tracker entry.
+
+The APB bridge treats the ``clk`` side as down (the link is down) while
+``rst_n`` is asserted and for 66 ``clk`` edges after its release, 64 after the
+reset synchronizer, and it sees the link up two ``apb_pclk`` edges later. Until
+then every access gets ``apb_pslverr``. An access in the first ``apb_pclk``
+cycle after ``apb_presetn`` is released waits in its access phase until the
+bridge's synchronizers are valid and any abandoned handshake is idle, and then
+completes normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Seen at
+     - ``rst_n`` low and the drain time after it
+     - ``apb_presetn`` low
+   * - Client ports
+     - Not ready
+     - Unaffected
+   * - ``cpl_*``
+     - Completions are dropped without a fault
+     - Unaffected
+   * - ``esc_miss``, ``esc_fault``
+     - Low, flags cleared
+     - Unaffected
+   * - DFI
+     - No command, ``dfi_cs`` and ``dfi_atom_valid`` low
+     - Unaffected
+   * - APB
+     - While the link is down, every access completes at once with
+       ``apb_pslverr`` and no effect. After that accesses behave
+       normally, with ``STATUS.drain`` set until the drain ends.
+     - The access in progress is abandoned. A write already passed to the
+       ``clk`` side is applied once, and never repeated.
+   * - Registers
+     - Back to their reset values. The histograms are swept to zero in 256
+       cycles, inside the drain time.
+     - Unaffected
+
+
+Ordering and conflicts
+======================
+
+The table gives the outcome wherever two requests or accesses meet on one
+address or resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - One client, a read and then a write to one address
+     - Atoms of one client are issued in request order, so every atom of the
+       write follows every atom of the read on DFI, and the read returns the
+       old data. The completions come back in the same order.
+   * - One client, a write and then a read to one address
+     - The read's atoms follow the write's, so the read returns the new data.
+   * - Different clients, one address
+     - The order is free and is decided by arbitration. The block does not
+       compare addresses between clients, so clients must order such accesses
+       through their completions.
+   * - Two updates of one histogram bin, in one or consecutive cycles
+     - Both are counted.
+   * - APB read of a bin while its updates are in flight
+     - The read counts every update that passed the pending stage before the
+       RAM read, and none after it. An update still in the statistics input
+       stages may fall on either side, but it is never split or lost.
+   * - Reuse of a context slot
+     - A slot can be taken by a new request of the same client at the
+       earliest in the cycle after the old completion appears on
+       ``cli_cpl_valid``, so the old context has always been read.
+   * - Reuse of a tracker entry
+     - An entry can be handed to a port again from the cycle after its
+       release.
+   * - Completion in the same cycle as an admission
+     - Both take effect. The completion releases one entry and the admission
+       fills another that its port held in advance, so neither waits for the
+       other.
+   * - ``ESC_CLEAR`` in the same cycle as a miss of that client
+     - The flag stays set.
+   * - Write to a scheduling register during traffic, or while a refresh is
+       due
+     - ``apb_pslverr``, no effect. The write must be retried once the block
+       is quiescent.
+   * - Scheduling write and a new request at the moment the block turns busy
+     - Order free. A request accepted within two cycles of the write's decode
+       can be served with the old or the new value, so clients must be
+       stopped before reprogramming.
+   * - Status, escalation and histogram reads during traffic
+     - Allowed, with no effect on traffic.
+   * - ``REFRESH_INTERVAL`` write during traffic
+     - Allowed. The new interval is taken when the refresh timer next expires.
