@@ -1,0 +1,573 @@
+// Latency tracker, entry allocation and escalation
+//
+// Every admitted request holds one entry with its client, context slot and
+// deadline, and every entry is compared with the time base in every cycle.
+// The late entries are reduced to one miss flop per client in the same cycle,
+// and the miss flop throttles that client's port and sets its sticky
+// escalation flag. A completion on the pins is matched against {client, slot}
+// of the valid entries in the cycle it is captured, so the entry is released
+// at that edge, and the outcome is reduced and registered one cycle later.
+// Entries are handed to the ports ahead of need from a reserved share per
+// client and a capped common pool.
+
+module lat_tracker #(
+  parameter TRACKER_DEPTH = 64
+) (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input  [19:0]  now,
+
+  input  [7:0]   entry_req,
+  output [7:0]   entry_grant,
+  output [6:0]   entry_id,
+
+  input  [7:0]   adm_valid,
+  input  [55:0]  adm_entry,
+  input  [39:0]  adm_slot,
+  input  [15:0]  adm_class,
+  input  [159:0] adm_stamp,
+
+  input          cpl_valid_pin,
+  input  [8:0]   cpl_tag_pin,
+  input          cpl_error_pin,
+  input          cpl_enable,
+  output         rel_valid,
+  output         rel_hit,
+  output         rel_last,
+  output [2:0]   rel_client,
+  output [4:0]   rel_slot,
+  output         rel_late,
+  output         rel_error,
+  output [19:0]  rel_now,
+
+  input          err_rel_valid,
+  input  [6:0]   err_rel_entry,
+
+  output [7:0]   throttle_req,
+  output [7:0]   esc_miss,
+  output         esc_fault,
+  input  [2:0]   fault_in,
+  output         empty,
+
+  input          cfg_wr,
+  input          cfg_rd,
+  input  [9:0]   cfg_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [31:0]  cfg_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output [31:0]  cfg_rdata
+);
+
+  localparam RESERVED = TRACKER_DEPTH / 16;
+  localparam POOL = TRACKER_DEPTH / 2;
+
+  genvar e;
+  genvar k;
+
+  // Register decode (word addresses)
+  wire esc_clear_wr;
+  wire cap_wr;
+  wire bound_wr;
+
+  assign esc_clear_wr = cfg_wr & (cfg_addr == 10'h004);
+  assign cap_wr = cfg_wr & (cfg_addr[9:3] == 7'h04);
+  assign bound_wr = cfg_wr & (cfg_addr[9:5] == 5'h02);
+
+  // Bounds, one gated register per client and class
+  wire [15:0] bound [0:31];
+
+  generate
+    for (k = 0; k < 32; k = k + 1) begin : u_bound
+      wire        bound_clk;
+      reg  [15:0] bound_q;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bound_wr & (cfg_addr[4:0] == k)),
+        .test_enable (scan_en),
+        .reset_n     (rst_n),
+        .gated_clk   (bound_clk)
+      );
+
+      always @(posedge bound_clk) begin
+        if (!rst_n)
+          bound_q <= 16'hffff;
+        else
+          bound_q <= cfg_wdata[15:0];
+      end
+
+      assign bound[k] = bound_q;
+    end
+  endgenerate
+
+  // Pool caps
+  reg [6:0] cap_q [0:7];
+
+  always @(posedge clk) begin : cap_write
+    integer c;
+    for (c = 0; c < 8; c = c + 1) begin
+      if (!rst_n)
+        cap_q[c] <= POOL[6:0];
+      else if (cap_wr & (cfg_addr[2:0] == c[2:0]))
+        cap_q[c] <= cfg_wdata[6:0];
+    end
+  end
+
+  // Deadline of each admission
+  // The sum is registered before it is written into the entry, because the
+  // admission record travels from the port and the bound select and add
+  // leave no room for the fan-out to every entry. The entry therefore turns
+  // valid when the time base reads stamp + 3. A bound of 2 is caught there by
+  // the equality compare, and bounds of 0 and 1 start the entry late.
+  reg  [7:0]  stage_valid_q;
+  wire [6:0]  stage_entry [0:7];
+  wire [4:0]  stage_slot [0:7];
+  wire [19:0] stage_expiry [0:7];
+  wire [7:0]  stage_late;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      stage_valid_q <= 8'd0;
+    else
+      stage_valid_q <= adm_valid;
+  end
+
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : u_stage
+      localparam [2:0] CLIENT = k;
+
+      wire        stage_clk;
+      wire [15:0] adm_bound;
+      reg  [6:0]  entry_q;
+      reg  [4:0]  slot_q;
+      reg  [19:0] expiry_q;
+      reg         late_q;
+
+      assign adm_bound = bound[{CLIENT, adm_class[2*k +: 2]}];
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (adm_valid[k]),
+        .test_enable (scan_en),
+        .reset_n     (rst_n),
+        .gated_clk   (stage_clk)
+      );
+
+      always @(posedge stage_clk) begin
+        entry_q <= adm_entry[7*k +: 7];
+        slot_q <= adm_slot[5*k +: 5];
+        expiry_q <= adm_stamp[20*k +: 20] + {4'd0, adm_bound} + 20'd1;
+        late_q <= (adm_bound[15:1] == 15'd0);
+      end
+
+      assign stage_entry[k] = entry_q;
+      assign stage_slot[k] = slot_q;
+      assign stage_expiry[k] = expiry_q;
+      assign stage_late[k] = late_q;
+    end
+  endgenerate
+
+  // Admission decode, one-hot per client
+  reg [TRACKER_DEPTH-1:0] adm_hot [0:7];
+
+  always @(*) begin : admit_decode
+    integer c;
+    integer i;
+    for (c = 0; c < 8; c = c + 1) begin
+      for (i = 0; i < TRACKER_DEPTH; i = i + 1)
+        adm_hot[c][i] = stage_valid_q[c] & (stage_entry[c] == i[6:0]);
+    end
+  end
+
+  // Completion from the pins
+  wire       cpl_take;
+  wire [7:0] cpl_key;
+
+  assign cpl_take = cpl_valid_pin & cpl_enable;
+  assign cpl_key = cpl_tag_pin[7:0];
+
+  // Address-error release by index
+  wire [TRACKER_DEPTH-1:0] drop;
+
+  generate
+    for (e = 0; e < TRACKER_DEPTH; e = e + 1) begin : u_drop
+      assign drop[e] = err_rel_valid & (err_rel_entry == e);
+    end
+  endgenerate
+
+  // Grant of a free entry to a port
+  wire [TRACKER_DEPTH-1:0] entry_free;
+  wire [TRACKER_DEPTH-1:0] free_first;
+  wire [7:0]               grant_hot;
+  wire                     grant_any;
+  wire [2:0]               grant_client;
+  wire                     grant_pooled;
+
+  // Lowest free entry, found in groups of eight to keep the carry chains short
+  localparam GROUPS = TRACKER_DEPTH / 8;
+
+  wire [GROUPS-1:0] group_free;
+  wire [GROUPS-1:0] group_first;
+
+  generate
+    for (k = 0; k < GROUPS; k = k + 1) begin : u_free_group
+      wire [7:0] member_first;
+
+      assign group_free[k] = |entry_free[8*k +: 8];
+      assign member_first = entry_free[8*k +: 8] & ~(entry_free[8*k +: 8] - 8'd1);
+      assign free_first[8*k +: 8] = {8{group_first[k]}} & member_first;
+    end
+  endgenerate
+
+  assign group_first = group_free & ~(group_free - {{(GROUPS-1){1'b0}}, 1'b1});
+
+  // Entries
+  wire [TRACKER_DEPTH-1:0] entry_valid;
+  wire [TRACKER_DEPTH-1:0] entry_pooled;
+  wire [TRACKER_DEPTH-1:0] entry_late;
+  wire [TRACKER_DEPTH-1:0] entry_was_late;
+  wire [TRACKER_DEPTH-1:0] entry_error;
+  wire [TRACKER_DEPTH-1:0] entry_match;
+  wire [2:0]               entry_client [0:TRACKER_DEPTH-1];
+
+  generate
+    for (e = 0; e < TRACKER_DEPTH; e = e + 1) begin : u_entry
+      reg        admit;
+      reg [19:0] admit_expiry;
+      reg [4:0]  admit_slot;
+      reg        admit_late;
+
+      // Only the port that holds the entry can admit into it
+      always @(*) begin : admit_select
+        integer c;
+        admit = 1'b0;
+        admit_expiry = 20'd0;
+        admit_slot = 5'd0;
+        admit_late = 1'b0;
+        for (c = 0; c < 8; c = c + 1) begin
+          admit = admit | adm_hot[c][e];
+          admit_expiry = admit_expiry | ({20{adm_hot[c][e]}} & stage_expiry[c]);
+          admit_slot = admit_slot | ({5{adm_hot[c][e]}} & stage_slot[c]);
+          admit_late = admit_late | (adm_hot[c][e] & stage_late[c]);
+        end
+      end
+
+      tracker_entry u_entry (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .now          (now),
+        .grant        (grant_any & free_first[e]),
+        .grant_client (grant_client),
+        .grant_pooled (grant_pooled),
+        .admit        (admit),
+        .admit_expiry (admit_expiry),
+        .admit_slot   (admit_slot),
+        .admit_late   (admit_late),
+        .cpl_valid    (cpl_take),
+        .cpl_key      (cpl_key),
+        .cpl_last     (cpl_tag_pin[8]),
+        .cpl_error    (cpl_error_pin),
+        .drop         (drop[e]),
+        .free         (entry_free[e]),
+        .valid        (entry_valid[e]),
+        .client       (entry_client[e]),
+        .pooled       (entry_pooled[e]),
+        .late         (entry_late[e]),
+        .was_late     (entry_was_late[e]),
+        .error        (entry_error[e]),
+        .match        (entry_match[e])
+      );
+    end
+  endgenerate
+
+  // Miss reduction
+  reg [7:0] miss;
+
+  always @(*) begin : miss_reduce
+    integer c;
+    integer i;
+    for (c = 0; c < 8; c = c + 1) begin
+      miss[c] = 1'b0;
+      for (i = 0; i < TRACKER_DEPTH; i = i + 1)
+        miss[c] = miss[c] | (entry_late[i] & (entry_client[i] == c[2:0]));
+    end
+  end
+
+  reg [7:0] miss_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      miss_q <= 8'd0;
+    else
+      miss_q <= miss;
+  end
+
+  // Completion capture
+  // Only the release itself happens in the capture cycle, because the pins
+  // arrive late in it. The hit vector is registered, and the late, error and
+  // pool flags are reduced from the entries one cycle later. A released entry
+  // keeps those flags until it is admitted again, which is several cycles
+  // away.
+  reg                     capture_q;
+  reg [TRACKER_DEPTH-1:0] hit_q;
+  reg [8:0]               capture_tag_q;
+  reg [19:0]              capture_now_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      capture_q <= 1'b0;
+    else
+      capture_q <= cpl_take;
+  end
+
+  always @(posedge clk) begin
+    hit_q <= entry_match;
+    capture_tag_q <= cpl_tag_pin;
+    capture_now_q <= now;
+  end
+
+  reg        rel_valid_q;
+  reg        rel_hit_q;
+  reg        rel_last_q;
+  reg [2:0]  rel_client_q;
+  reg [4:0]  rel_slot_q;
+  reg        rel_late_q;
+  reg        rel_error_q;
+  reg        rel_pooled_q;
+  reg [19:0] rel_now_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      rel_valid_q <= 1'b0;
+    else
+      rel_valid_q <= capture_q;
+  end
+
+  always @(posedge clk) begin
+    rel_hit_q <= |hit_q;
+    rel_last_q <= capture_tag_q[8];
+    rel_client_q <= capture_tag_q[7:5];
+    rel_slot_q <= capture_tag_q[4:0];
+    rel_late_q <= |(hit_q & entry_was_late);
+    rel_error_q <= |(hit_q & entry_error);
+    rel_pooled_q <= |(hit_q & entry_pooled);
+    rel_now_q <= capture_now_q;
+  end
+
+  // Address-error release, counted one cycle later like a completion
+  reg       drop_done_q;
+  reg [2:0] drop_client_q;
+  reg       drop_pooled_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      drop_done_q <= 1'b0;
+    else
+      drop_done_q <= |(drop & entry_valid);
+  end
+
+  reg [2:0] drop_client;
+
+  always @(*) begin : drop_owner
+    integer i;
+    drop_client = 3'd0;
+    for (i = 0; i < TRACKER_DEPTH; i = i + 1)
+      drop_client = drop_client | ({3{drop[i]}} & entry_client[i]);
+  end
+
+  always @(posedge clk) begin
+    drop_client_q <= drop_client;
+    drop_pooled_q <= |(drop & entry_pooled);
+  end
+
+  // Per-client occupancy
+  // Counts rise one cycle after a grant and fall one or two cycles after a
+  // release. The client granted last cycle sits out one cycle and the pool
+  // check allows for a grant in flight, so a grant never relies on a stale
+  // count. With these counts every grant finds a free entry, because the
+  // reserved shares and the pool add up to the depth.
+  wire rel_done;
+
+  assign rel_done = rel_valid_q & rel_hit_q & rel_last_q;
+
+  reg [2:0] reserved_q [0:7];
+  reg [6:0] pooled_q [0:7];
+  reg [1:0] held_q [0:7];
+  reg [6:0] pool_used_q;
+  reg [7:0] grant_q;
+  reg       grant_pooled_q;
+
+  wire      pool_room;
+
+  assign pool_room = grant_pooled_q ? (pool_used_q < POOL[6:0] - 7'd1) : (pool_used_q < POOL[6:0]);
+
+  reg [7:0] eligible;
+  reg [7:0] rel_hot;
+  reg [7:0] drop_hot;
+
+  always @(*) begin : eligibility
+    integer c;
+    for (c = 0; c < 8; c = c + 1) begin
+      eligible[c] = entry_req[c] & ~grant_q[c] & (held_q[c] != 2'd2) & ((reserved_q[c] != RESERVED[2:0]) | (pool_room & (pooled_q[c] < cap_q[c])));
+      rel_hot[c] = rel_done & (rel_client_q == c[2:0]);
+      drop_hot[c] = drop_done_q & (drop_client_q == c[2:0]);
+    end
+  end
+
+  // Round-robin pick after the last client granted
+  reg [2:0] last_q;
+  reg [2:0] pick;
+  reg       pick_any;
+
+  always @(*) begin : round_robin
+    integer   i;
+    reg [2:0] candidate;
+    pick = 3'd0;
+    pick_any = 1'b0;
+    for (i = 8; i > 0; i = i - 1) begin
+      candidate = last_q + i[2:0];
+      if (eligible[candidate]) begin
+        pick = candidate;
+        pick_any = 1'b1;
+      end
+    end
+  end
+
+  assign grant_any = pick_any;
+  assign grant_client = pick;
+  assign grant_pooled = (reserved_q[pick] == RESERVED[2:0]);
+  assign grant_hot = {8{grant_any}} & (8'd1 << pick);
+
+  always @(posedge clk) begin : occupancy
+    integer c;
+    if (!rst_n) begin
+      last_q <= 3'd7;
+      pool_used_q <= 7'd0;
+      for (c = 0; c < 8; c = c + 1) begin
+        reserved_q[c] <= 3'd0;
+        pooled_q[c] <= 7'd0;
+        held_q[c] <= 2'd0;
+      end
+    end else begin
+      if (grant_any)
+        last_q <= pick;
+      pool_used_q <= pool_used_q + {6'd0, (|grant_q) & grant_pooled_q} - {6'd0, rel_done & rel_pooled_q} - {6'd0, drop_done_q & drop_pooled_q};
+      for (c = 0; c < 8; c = c + 1) begin
+        reserved_q[c] <= reserved_q[c] + {2'd0, grant_q[c] & ~grant_pooled_q} - {2'd0, rel_hot[c] & ~rel_pooled_q} - {2'd0, drop_hot[c] & ~drop_pooled_q};
+        pooled_q[c] <= pooled_q[c] + {6'd0, grant_q[c] & grant_pooled_q} - {6'd0, rel_hot[c] & rel_pooled_q} - {6'd0, drop_hot[c] & drop_pooled_q};
+        held_q[c] <= held_q[c] + {1'b0, grant_q[c]} - {1'b0, adm_valid[c]};
+      end
+    end
+  end
+
+  // Grant to the port, registered
+  reg [6:0] grant_id_q;
+  reg [6:0] free_index;
+
+  always @(*) begin : free_encode
+    integer i;
+    free_index = 7'd0;
+    for (i = 0; i < TRACKER_DEPTH; i = i + 1) begin
+      if (free_first[i])
+        free_index = free_index | i[6:0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= 8'd0;
+      grant_pooled_q <= 1'b0;
+    end else begin
+      grant_q <= grant_hot;
+      grant_pooled_q <= grant_any & grant_pooled;
+    end
+  end
+
+  always @(posedge clk) begin
+    grant_id_q <= free_index;
+  end
+
+  // Valid entry count for the status register
+  reg [6:0] valid_count_q;
+  reg [3:0] adm_count;
+
+  always @(*) begin : admit_count
+    integer c;
+    adm_count = 4'd0;
+    for (c = 0; c < 8; c = c + 1)
+      adm_count = adm_count + {3'd0, stage_valid_q[c]};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      valid_count_q <= 7'd0;
+    else
+      valid_count_q <= valid_count_q + {3'd0, adm_count} - {6'd0, rel_done} - {6'd0, drop_done_q};
+  end
+
+  // Escalation flags
+  // Set wins over clear, so the flag of a client that still holds a late
+  // entry comes straight back after ESC_CLEAR.
+  reg [7:0] esc_q;
+  reg       fault_q;
+  reg [2:0] cause_q;
+  wire      fault_clear;
+
+  assign fault_clear = esc_clear_wr & cfg_wdata[8];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      esc_q <= 8'd0;
+      fault_q <= 1'b0;
+      cause_q <= 3'd0;
+    end else begin
+      esc_q <= (esc_q & ~({8{esc_clear_wr}} & cfg_wdata[7:0])) | miss_q;
+      fault_q <= (fault_q & ~fault_clear) | (|fault_in);
+      cause_q <= (cause_q & ~{3{fault_clear}}) | fault_in;
+    end
+  end
+
+  // Register read
+  reg [31:0] rdata_q;
+  reg [31:0] rdata;
+
+  always @(*) begin
+    rdata = 32'd0;
+    if (cfg_addr == 10'h003)
+      rdata = {20'd0, cause_q, fault_q, esc_q};
+    if (cfg_addr == 10'h007)
+      rdata = {8'd0, 1'b0, valid_count_q, RESERVED[7:0], TRACKER_DEPTH[7:0]};
+    if (cfg_addr[9:3] == 7'h04)
+      rdata = {25'd0, cap_q[cfg_addr[2:0]]};
+    if (cfg_addr[9:5] == 5'h02)
+      rdata = {16'd0, bound[cfg_addr[4:0]]};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      rdata_q <= 32'd0;
+    else if (cfg_rd)
+      rdata_q <= rdata;
+    else
+      rdata_q <= 32'd0;
+  end
+
+  assign entry_grant = grant_q;
+  assign entry_id = grant_id_q;
+  assign rel_valid = rel_valid_q;
+  assign rel_hit = rel_hit_q;
+  assign rel_last = rel_last_q;
+  assign rel_client = rel_client_q;
+  assign rel_slot = rel_slot_q;
+  assign rel_late = rel_late_q;
+  assign rel_error = rel_error_q;
+  assign rel_now = rel_now_q;
+  assign throttle_req = miss_q | esc_q;
+  assign esc_miss = esc_q;
+  assign esc_fault = fault_q;
+  assign empty = ~|entry_valid;
+  assign cfg_rdata = rdata_q;
+
+endmodule

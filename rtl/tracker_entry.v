@@ -1,0 +1,115 @@
+// One deadline entry of the latency tracker
+
+module tracker_entry (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input  [19:0] now,
+
+  input         grant,
+  input  [2:0]  grant_client,
+  input         grant_pooled,
+
+  input         admit,
+  input  [19:0] admit_expiry,
+  input  [4:0]  admit_slot,
+  input         admit_late,
+
+  input         cpl_valid,
+  input  [7:0]  cpl_key,
+  input         cpl_last,
+  input         cpl_error,
+  input         drop,
+
+  output        free,
+  output        valid,
+  output [2:0]  client,
+  output        pooled,
+  output        late,
+  output        was_late,
+  output        error,
+  output        match
+);
+
+  reg        held_q;
+  reg        valid_q;
+  reg [2:0]  client_q;
+  reg        pooled_q;
+  reg        late_q;
+  reg        error_q;
+  reg [19:0] expiry_q;
+  reg [4:0]  slot_q;
+
+  // Deadline compare
+  // The entry holds deadline + 1 and tests it for equality with the time
+  // base. The entry stays valid from admission on, so the equality fires in
+  // the first cycle past the deadline, and the late flop keeps it. Bounds
+  // are at most 16 bits, so this matches the wrap-safe difference compare
+  // except that a late entry stays late after 2^19 cycles. Admission presets
+  // the flop when the deadline has already gone by.
+  wire expired;
+
+  assign expired = (now == expiry_q);
+  assign late = valid_q & (late_q | expired);
+
+  // Completion match
+  assign match = valid_q & cpl_valid & ~drop & ({client_q, slot_q} == cpl_key);
+
+  // State
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= 1'b0;
+      valid_q <= 1'b0;
+    end else if (grant) begin
+      held_q <= 1'b1;
+    end else if (admit) begin
+      held_q <= 1'b0;
+      valid_q <= 1'b1;
+    end else if (drop | (match & cpl_last)) begin
+      valid_q <= 1'b0;
+    end
+  end
+
+  // Owner, written at grant
+  always @(posedge clk) begin
+    if (grant) begin
+      client_q <= grant_client;
+      pooled_q <= grant_pooled;
+    end
+  end
+
+  // Late and error flags
+  always @(posedge clk) begin
+    if (admit) begin
+      late_q <= admit_late;
+      error_q <= 1'b0;
+    end else begin
+      late_q <= late;
+      error_q <= error_q | (match & cpl_error);
+    end
+  end
+
+  // Deadline and slot, written at admission only
+  wire admit_clk;
+
+  clock_gate u_admit_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (admit_clk)
+  );
+
+  always @(posedge admit_clk) begin
+    expiry_q <= admit_expiry;
+    slot_q <= admit_slot;
+  end
+
+  assign free = ~held_q & ~valid_q;
+  assign valid = valid_q;
+  assign client = client_q;
+  assign pooled = pooled_q;
+  assign was_late = late_q;
+  assign error = error_q;
+
+endmodule
