@@ -1,0 +1,180 @@
+# Floorplan: 4:1 strip, macros from the data flow, pins by edge, taps
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+foreach lef $lefs {
+    read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design daly_dmc
+set_project_rc
+set block [ord::get_db_block]
+
+# constraints must all match
+utl::redirectStringBegin
+read_sdc $project/constraints/func.sdc
+set sdc_log [utl::redirectStringEnd]
+puts $sdc_log
+if {[regexp {WARNING STA|ERROR STA} $sdc_log]} {
+    error "constraints/func.sdc has unmatched or rejected constraints"
+}
+
+# outline from the synthesized area
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.52
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set row_height 0.270
+set site_width 0.054
+
+# Whole row pairs keep the followpin straps symmetric, and the width is
+# rounded up to sites so the area never falls short of the target.
+set core_height [expr {round(sqrt($core_area / 4.0) / (2 * $row_height)) * 2 * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2)" \
+          $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+
+# kept with the database for the floorplan check
+odb::dbDoubleProperty_create $block synth_area [expr {$cell_area + $macro_area}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit/openRoad/make_tracks.tcl
+
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+
+# zones
+# The east zone holds both histograms, the statistics unit, the APB bridge
+# and cfg_regs. The client slices share the rest of the strip equally.
+set east_zone 40.0
+set band_right [expr {$core_right - $east_zone}]
+set slice_width [expr {($band_right - $core_left) / 8.0}]
+set band_middle [expr {$core_left + 4 * $slice_width}]
+
+# context macros
+# Macro origins sit on the M4 track pitch so that their pins are on track,
+# which leaves a top edge up to one pitch under the core edge.
+set m4_pitch 0.048
+# One per slice, flush with the north edge and centred in its slice. The pin
+# edge faces the middle of the strip, where the completion unit reads them.
+set context_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+        regexp {(\d+)} [$inst getName] -> client
+        lappend context_macros [list $client $inst]
+    }
+}
+if {[llength $context_macros] != 8} {
+    error "expected 8 fakeregfile_32x46, found [llength $context_macros]"
+}
+foreach entry [lsort -integer -index 0 $context_macros] {
+    lassign $entry client inst
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set x [expr {$core_left + ($client + 0.5) * $slice_width - $width / 2}]
+    set y [expr {floor(($core_top - $height) / $m4_pitch) * $m4_pitch}]
+    set orient [expr {$client < 4 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
+
+# histogram macros
+# Flush with the south edge and mirrored about a shared channel that holds
+# the statistics unit. The east pin band stays clear of macros.
+set hist_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend hist_macros [list [$inst getName] $inst]
+    }
+}
+if {[llength $hist_macros] != 2} {
+    error "expected 2 fakeram7_256x32, found [llength $hist_macros]"
+}
+set east_band 8.0
+set channel 12.0
+lassign [lsort -index 0 $hist_macros] west_entry east_entry
+set west_macro [lindex $west_entry 1]
+set east_macro [lindex $east_entry 1]
+set hist_width [expr {double([[$east_macro getMaster] getWidth]) / $dbu}]
+set east_x [expr {$core_right - $east_band - $hist_width}]
+set west_x [expr {$east_x - $channel - $hist_width}]
+place_macro -macro_name [$west_macro getName] -location [list $west_x $core_bottom] -orientation MY
+place_macro -macro_name [$east_macro getName] -location [list $east_x $core_bottom] -orientation R0
+
+# macros fixed, and none overlapping another
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lappend macros $inst
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {$first ne $second && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+            [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            error "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+
+# halos, taps and rows
+set halo 2.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# pins
+# Client ports sit over their own slice in client order. DFI and completion
+# flank the clock and reset at the middle of the south edge.
+set die_middle [format %.2f $band_middle]
+for {set client 0} {$client < 8} {incr client} {
+    set names [list "cli_req_valid\[$client\]" "cli_req_ready\[$client\]" "cli_cpl_valid\[$client\]"]
+    for {set bit [expr {64 * $client}]} {$bit < 64 * ($client + 1)} {incr bit} {
+        lappend names "cli_req_data\[$bit\]"
+    }
+    for {set bit [expr {16 * $client}]} {$bit < 16 * ($client + 1)} {incr bit} {
+        lappend names "cli_cpl_data\[$bit\]"
+    }
+    set from [expr {$core_left + $client * $slice_width + 0.5}]
+    set to [expr {$core_left + ($client + 1) * $slice_width - 0.5}]
+    set_io_pin_constraint -pin_names $names -region [format "top:%.2f-%.2f" $from $to]
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$band_middle - 1}] [expr {$band_middle + 1}]]
+set_io_pin_constraint -pin_names [port_names {dfi_*}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$band_middle - $slice_width}] [expr {$band_middle - 2}]]
+set_io_pin_constraint -pin_names [port_names {cpl_*}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$band_middle + 2}] [expr {$band_middle + $slice_width}]]
+set_io_pin_constraint -pin_names [port_names {apb_* esc_*}] -region right:*
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region left:*
+place_pins -hor_layers M4 -ver_layers M5
+
+write_db $build/2_floorplan.odb
