@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-TRACKER_DEPTH ?= 64
 PYTHON ?= /usr/bin/python3
 OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -40,7 +39,7 @@ $(KIT).listing: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(BUILD)/hash/rtl: $(RTL) FORCE
 	$(content_hash)
-$(BUILD)/hash/synth: HASH_EXTRA = $(DONT_USE) $(TRACKER_DEPTH)
+$(BUILD)/hash/synth: HASH_EXTRA = $(DONT_USE)
 $(BUILD)/hash/synth: flow/config.mk constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/floorplan: flow/floorplan.tcl flow/common.tcl constraints/func.sdc FORCE
@@ -63,7 +62,6 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         WORK_HOME=$(abspath $(ORFS_WORK)) \
         PLATFORM_DIR=$(abspath $(KIT)) \
         VERILOG_FILES="$(abspath $(RTL))" \
-        VERILOG_TOP_PARAMS="TRACKER_DEPTH $(TRACKER_DEPTH)" \
         DONT_USE_CELLS="$(DONT_USE)"
 
 synth: $(BUILD)/1_synth.v

@@ -8,7 +8,6 @@ export PLATFORM = asap7
 # design
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export VERILOG_TOP_PARAMS ?= TRACKER_DEPTH 64
 
 # macros, taken from the restricted kit
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \

@@ -1,7 +1,7 @@
 // Daly-DMC top level: request scheduler and latency monitor of one LPDDR5 channel
 
 module daly_dmc #(
-  parameter TRACKER_DEPTH = 64
+  parameter TRACKER_DEPTH = 48
 ) (
   input          clk,
   input          rst_n,
