@@ -8,7 +8,9 @@
 // The free list keeps one bit per context slot and always offers the lowest
 // free slot to the port.
 
-module atomizer (
+module atomizer #(
+  parameter TRACKER_DEPTH = 64
+) (
   input         clk,
   input         rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -22,7 +24,9 @@ module atomizer (
   input  [63:0] q_word,
   /* verilator lint_on UNUSEDSIGNAL */
   input  [4:0]  q_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [6:0]  q_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output        slot_avail,
   output [4:0]  slot_id,
@@ -45,6 +49,8 @@ module atomizer (
   input         err_ack,
   output        idle
 );
+
+  localparam INDEX_W = $clog2(TRACKER_DEPTH);
 
   // Request fields
   wire        req_write;
@@ -87,7 +93,7 @@ module atomizer (
   reg        write_q;
   reg [13:0] id_q;
   reg [4:0]  slot_q;
-  reg [6:0]  entry_q;
+  reg [INDEX_W-1:0] entry_q;
   reg [32:0] addr_q;
   reg [3:0]  count_q;
   reg        last_q;
@@ -127,7 +133,7 @@ module atomizer (
       write_q <= req_write;
       id_q <= req_id;
       slot_q <= q_slot;
-      entry_q <= q_entry;
+      entry_q <= q_entry[INDEX_W-1:0];
       addr_q <= req_atom;
       count_q <= first_count;
       last_q <= first_last;
@@ -186,7 +192,7 @@ module atomizer (
   assign err_valid = error_q;
   assign err_slot = slot_q;
   assign err_id = id_q;
-  assign err_entry = entry_q;
+  assign err_entry = {{(7 - INDEX_W){1'b0}}, entry_q};
   assign idle = ~busy_q & ~error_q;
 
 endmodule

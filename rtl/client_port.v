@@ -7,7 +7,9 @@
 // offers, and the throttle request clears it at the next edge. The admission
 // record in the cycle after the transfer carries the stamp, slot and entry.
 
-module client_port (
+module client_port #(
+  parameter TRACKER_DEPTH = 64
+) (
   input         clk,
   input         rst_n,
   input         scan_en,
@@ -22,7 +24,9 @@ module client_port (
   input  [4:0]  slot_id,
   output        entry_req,
   input         entry_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [6:0]  entry_id,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output        adm_valid,
   output [63:0] adm_word,
@@ -44,6 +48,8 @@ module client_port (
   output        cpl_valid_o,
   output [15:0] cpl_data_o
 );
+
+  localparam INDEX_W = $clog2(TRACKER_DEPTH);
 
   reg        ready_q;
   reg        offered_q;
@@ -100,8 +106,8 @@ module client_port (
   // The tracker limits every port to two entries held or in flight, so a
   // grant never finds both places taken.
   reg [1:0] entries_q;
-  reg [6:0] entry_head_q;
-  reg [6:0] entry_tail_q;
+  reg [INDEX_W-1:0] entry_head_q;
+  reg [INDEX_W-1:0] entry_tail_q;
   wire [1:0] entries_left;
   wire [1:0] entries_next;
 
@@ -118,14 +124,14 @@ module client_port (
 
   always @(posedge clk) begin
     if (landed) begin
-      entry_head_q <= (entries_q == 2'd2) ? entry_tail_q : entry_id;
+      entry_head_q <= (entries_q == 2'd2) ? entry_tail_q : entry_id[INDEX_W-1:0];
       if (entry_grant)
-        entry_tail_q <= entry_id;
+        entry_tail_q <= entry_id[INDEX_W-1:0];
     end else if (entry_grant) begin
       if (entries_q == 2'd0)
-        entry_head_q <= entry_id;
+        entry_head_q <= entry_id[INDEX_W-1:0];
       else
-        entry_tail_q <= entry_id;
+        entry_tail_q <= entry_id[INDEX_W-1:0];
     end
   end
 
@@ -160,8 +166,8 @@ module client_port (
   reg  [63:0] word1_q;
   reg  [4:0]  slot0_q;
   reg  [4:0]  slot1_q;
-  reg  [6:0]  entry0_q;
-  reg  [6:0]  entry1_q;
+  reg  [INDEX_W-1:0] entry0_q;
+  reg  [INDEX_W-1:0] entry1_q;
 
   clock_gate u_skid0_gate (
     .clk         (clk),
@@ -191,9 +197,13 @@ module client_port (
     entry1_q <= entry_head_q;
   end
 
-  // Arrival stamp
+  // Arrival stamp and class
+  // The class of the admission record has its own flop rather than coming
+  // through the skid buffer select, because it steers the bound select in
+  // front of the tracker's deadline adder, which is the longest path here.
   wire       stamp_clk;
   reg [19:0] stamp_q;
+  reg [1:0]  class_q;
 
   clock_gate u_stamp_gate (
     .clk         (clk),
@@ -205,6 +215,7 @@ module client_port (
 
   always @(posedge stamp_clk) begin
     stamp_q <= now;
+    class_q <= req_data[62:61];
   end
 
   // Skid buffer pointers
@@ -240,14 +251,14 @@ module client_port (
 
   assign req_ready = ready_q;
   assign adm_valid = landed;
-  assign adm_word = wr_ptr_q ? word1_q : word0_q;
+  assign adm_word = {wr_ptr_q ? word1_q[63] : word0_q[63], class_q, wr_ptr_q ? word1_q[60:0] : word0_q[60:0]};
   assign adm_stamp = stamp_q;
   assign adm_slot = wr_ptr_q ? slot1_q : slot0_q;
-  assign adm_entry = wr_ptr_q ? entry1_q : entry0_q;
+  assign adm_entry = {{(7 - INDEX_W){1'b0}}, wr_ptr_q ? entry1_q : entry0_q};
   assign q_valid = (count_q != 2'd0);
   assign q_word = rd_ptr_q ? word1_q : word0_q;
   assign q_slot = rd_ptr_q ? slot1_q : slot0_q;
-  assign q_entry = rd_ptr_q ? entry1_q : entry0_q;
+  assign q_entry = {{(7 - INDEX_W){1'b0}}, rd_ptr_q ? entry1_q : entry0_q};
   assign q_empty = (count_q == 2'd0) & ~landed;
   assign cpl_valid_o = cpl_valid_q;
   assign cpl_data_o = cpl_data_q;

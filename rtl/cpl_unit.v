@@ -8,7 +8,9 @@
 // when no completion is in the context stage. Latency is registered one
 // stage later for the statistics unit.
 
-module cpl_unit (
+module cpl_unit #(
+  parameter TRACKER_DEPTH = 64
+) (
   input          clk,
   input          rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,7 +32,9 @@ module cpl_unit (
   input  [7:0]   err_valid,
   input  [39:0]  err_slot,
   input  [111:0] err_id,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [55:0]  err_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   output [7:0]   err_ack,
   output         err_rel_valid,
   output [6:0]   err_rel_entry,
@@ -48,6 +52,8 @@ module cpl_unit (
   output [2:0]   fault_out,
   output         idle
 );
+
+  localparam INDEX_W = $clog2(TRACKER_DEPTH);
 
   localparam STATUS_OK = 2'b00;
   localparam STATUS_LATE = 2'b01;
@@ -132,7 +138,7 @@ module cpl_unit (
   reg [15:0] ret_data_q;
   reg [4:0]  free_id_q;
   reg        drop_q;
-  reg [6:0]  drop_entry_q;
+  reg [INDEX_W-1:0] drop_entry_q;
   reg        parity_fault_q;
   reg        bin_q;
   reg [2:0]  bin_client_q;
@@ -180,7 +186,7 @@ module cpl_unit (
 
   always @(posedge clk) begin
     if (err_take)
-      drop_entry_q <= err_entry[7*err_pick +: 7];
+      drop_entry_q <= err_entry[7*err_pick +: INDEX_W];
   end
 
   // Statistics record
@@ -206,7 +212,7 @@ module cpl_unit (
 
   assign err_ack = ack_q;
   assign err_rel_valid = drop_q;
-  assign err_rel_entry = drop_entry_q;
+  assign err_rel_entry = {{(7 - INDEX_W){1'b0}}, drop_entry_q};
   assign ret_valid = ret_valid_q;
   assign ret_data = ret_data_q;
   assign slot_free_valid = ret_valid_q;

@@ -134,7 +134,9 @@ module daly_dmc #(
       wire [45:0] ctx_word;
       wire        ctx_parity;
 
-      client_port u_port (
+      client_port #(
+        .TRACKER_DEPTH (TRACKER_DEPTH)
+      ) u_port (
         .clk          (clk),
         .rst_n        (rst_sync_n),
         .scan_en      (scan_en),
@@ -169,7 +171,9 @@ module daly_dmc #(
 
       assign adm_class[2*c +: 2] = adm_word[64*c+61 +: 2];
 
-      atomizer u_atomizer (
+      atomizer #(
+        .TRACKER_DEPTH (TRACKER_DEPTH)
+      ) u_atomizer (
         .clk             (clk),
         .rst_n           (rst_sync_n),
         .scan_en         (scan_en),
@@ -293,7 +297,9 @@ module daly_dmc #(
   wire [19:0] stat_latency;
   wire        cpl_idle;
 
-  cpl_unit u_cpl (
+  cpl_unit #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) u_cpl (
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),

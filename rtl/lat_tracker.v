@@ -23,7 +23,9 @@ module lat_tracker #(
   output [6:0]   entry_id,
 
   input  [7:0]   adm_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [55:0]  adm_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  [39:0]  adm_slot,
   input  [15:0]  adm_class,
   input  [159:0] adm_stamp,
@@ -42,7 +44,9 @@ module lat_tracker #(
   output [19:0]  rel_now,
 
   input          err_rel_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [6:0]   err_rel_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output [7:0]   throttle_req,
   output [7:0]   esc_miss,
@@ -59,8 +63,14 @@ module lat_tracker #(
   output [31:0]  cfg_rdata
 );
 
-  localparam RESERVED = TRACKER_DEPTH / 16;
-  localparam POOL = TRACKER_DEPTH / 2;
+  // Each client keeps the two entries its port holds ahead of need, so a
+  // port can always accept, and one client alone can still reach 32.
+  localparam RESERVED = 2;
+  localparam POOL = TRACKER_DEPTH - 16;
+
+  // Entry indexes are carried at 7 bits between the units, but only the low
+  // INDEX_W bits are used, so no constant bit is wired across the strip.
+  localparam INDEX_W = $clog2(TRACKER_DEPTH);
 
   genvar e;
   genvar k;
@@ -121,7 +131,7 @@ module lat_tracker #(
   // valid when the time base reads stamp + 3. A bound of 2 is caught there by
   // the equality compare, and bounds of 0 and 1 start the entry late.
   reg  [7:0]  stage_valid_q;
-  wire [6:0]  stage_entry [0:7];
+  wire [INDEX_W-1:0] stage_entry [0:7];
   wire [4:0]  stage_slot [0:7];
   wire [19:0] stage_expiry [0:7];
   wire [7:0]  stage_late;
@@ -139,7 +149,7 @@ module lat_tracker #(
 
       wire        stage_clk;
       wire [15:0] adm_bound;
-      reg  [6:0]  entry_q;
+      reg  [INDEX_W-1:0] entry_q;
       reg  [4:0]  slot_q;
       reg  [19:0] expiry_q;
       reg         late_q;
@@ -155,7 +165,7 @@ module lat_tracker #(
       );
 
       always @(posedge stage_clk) begin
-        entry_q <= adm_entry[7*k +: 7];
+        entry_q <= adm_entry[7*k +: INDEX_W];
         slot_q <= adm_slot[5*k +: 5];
         expiry_q <= adm_stamp[20*k +: 20] + {4'd0, adm_bound} + 20'd1;
         late_q <= (adm_bound[15:1] == 15'd0);
@@ -176,7 +186,7 @@ module lat_tracker #(
     integer i;
     for (c = 0; c < 8; c = c + 1) begin
       for (i = 0; i < TRACKER_DEPTH; i = i + 1)
-        adm_hot[c][i] = stage_valid_q[c] & (stage_entry[c] == i[6:0]);
+        adm_hot[c][i] = stage_valid_q[c] & (stage_entry[c] == i[INDEX_W-1:0]);
     end
   end
 
@@ -192,7 +202,9 @@ module lat_tracker #(
 
   generate
     for (e = 0; e < TRACKER_DEPTH; e = e + 1) begin : u_drop
-      assign drop[e] = err_rel_valid & (err_rel_entry == e);
+      localparam [INDEX_W-1:0] INDEX = e;
+
+      assign drop[e] = err_rel_valid & (err_rel_entry[INDEX_W-1:0] == INDEX);
     end
   endgenerate
 
@@ -224,7 +236,6 @@ module lat_tracker #(
 
   // Entries
   wire [TRACKER_DEPTH-1:0] entry_valid;
-  wire [TRACKER_DEPTH-1:0] entry_pooled;
   wire [TRACKER_DEPTH-1:0] entry_late;
   wire [TRACKER_DEPTH-1:0] entry_was_late;
   wire [TRACKER_DEPTH-1:0] entry_error;
@@ -260,7 +271,6 @@ module lat_tracker #(
         .now          (now),
         .grant        (grant_any & free_first[e]),
         .grant_client (grant_client),
-        .grant_pooled (grant_pooled),
         .admit        (admit),
         .admit_expiry (admit_expiry),
         .admit_slot   (admit_slot),
@@ -273,7 +283,6 @@ module lat_tracker #(
         .free         (entry_free[e]),
         .valid        (entry_valid[e]),
         .client       (entry_client[e]),
-        .pooled       (entry_pooled[e]),
         .late         (entry_late[e]),
         .was_late     (entry_was_late[e]),
         .error        (entry_error[e]),
@@ -306,8 +315,8 @@ module lat_tracker #(
 
   // Completion capture
   // Only the release itself happens in the capture cycle, because the pins
-  // arrive late in it. The hit vector is registered, and the late, error and
-  // pool flags are reduced from the entries one cycle later. A released entry
+  // arrive late in it. The hit vector is registered, and the late and error
+  // flags are reduced from the entries one cycle later. A released entry
   // keeps those flags until it is admitted again, which is several cycles
   // away.
   reg                     capture_q;
@@ -335,7 +344,6 @@ module lat_tracker #(
   reg [4:0]  rel_slot_q;
   reg        rel_late_q;
   reg        rel_error_q;
-  reg        rel_pooled_q;
   reg [19:0] rel_now_q;
 
   always @(posedge clk) begin
@@ -352,14 +360,12 @@ module lat_tracker #(
     rel_slot_q <= capture_tag_q[4:0];
     rel_late_q <= |(hit_q & entry_was_late);
     rel_error_q <= |(hit_q & entry_error);
-    rel_pooled_q <= |(hit_q & entry_pooled);
     rel_now_q <= capture_now_q;
   end
 
   // Address-error release, counted one cycle later like a completion
   reg       drop_done_q;
   reg [2:0] drop_client_q;
-  reg       drop_pooled_q;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -379,21 +385,20 @@ module lat_tracker #(
 
   always @(posedge clk) begin
     drop_client_q <= drop_client;
-    drop_pooled_q <= |(drop & entry_pooled);
   end
 
   // Per-client occupancy
-  // Counts rise one cycle after a grant and fall one or two cycles after a
-  // release. The client granted last cycle sits out one cycle and the pool
-  // check allows for a grant in flight, so a grant never relies on a stale
-  // count. With these counts every grant finds a free entry, because the
-  // reserved shares and the pool add up to the depth.
+  // A client's count covers its entries held and valid. It rises one cycle
+  // after a grant and falls one or two cycles after a release. The client
+  // granted last cycle sits out one cycle and the pool check allows for a
+  // grant in flight, so a grant never relies on a stale count. Because the
+  // reserved shares and the pool add up to the depth, every grant finds a
+  // free entry.
   wire rel_done;
 
   assign rel_done = rel_valid_q & rel_hit_q & rel_last_q;
 
-  reg [2:0] reserved_q [0:7];
-  reg [6:0] pooled_q [0:7];
+  reg [6:0] count_q [0:7];
   reg [1:0] held_q [0:7];
   reg [6:0] pool_used_q;
   reg [7:0] grant_q;
@@ -406,13 +411,42 @@ module lat_tracker #(
   reg [7:0] eligible;
   reg [7:0] rel_hot;
   reg [7:0] drop_hot;
+  reg [7:0] cap_limit [0:7];
 
   always @(*) begin : eligibility
     integer c;
     for (c = 0; c < 8; c = c + 1) begin
-      eligible[c] = entry_req[c] & ~grant_q[c] & (held_q[c] != 2'd2) & ((reserved_q[c] != RESERVED[2:0]) | (pool_room & (pooled_q[c] < cap_q[c])));
+      cap_limit[c] = {1'b0, cap_q[c]} + RESERVED[7:0];
+      eligible[c] = entry_req[c] & ~grant_q[c] & (held_q[c] != 2'd2) & ((count_q[c] < RESERVED[6:0]) | (pool_room & ({1'b0, count_q[c]} < cap_limit[c])));
       rel_hot[c] = rel_done & (rel_client_q == c[2:0]);
       drop_hot[c] = drop_done_q & (drop_client_q == c[2:0]);
+    end
+  end
+
+  // Pool share changes
+  // Only the count is kept per client, and the part above the reserved
+  // share is what the client takes from the pool. A release thus leaves the
+  // pool first and a grant fills the reserved share first, so a port that
+  // goes idle never keeps pool entries parked while its reserved share has
+  // room.
+  reg       pool_in;
+  reg [1:0] pool_out;
+
+  always @(*) begin : pool_change
+    integer   c;
+    reg [1:0] leave;
+    reg [6:0] remain;
+    pool_in = 1'b0;
+    pool_out = 2'd0;
+    for (c = 0; c < 8; c = c + 1) begin
+      leave = {1'b0, rel_hot[c]} + {1'b0, drop_hot[c]};
+      remain = count_q[c] - {5'd0, leave};
+      if (grant_q[c] & (remain >= RESERVED[6:0]))
+        pool_in = 1'b1;
+      if ((leave == 2'd2) & (count_q[c] > RESERVED[6:0] + 7'd1))
+        pool_out = pool_out + 2'd2;
+      else if ((leave != 2'd0) & (count_q[c] > RESERVED[6:0]))
+        pool_out = pool_out + 2'd1;
     end
   end
 
@@ -437,7 +471,7 @@ module lat_tracker #(
 
   assign grant_any = pick_any;
   assign grant_client = pick;
-  assign grant_pooled = (reserved_q[pick] == RESERVED[2:0]);
+  assign grant_pooled = (count_q[pick] >= RESERVED[6:0]);
   assign grant_hot = {8{grant_any}} & (8'd1 << pick);
 
   always @(posedge clk) begin : occupancy
@@ -446,32 +480,30 @@ module lat_tracker #(
       last_q <= 3'd7;
       pool_used_q <= 7'd0;
       for (c = 0; c < 8; c = c + 1) begin
-        reserved_q[c] <= 3'd0;
-        pooled_q[c] <= 7'd0;
+        count_q[c] <= 7'd0;
         held_q[c] <= 2'd0;
       end
     end else begin
       if (grant_any)
         last_q <= pick;
-      pool_used_q <= pool_used_q + {6'd0, (|grant_q) & grant_pooled_q} - {6'd0, rel_done & rel_pooled_q} - {6'd0, drop_done_q & drop_pooled_q};
+      pool_used_q <= pool_used_q + {6'd0, pool_in} - {5'd0, pool_out};
       for (c = 0; c < 8; c = c + 1) begin
-        reserved_q[c] <= reserved_q[c] + {2'd0, grant_q[c] & ~grant_pooled_q} - {2'd0, rel_hot[c] & ~rel_pooled_q} - {2'd0, drop_hot[c] & ~drop_pooled_q};
-        pooled_q[c] <= pooled_q[c] + {6'd0, grant_q[c] & grant_pooled_q} - {6'd0, rel_hot[c] & rel_pooled_q} - {6'd0, drop_hot[c] & drop_pooled_q};
+        count_q[c] <= count_q[c] + {6'd0, grant_q[c]} - {6'd0, rel_hot[c]} - {6'd0, drop_hot[c]};
         held_q[c] <= held_q[c] + {1'b0, grant_q[c]} - {1'b0, adm_valid[c]};
       end
     end
   end
 
   // Grant to the port, registered
-  reg [6:0] grant_id_q;
-  reg [6:0] free_index;
+  reg [INDEX_W-1:0] grant_id_q;
+  reg [INDEX_W-1:0] free_index;
 
   always @(*) begin : free_encode
     integer i;
-    free_index = 7'd0;
+    free_index = {INDEX_W{1'b0}};
     for (i = 0; i < TRACKER_DEPTH; i = i + 1) begin
       if (free_first[i])
-        free_index = free_index | i[6:0];
+        free_index = free_index | i[INDEX_W-1:0];
     end
   end
 
@@ -555,7 +587,7 @@ module lat_tracker #(
   end
 
   assign entry_grant = grant_q;
-  assign entry_id = grant_id_q;
+  assign entry_id = {{(7 - INDEX_W){1'b0}}, grant_id_q};
   assign rel_valid = rel_valid_q;
   assign rel_hit = rel_hit_q;
   assign rel_last = rel_last_q;

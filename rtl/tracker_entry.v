@@ -8,7 +8,6 @@ module tracker_entry (
 
   input         grant,
   input  [2:0]  grant_client,
-  input         grant_pooled,
 
   input         admit,
   input  [19:0] admit_expiry,
@@ -24,7 +23,6 @@ module tracker_entry (
   output        free,
   output        valid,
   output [2:0]  client,
-  output        pooled,
   output        late,
   output        was_late,
   output        error,
@@ -34,7 +32,6 @@ module tracker_entry (
   reg        held_q;
   reg        valid_q;
   reg [2:0]  client_q;
-  reg        pooled_q;
   reg        late_q;
   reg        error_q;
   reg [19:0] expiry_q;
@@ -72,10 +69,8 @@ module tracker_entry (
 
   // Owner, written at grant
   always @(posedge clk) begin
-    if (grant) begin
+    if (grant)
       client_q <= grant_client;
-      pooled_q <= grant_pooled;
-    end
   end
 
   // Late and error flags
@@ -108,7 +103,6 @@ module tracker_entry (
   assign free = ~held_q & ~valid_q;
   assign valid = valid_q;
   assign client = client_q;
-  assign pooled = pooled_q;
   assign was_late = late_q;
   assign error = error_q;
 
