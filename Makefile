@@ -18,7 +18,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export FLOW_HOME NUM_CORES
 
-.PHONY: all kit synth floorplan grid place place-global picture check-floorplan slvt model \
+.PHONY: all kit synth floorplan grid place place-global scan cts picture check-floorplan slvt model \
         signoff-ci signoff clean FORCE
 all: place
 
@@ -48,11 +48,17 @@ $(BUILD)/hash/grid: flow/grid.tcl flow/common.tcl FORCE
 	$(content_hash)
 $(BUILD)/hash/place: flow/place.tcl flow/scan_swap.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
+$(BUILD)/hash/scan: flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(content_hash)
+$(BUILD)/hash/cts: flow/cts.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(content_hash)
 
 # restricted kit
 kit: $(KIT)/config.mk
+# The copy keeps the platform's file times, so the stamp takes the hash's.
 $(KIT)/config.mk: $(KIT).hash
 	scripts/make_kit.sh $(ASAP7) $(KIT)
+	touch -r $(KIT).hash $@
 
 # synthesis, ORFS through 1_synth
 ORFS_WORK := $(BUILD)/orfs
@@ -94,6 +100,17 @@ $(BUILD)/4_1_global_place.odb: $(BUILD)/3_grid.odb $(BUILD)/hash/place
 place: $(BUILD)/4_place.odb
 $(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb
 	$(STAGE_ENV) PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/count_slvt.py $@
+
+# scan chains and clock tree, outside CI for now
+scan: $(BUILD)/4_scan.odb
+$(BUILD)/4_scan.odb: $(BUILD)/4_place.odb $(BUILD)/hash/scan
+	$(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/count_slvt.py $@
+
+cts: $(BUILD)/5_cts.odb
+$(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb $(BUILD)/hash/cts
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/count_slvt.py $@
 
 # layout picture for the README

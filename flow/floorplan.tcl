@@ -177,4 +177,43 @@ set_io_pin_constraint -pin_names [port_names {apb_* esc_*}] -region right:*
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region left:*
 place_pins -hor_layers M4 -ver_layers M5
 
+# constant nets
+# Repair skips constant nets, so a tie cell, or an ABC buffer behind one,
+# could drive pins across the strip unrepaired. Each buffer behind a tie is
+# bypassed first, because repair_tie_fanout stops at buffers, and then every
+# load gets a tie cell of its own. Buffers that drive a port stay.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> level]} continue
+    set tie_net [[$inst findITerm [string index $level 0]] getNet]
+    if {$tie_net eq "NULL"} continue
+    foreach load [$tie_net getITerms] {
+        set buffer [$load getInst]
+        if {![$load isInputSignal] || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+        set buffer_net [[$buffer findITerm Y] getNet]
+        if {[llength [$buffer_net getBTerms]] > 0} continue
+        foreach sink [$buffer_net getITerms] {
+            if {[$sink isInputSignal]} {
+                $sink disconnect
+                $sink connect $tie_net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+        incr bypassed
+    }
+}
+puts "floorplan: $bypassed buffers behind tie cells bypassed"
+set_dont_use $dont_use_cells
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# The new ties stand beside their loads, which for the fixed macros means
+# on top of them, so global placement is left to place every tie.
+foreach inst [$block getInsts] {
+    if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus NONE
+    }
+}
+
 write_db $build/2_floorplan.odb

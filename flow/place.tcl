@@ -13,14 +13,6 @@ set block [ord::get_db_block]
 set_project_rc
 set_dont_use $dont_use_cells
 
-# Case analysis makes scan_en a constant, which repair leaves alone, so the
-# SE net of every scan flop is buffered for slew before the constraints are
-# read.
-if {$::env(PLACE_STEP) eq "detail"} {
-    estimate_parasitics -placement
-    repair_design
-}
-
 # constraints must all match
 utl::redirectStringBegin
 read_sdc $project/constraints/func.sdc
@@ -74,9 +66,16 @@ if {$::env(PLACE_STEP) eq "global"} {
     exit
 }
 
-# timing repair at the slow corner
+# electrical repair
+# Case analysis makes scan_en a constant, which repair leaves alone, so it is
+# lifted while the SE tree is buffered. The SDC must be read by then, because
+# the root net's slew comes from the port's driving cell.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# timing repair at the slow corner
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
@@ -85,6 +84,7 @@ check_placement -verbose
 # placed timing
 estimate_parasitics -placement
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end

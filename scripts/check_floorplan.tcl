@@ -259,32 +259,59 @@ if {$open_si == $scan_flops} {
     puts "check_floorplan: NOT JUDGED scan_chains: $scan_flops scan inputs are open, the chains are stitched in a later stage"
 } else {
     # Follow each chain from scan_in[k] through SI and QN to scan_out[k].
+    # Repair may have put buffers into the long hops to and from the edge.
+    proc chain_successor {net} {
+        set nets [list $net]
+        set found {}
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found $inst
+                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend found [$bterm getName]
+                }
+            }
+        }
+        return $found
+    }
     set chains 0
     set reached 0
+    set synchronizer_ends {}
     for {set chain 0} {$chain < 8} {incr chain} {
         set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
         set length 0
         set ended 0
+        set last ""
         while {$net ne "NULL" && $length <= $scan_flops} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    set next [[[$iterm getInst] findITerm QN] getNet]
-                    incr length
-                }
-            }
-            if {$next eq "NULL"} {
-                foreach bterm [$net getBTerms] {
-                    if {[$bterm getName] eq "scan_out\[$chain\]"} { set ended 1 }
-                }
+            set next [chain_successor $net]
+            if {[llength $next] != 1} break
+            if {[lindex $next 0] eq "scan_out\[$chain\]"} {
+                set ended 1
                 break
             }
-            set net $next
+            if {[string match "scan_*" [lindex $next 0]]} break
+            set last [lindex $next 0]
+            set net [[$last findITerm QN] getNet]
+            incr length
         }
-        if {$ended && $length > 0} { incr chains }
+        if {$ended && $length > 0} {
+            incr chains
+            if {[string match "*stage1_q*" [$last getName]]} {
+                lappend synchronizer_ends $chain
+            }
+        }
         incr reached $length
     }
     judge scan_chains [expr {$chains == 8 && $reached == $scan_flops}] "$chains of 8 chains complete, $reached of $scan_flops scan flops on them"
+    judge chain_ends [expr {[llength $synchronizer_ends] == 0}] "chains ending on a synchronizer's first stage: [expr {[llength $synchronizer_ends] ? $synchronizer_ends : "none"}]"
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

@@ -1,0 +1,92 @@
+=========
+Flow runs
+=========
+
+Every run below went through the project's own stages at the slow corner
+(SS, 0.63 V, 100 C) with the functional constraints, 5% OCV and ideal clocks.
+The flow ends at detailed placement so far, so no run has a global route or a
+GDS yet, and overflow and DRC are not measured. Hold is reported but not yet
+repaired, because hold repair comes with the clock tree. Cells are placed
+standard cells without taps and endcaps. Area is the placed design area with
+the ten macros, and the percentage is that area over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 10 12 9 8 13 9
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `Flow bring-up <01_flow_bringup.rst>`_
+     - Detailed placement
+     - +0.34
+     - 0
+     - not run
+     - not routed
+     - no GDS
+     - 6,409 (55%)
+     - 34,029
+   * - `Scan enable under case analysis <02_scan_enable_case.rst>`_, before
+     - Detailed placement
+     - -132.88
+     - -314,473
+     - not run
+     - not routed
+     - no GDS
+     - 8,720 (56%)
+     - 50,260
+   * - `Scan enable under case analysis <02_scan_enable_case.rst>`_, after
+     - Detailed placement
+     - +0.30
+     - 0
+     - -0.99 (shift)
+     - not routed
+     - no GDS
+     - 8,717 (56%)
+     - 50,260
+   * - `First placement, 64 entries <03_first_placement.rst>`_
+     - Detailed placement
+     - +10.63
+     - 0
+     - not run
+     - not routed
+     - no GDS
+     - 10,980 (55%)
+     - 67,941
+   * - `First placement, SE tree buffered <03_first_placement.rst>`_
+     - Detailed placement
+     - +16.87
+     - 0
+     - not run
+     - not routed
+     - no GDS
+     - 11,066 (55%)
+     - 68,333
+   * - `Plain global placement <04_plain_global_placement.rst>`_
+     - Detailed placement
+     - +4.79
+     - 0
+     - not run
+     - not routed
+     - no GDS
+     - 11,459 (57%)
+     - 71,749
+   * - `Tracker depth 48 <05_tracker_48.rst>`_
+     - Detailed placement
+     - +7.47
+     - 0
+     - -8.21
+     - not routed
+     - no GDS
+     - 10,710 (58%)
+     - 66,853
+
+The second run of the list placed the RTL before the arbiter and the command
+generator existed, with small register-only modules in their place, so its
+cell count is low. The first run placed a bring-up netlist, not this design.
