@@ -53,6 +53,7 @@
       "+test=single_atom",
       "+test=mixed",
       "+test=reprogram",
+      "+test=cmdgen",
       "+test=model +vec=tests/cases/runs_and_errors.vec,tests/cases/deadline.vec,tests/cases/mixed.vec"
     ]
   },
