@@ -3,10 +3,14 @@ Daly-DMC design review
 =======================
 
 The plan was reviewed against the requirements before design work began, by
-readers who had no part in it. Each finding below was shown with a concrete
-failing case, and the plan was fixed for all of them before the RTL was
-written. The table keeps the case, its severity, the fix and the test or run
-that covers it. The result column is filled from the runs.
+readers who had no part in it. Each finding was shown with a concrete failing
+case, and the plan was fixed for DR-1 to DR-11 before the RTL was written.
+DR-12 came up while the plan was turned into RTL, DR-13, DR-15 and DR-16 from
+the Murphi models, and DR-17 to DR-19 from the testbench. DR-14 records a
+change to a reviewed fix. The table keeps the case, its severity, the fix or
+the reason for none, and the test or run that covers it. Results name the
+testbench run (``test=...``) or the flow run that gave them. No run has been
+made on a netlist yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +33,7 @@ that covers it. The result column is filled from the runs.
        the current column commands.
      - ``test=workload`` (``atoms_per_kcycle``), with the LPDDR5 timing
        monitor on in every run
-     - not yet run
+     - Pass, 500 atoms per 1,000 cycles (``test=workload``)
    * - DR-2
      - Mixed read and write traffic, and any window that holds an all-bank
        refresh, stay well below 500 atoms per 1,000 cycles, so a throughput
@@ -41,19 +45,19 @@ that covers it. The result column is filled from the runs.
        printed as figures of their own.
      - ``test=mixed`` (``mixed_atoms_per_kcycle``) checking each client's
        bound, and ``test=workload`` (``refresh_atoms_per_kcycle``)
-     - not yet run
+     - Pass, 385 mixed with every bound met (``test=mixed``), 466 with a
+       refresh (``test=workload``)
    * - DR-3
      - At one completion every two cycles a histogram RAM does a
        read-modify-write every two cycles, so an APB histogram read waits
        forever and updates one cycle apart build a queue that never drains.
      - High
-     - A pending bit per bin in flops halves the RAM traffic, and an update
-       queue overflow raises ``esc_fault``. The plan kept every fourth RAM
-       cycle for APB. As built, an APB read takes the RAM ahead of the next
-       job and waits at most one cycle.
+     - A pending bit per bin in flops halves the RAM traffic, every fourth
+       RAM cycle is kept for APB, and an update queue overflow raises
+       ``esc_fault``. The APB part was later changed (DR-14).
      - ``test=single_atom`` (``apb_wait_max``), with APB histogram reads
        running and back-to-back updates of one bin
-     - not yet run
+     - Pass, see DR-14
    * - DR-4
      - The kit's models of both macros OR each write into the old word and
        ignore the mask, and the register-file model does not compile in
@@ -65,7 +69,8 @@ that covers it. The result column is filled from the runs.
        one cycle.
      - ``test=model`` and ``test=single_atom`` (slot reuse, histogram totals)
        on RTL and on both netlists
-     - not yet run
+     - Pass on RTL (``test=model``, ``test=single_atom``). Netlists not
+       run
    * - DR-5
      - With the entry released two cycles after capture, a request with
        deadline 100 captured at 99 is still valid when the time base reaches
@@ -76,7 +81,7 @@ that covers it. The result column is filled from the runs.
        is defined once.
      - ``test=deadline``, completions at the deadline and one cycle after it,
        for one client and for several at once
-     - not yet run
+     - Pass, ``throttle_cycles`` 2 (``test=deadline``)
    * - DR-6
      - A write at capacity minus 64 bytes with length 255 passes a check of its
        start address, and its later atoms fold onto low memory with OK
@@ -86,7 +91,7 @@ that covers it. The result column is filled from the runs.
        request issues no atom and completes with ADDRESS ERROR.
      - ``test=errors``, requests at, across and beyond the capacity and
        misaligned
-     - not yet run
+     - Pass (``test=errors``)
    * - DR-7
      - A completion issued before a ``clk`` reset arrives after it, when slot
        0 has been reused, and completes the new request before its data
@@ -99,7 +104,8 @@ that covers it. The result column is filled from the runs.
        and raises ``esc_fault``.
      - ``test=clk_reset`` with completions in flight, and ``test=errors``
        with duplicate and unknown tags
-     - not yet run
+     - Pass, completions in flight across the reset dropped
+       (``test=clk_reset``), unknown and duplicate tags (``test=errors``)
    * - DR-8
      - A flop behind a clock gate whose enable comes from flops in reset never
        sees its synchronous reset. A tracker entry stays valid across a reset
@@ -109,7 +115,8 @@ that covers it. The result column is filled from the runs.
        asserted.
      - ``test=clk_reset`` with the tracker full, on RTL and on both
        netlists, and the gate-level runs from all ones
-     - not yet run
+     - Pass on RTL, reset with 48 of 48 entries valid
+       (``test=clk_reset``). Netlists not run
    * - DR-9
      - Clients 6 and 7 holding 58 of 64 entries leave client 0 waiting at its
        port without a stamp. A ready flop that ignores the transfer being
@@ -120,7 +127,8 @@ that covers it. The result column is filled from the runs.
        accept.
      - ``test=exhaustion``, clients 1 to 7 filling the tracker while client 0
        streams within its bound, and back-to-back requests with one slot left
-     - not yet run
+     - Pass, tracker full at 48 of 48, client 0 within its bound
+       (``test=exhaustion``)
    * - DR-10
      - A refresh interval or pattern write that lands in the middle of a
        refresh pattern mixes old and new commands and breaks the LPDDR5
@@ -132,7 +140,7 @@ that covers it. The result column is filled from the runs.
      - ``test=reprogram``, a refresh interval change in mid-traffic with the
        timing monitor on, and scheduling writes while busy that must fail and
        change nothing
-     - not yet run
+     - Pass (``test=reprogram``)
    * - DR-11
      - With both histogram macros, context macro 7 and about 1,070
        configuration flops in client 7's slice, 5.2 um remain above the 42 um
@@ -144,14 +152,97 @@ that covers it. The result column is filled from the runs.
        use them, written over one internal bus.
      - ``make place-global``, legal with no global-route overflow, and
        ``make check-floorplan`` in CI
-     - not yet run
+     - Placement legal and floorplan check 28 of 28 passed (run *Tracker
+       depth 48*). No global route yet, so overflow not measured
    * - DR-12
-     - With ``TRACKER_DEPTH``/8 entries reserved per client, depth 64 reserves
-       all 64 entries. The common pool is empty, every client is limited to
-       eight outstanding requests, and the per-client cap has nothing to cap.
+     - With ``TRACKER_DEPTH``/8 entries reserved per client, depth 64
+       reserves all 64 entries and leaves no pool, so every client is held
+       to eight outstanding requests. A first fix of ``TRACKER_DEPTH``/16
+       reserved and half the depth pooled still held one client to 27
+       requests at depth 48 (3 reserved and 24 from the pool).
      - High
-     - ``TRACKER_DEPTH``/16 entries reserved per client (four at 64) and
-       ``TRACKER_DEPTH``/2 in the common pool.
-     - ``test=exhaustion``, every client at once filling the tracker to its
-       depth
-     - not yet run
+     - Two entries reserved per client, the two its port holds ahead of
+       need, and ``TRACKER_DEPTH`` - 16 in the common pool with a cap per
+       client. One client alone can reach 32 at every allowed depth.
+     - ``test=exhaustion`` and ``test=errors``, one client reaching 32 and
+       the tracker filling to its depth
+     - Pass, one client at 32 (``test=errors``, ``test=exhaustion``),
+       tracker full at 48 of 48 (``test=exhaustion``)
+   * - DR-13
+     - In the bank protocol model a counter loaded and decremented in the
+       same cycle reached zero one cycle early, so an activate issued one
+       cycle inside tRPab.
+     - High
+     - Every counter loads the programmed value minus one at the issue edge,
+       so a command guarded by a value *V* issues exactly *V* cycles later.
+     - ``bank_protocol.m`` (``make model``), and ``test=cmdgen`` with the
+       pattern delays at 0 and binding timings
+     - Model: no error in 1,521,144 states. ``test=cmdgen``: no violation of
+       these rules
+   * - DR-14
+     - The reviewed fix of DR-3 keeps every fourth RAM cycle for APB, which
+       takes a quarter of the update engine's cycles whether or not a read
+       waits. As built, an APB read takes the RAM ahead of the next job. The
+       case to check is reads at the bridge's fastest rate, one every 48
+       ``clk`` cycles, against single-atom completions at full rate.
+     - Low
+     - Kept as built. A read waits at most one cycle, and it takes one RAM
+       cycle in 48, so the engine still does one job every two cycles in
+       the rest.
+     - ``test=single_atom``, histogram reads back to back during single-atom
+       traffic
+     - Pass, ``apb_wait_max`` 4, no statistics overflow
+       (``test=single_atom``)
+   * - DR-15
+     - In the bank protocol model PREab could issue in the cycle in which a
+       closing bank starts its auto-precharge, and the device sees a second
+       precharge.
+     - High
+     - PREab waits until every bank is idle.
+     - ``bank_protocol.m``, and ``test=cmdgen`` with refreshes falling just
+       after write runs
+     - Model: no error. ``test=cmdgen``: 31 refreshes, closest PREab one
+       cycle after an auto-precharge start, no violation
+   * - DR-16
+     - In the pipeline model a refresh that starts in the first cycle of
+       ``refresh_pending`` lets the grant picked in that cycle into the
+       queue behind it (counterexample in 1,172 states).
+     - High
+     - The refresh sequence starts only after ``refresh_pending`` has been
+       high for a cycle.
+     - ``cmd_pipeline.m``, and ``test=cmdgen`` with the refresh interval
+       stepped from 400 to 407 during traffic
+     - Model: no error in 7,127,721 states. ``test=cmdgen``: every atom
+       once and in order
+   * - DR-17
+     - With a short refresh interval the next refresh falls due while the
+       previous one was delayed by the queue drain. The block then issues
+       PREab 104 cycles and REFab 134 cycles after a REFab, against
+       ``T_RFCAB`` of 224, because tRFCab guards only the next ACT-1.
+     - High
+     - tRFCab guards PREab and REFab as well as ACT-1.
+     - ``test=cmdgen``
+     - Open, fix in progress. ``test=cmdgen`` fails on this fault only
+   * - DR-18
+     - A stray completion whose tag names a request with an address error,
+       before that request's error completion, releases its entry and frees
+       its slot, and the error completion frees the slot again. If a new
+       request has taken the slot in between, the slot is offered once more
+       while in use, and two requests share it.
+     - Medium
+     - No fix. Telling the case apart needs the address-error flag at
+       admission, which the address check comes too late for. It needs a
+       data path fault, and the interface states the limitation under tags
+       that match outstanding requests.
+     - No test, documented limitation
+     - Not covered
+   * - DR-19
+     - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
+       ceiling of 250. The run queue is served in order, so a run whose bank
+       is still in tRC or tRP holds back the runs behind it.
+     - Medium
+     - No fix. The rate is a limitation of the in-order queue and is stated
+       in the specification. The throughput figure is defined on eight-atom
+       runs.
+     - ``test=single_atom`` prints ``single_atom_per_kcycle``
+     - 93 (``test=single_atom``)

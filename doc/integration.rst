@@ -56,8 +56,9 @@ separately, and released in either order.
    in reset for two edges after the release, so any pulse width is enough.
 2. Release ``apb_presetn`` and ``rst_n``.
 3. Wait until ``STATUS.drain`` reads 0. The drain time is 1024 ``clk`` cycles
-   (1.28 us) after the release of ``rst_n``. APB accesses get ``apb_pslverr``
-   for the first 64 of them and are answered normally after that.
+   (1.28 us) after the release of ``rst_n``. An APB access that starts within
+   the first 80 of them may get ``apb_pslverr`` and have no effect, and later
+   accesses are answered normally.
 4. Program the block as below, then let the clients send requests.
 
 A reset of the ``clk`` domain alone, for example from a channel fault, clears
@@ -99,8 +100,10 @@ client whose miss flag is set is throttled until the flag is cleared.
 Pins and placement
 ==================
 
-The block is a strip of about 257 um by 69 um, estimated from the planned
-cell count. Its final outline is given in the LEF abstract.
+The block is a strip of 277.7 um by 72.4 um, with a core of 273.3 um by
+68.0 um, as sized from the synthesis at a tracker depth of 48. The outline will
+be fixed at RTL freeze, which has not been declared yet, and the final outline
+is the one in the LEF abstract.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +155,8 @@ Views handed over
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
 
-The views are built by ``make`` from the routed database.
+The views will be built by ``make`` from the routed database. The flow ends at
+placement so far, so none of them has been built yet.
 
 
 Power and IR drop
@@ -160,10 +164,11 @@ Power and IR drop
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps, 1.6 um wide at a
 21.6 um pitch, where the chip grid must land. The block's own static IR drop,
-from those pins to every cell and macro pin, is signed off at no more than 2.5%
-of the supply per rail, at the power of the sustained workload. Drops add
-through the hierarchy, so the chip's grid down to the block's M9 pins needs its
-own share on top of this.
+from those pins to every cell and macro pin, is held to the specification's
+2.5% of the supply per rail, at the power of the sustained workload. That
+figure is the block's alone. The drop of the chip grid down to the block's M9
+pins belongs to the chip and adds to it, so chip integration must budget its
+own share above the block pins and count the two together.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +207,11 @@ Scan
 The block has full scan in eight chains, with one ``scan_en`` for all of
 them. Chain 0 holds the ``apb_pclk`` flops and runs on ``apb_pclk``, and chains
 1 to 7 hold the ``clk`` flops and run on ``clk``, so no chain crosses a clock
-domain. ``scan_in[n]`` and ``scan_out[n]`` belong to chain ``n``. While
+domain. ``scan_in[n]`` and ``scan_out[n]`` belong to chain ``n``. The chains
+are stitched after placement, and in the 48-entry placement chain 0 holds 86
+flops and chains 1 to 7 about 1,155 each. The lengths change with the
+netlist. Every scan flop has only an inverted output, so a chain of odd length
+inverts its data from ``scan_in`` to ``scan_out``. While
 ``scan_en`` is high the internal reset synchronizers hold both domains out of
 reset, every clock gate is open and the histogram RAMs are disabled, so
 shifting writes no RAM. ``scan_en`` must be held low in functional operation.

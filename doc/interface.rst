@@ -315,8 +315,10 @@ apply, the first in the table wins.
 A request is in time when its last completion is presented (``cpl_valid`` high)
 in a cycle *k* in which the time base is at most its deadline, compared modulo
 2^20. Its latency is the time base in cycle *k* minus the stamp. The client sees
-the completion in cycle *k* + 4. Latencies of ADDRESS ERROR requests, and of
-requests whose context failed its parity check, are not binned.
+the completion in cycle *k* + 5. An ADDRESS ERROR completion reaches the client
+five cycles after the transfer at the earliest. Latencies of ADDRESS ERROR
+requests, and of requests whose context failed its parity check, are not
+binned.
 
 Requests of one client that issue atoms complete in request order. An ADDRESS
 ERROR completion can come back ahead of earlier requests of the same client
@@ -341,6 +343,15 @@ reset relies on that limit. A completion whose tag matches no outstanding
 request is dropped and sets the unknown-tag fault, except during reset and the
 drain time, when every completion is dropped without a fault.
 
+A completion whose tag matches an outstanding request is taken as that
+request's own, whether or not the atom was issued, so a duplicate is detected
+only when it matches nothing. This includes a request with an address error
+before its error completion. A stray tag that names such a request releases
+its entry and frees its slot, and the error completion frees the slot again
+later. If a new request has taken the slot in between, two requests share it.
+The block cannot tell this case apart, because the address check comes after
+admission, so the data path must never present a tag that it was not given.
+
 
 APB
 ===
@@ -358,10 +369,10 @@ handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from flops.
      - Wait states
      - Response
    * - Register read or write
-     - 3
+     - 3 or 4
      - OKAY, or ``apb_pslverr`` as below
    * - Histogram read
-     - 4
+     - 4 or 5
      - OKAY
    * - Any access while the ``clk`` domain is in reset or its link is
        down
@@ -369,10 +380,11 @@ handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from flops.
      - ``apb_pslverr``, read data 0
 
 The wait states are counted in ``apb_pclk`` cycles of the access phase with a
-100 MHz ``apb_pclk``. The phase between the clocks can add one, and a histogram
-read can wait one more ``clk`` cycle for the RAM. A new access starts only when
-the previous handshake has returned to idle, so back-to-back accesses run at
-one every six ``apb_pclk`` cycles.
+100 MHz ``apb_pclk``. The larger figure applies when the phase between the two
+clocks moves the answer past one more ``apb_pclk`` edge. A histogram read takes
+the RAM ahead of the statistics updates and waits for it at most one ``clk``
+cycle. A new access starts only when the previous handshake has returned to
+idle, so back-to-back accesses run at one every six ``apb_pclk`` cycles.
 
 ``apb_pslverr`` is valid in the cycle with ``apb_pready`` high, and an access
 that returns it has no effect. It is returned for:
@@ -445,13 +457,13 @@ field layouts.
    * - 0x01C
      - ``TRACKER_INFO``
      - RO
-     - 0x0000_0440
-     - [7:0] ``TRACKER_DEPTH``, [15:8] reserved entries per client, [22:16]
-       valid entries
+     - 0x0000_0230
+     - [7:0] ``TRACKER_DEPTH``, [15:8] reserved entries per client (2),
+       [22:16] valid entries, not counting entries held by ports
    * - 0x080 + 4c
      - ``ENTRY_CAP[c]``
      - RW sched
-     - pool size
+     - 32
      - [6:0] largest number of pool entries client ``c`` may hold
    * - 0x100 + 4(4c + k)
      - ``BOUND[c][k]``
@@ -491,8 +503,10 @@ field layouts.
      - Count of bin ``b`` of client ``c``, ``d`` = 0 reads and 1 writes,
        saturating at 0xFFFF_FFFF
 
-The reset values of ``ENTRY_CAP`` and ``TRACKER_INFO`` are those of a depth of
-64.
+The reset values of ``ENTRY_CAP`` and ``TRACKER_INFO`` are those of the
+delivered depth of 48. ``ENTRY_CAP`` resets to the pool size,
+``TRACKER_DEPTH`` - 16. The valid count in ``TRACKER_INFO`` follows a release
+one cycle late.
 
 
 Reset and drain
@@ -503,13 +517,14 @@ Reset and drain
 for the drain. Each port then turns ready as soon as it holds a context slot and
 a tracker entry.
 
-The APB bridge treats the ``clk`` side as down (the link is down) while
-``rst_n`` is asserted and for 66 ``clk`` edges after its release, 64 after the
-reset synchronizer, and it sees the link up two ``apb_pclk`` edges later. Until
-then every access gets ``apb_pslverr``. An access in the first ``apb_pclk``
-cycle after ``apb_presetn`` is released waits in its access phase until the
-bridge's synchronizers are valid and any abandoned handshake is idle, and then
-completes normally.
+An APB access that starts within 80 ``clk`` cycles after the release of
+``rst_n`` may complete with ``apb_pslverr`` and no effect, and from 80 cycles
+on it is performed normally. The ``clk`` side reports itself up 64 cycles after
+its reset ends, and the bridge sees that through its synchronizer a few
+``apb_pclk`` edges later. An access in the first ``apb_pclk`` cycle after
+``apb_presetn`` is released waits in its access phase until the bridge's
+synchronizers are valid and any abandoned handshake is idle, and then completes
+normally.
 
 .. list-table::
    :header-rows: 1
@@ -571,9 +586,9 @@ address or resource, or says that the order is free.
        RAM read, and none after it. An update still in the statistics input
        stages may fall on either side, but it is never split or lost.
    * - Reuse of a context slot
-     - A slot can be taken by a new request of the same client at the
-       earliest in the cycle after the old completion appears on
-       ``cli_cpl_valid``, so the old context has always been read.
+     - A freed slot is offered again at the earliest in the cycle in which
+       the old completion appears on ``cli_cpl_valid``. The old context has
+       always been read by then.
    * - Reuse of a tracker entry
      - An entry can be handed to a port again from the cycle after its
        release.
@@ -581,6 +596,10 @@ address or resource, or says that the order is free.
      - Both take effect. The completion releases one entry and the admission
        fills another that its port held in advance, so neither waits for the
        other.
+   * - Address-error release and a pin completion on the same entry in one
+       cycle
+     - The address-error release wins. The pin completion counts as an
+       unknown tag, is dropped and sets ``esc_fault``.
    * - ``ESC_CLEAR`` in the same cycle as a miss of that client
      - The flag stays set.
    * - Write to a scheduling register during traffic, or while a refresh is

@@ -59,8 +59,8 @@ context, returns ``{status, id}`` to the client and bins the latency.
    * - Client port
      - ``client_port``
      - 8
-     - Two-entry skid buffer, ready and throttle flops, stamp, two held slots
-       and entries, completion return register
+     - Two-entry skid buffer, ready flop, stamp, two held slots and entries,
+       completion return register
    * - Atomizer
      - ``atomizer``
      - 8
@@ -120,10 +120,13 @@ context, returns ``{status, id}`` to the client and bins the latency.
      - many
      - Kit ICG with test enable, two-flop synchronizer, reset synchronizer
 
-``TRACKER_DEPTH`` is the one sizing parameter. It is 64 as planned, may be set
-from 48 to 96 in steps of 16, and is chosen after the first synthesis. Nothing
-else scales. A client can hold at most 32 outstanding requests (its context
-depth), and all clients together at most ``TRACKER_DEPTH``.
+``TRACKER_DEPTH`` is the one sizing parameter. It may be set from 48 to 96 in
+steps of 16, and nothing else scales. It is 48. The first synthesis, at the
+planned 64 entries, gave 70,244 cells, of which the tracker costs about 290 per
+entry, so even the smallest depth stays above the estimate of 50,000 placed
+cells and 48 is the allowed depth nearest to it. At 48, synthesis gives 65,054
+cells and placement 66,853. A client can hold at most 32 outstanding requests
+(its context depth), and all clients together at most ``TRACKER_DEPTH``.
 
 
 Request word and context
@@ -219,24 +222,30 @@ The atomizer offers the lowest free slot, and the tracker hands out one free
 entry per cycle to the ports in round-robin order. An entry held by a port
 counts against its client's share from the moment it is handed out.
 
-All clients draw tracker entries from one array. Each client has
-``TRACKER_DEPTH``/16 reserved entries, four at a depth of 64, and the other
-``TRACKER_DEPTH``/2 entries form a common pool. A client uses its reserved
-entries first and then takes pool entries while its share of the pool is below
-its cap (``ENTRY_CAP[c]``, reset to the pool size). At depth 64 there are 32
-reserved and 32 pool entries.
+All clients draw tracker entries from one array. Two entries are reserved for
+each client, as many as its port holds ahead of need, so a port whose client
+has nothing outstanding can always fill its pair and accept, however many
+entries the other clients hold. The other ``TRACKER_DEPTH`` - 16 entries form
+a common pool, 32 at a depth of 48. A client uses its reserved entries first
+and then takes pool entries while its share of the pool is below its cap
+(``ENTRY_CAP[c]``, reset to the pool size). The pool is at least 32 entries at
+every allowed depth, so one client alone can reach its 32 outstanding requests.
+Valid entries and entries held by ports together never exceed
+``TRACKER_DEPTH``, and a held entry turns valid when its port accepts a
+request.
 
 The caps keep low-priority clients from emptying the pool. Take clients 6 and 7
 streaming long requests while client 0, at top priority, streams short ones.
-With ``ENTRY_CAP`` at 12 for clients 6 and 7, each of them holds at most 16
+With ``ENTRY_CAP`` at 12 for clients 6 and 7, each of them holds at most 14
 entries, eight pool entries stay free for the others, and client 0 always has
-its four reserved entries. A client that has used everything it may hold sees
+its two reserved entries. A client that has used everything it may hold sees
 its port go not ready, so the time it waits is back-pressure on the client and
 not latency inside the block.
 
-The plan first reserved ``TRACKER_DEPTH``/8 entries per client. At depth 64
-that reserves all 64 entries, leaves no pool, and limits every client to eight
-outstanding requests whatever its cap.
+Two earlier splits failed. Reserving ``TRACKER_DEPTH``/8 entries per client
+leaves no pool at all, and reserving ``TRACKER_DEPTH``/16 with half the depth
+pooled held one client to 27 requests at a depth of 48 (*Daly-DMC design
+review*, DR-12).
 
 
 Latency tracker and deadline misses
@@ -260,42 +269,47 @@ Because the entry is released at the same edge that captures the last
 completion, a request captured with ``now`` equal to its deadline is in time
 and is never seen late. A request captured one cycle later is LATE.
 
-The entry turns valid two cycles after the acceptance edge, when ``now`` reads
-stamp + 2. It stores the deadline plus one and compares it with ``now`` for
-equality, and the sticky late bit keeps the result from then on. That is
-cheaper than a subtraction in every entry and gives the same answer, because
-bounds are at most 16 bits and far below 2^19. A bound of 0 or 1 has already
-passed when the entry turns valid, so such an entry starts late. Every entry is
-compared in every cycle, and the late entries are reduced to eight per-client
-misses in the same cycle.
+The deadline sum of stamp and bound has a pipeline stage of its own, so the
+entry turns valid in the cycle in which ``now`` reads stamp + 3. It stores the
+deadline plus one and compares it with ``now`` for equality, and the sticky
+late bit keeps the result from then on. That is cheaper than a subtraction in
+every entry and gives the same answer, because bounds are at most 16 bits and
+far below 2^19. A bound of 2 is first late in the entry's first valid cycle,
+and a bound of 0 or 1 has already passed then, so such an entry starts late.
+Every entry is compared in every cycle, and the late entries are reduced to
+eight per-client misses in the same cycle.
 
 
 Throttle and escalation
 =======================
 
 A miss is counted from edge 0, the clock edge at which ``now`` first exceeds a
-deadline.
+deadline. For a bound of 2 or more the entry is valid in the cycle after edge
+0 and late in it, so the per-client miss register in the tracker is set at edge
+1, and the client's ready flop is cleared at edge 2, in the same edge
+that sets the escalation flag and ``esc_miss``. A transfer can still complete
+at edge 2, and from edge 3 none is accepted. Shorter bounds pass before the
+entry is valid, so their miss comes later.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 54 36
+   :widths: 30 35 35
 
-   * - Edge
-     - Event
-     - Place
-   * - 0
-     - ``now`` becomes deadline + 1, so the entry is late in the next cycle
-     - Time base
+   * - Bound (cycles)
+     - Miss register set at edge
+     - Ready low from edge
+   * - 2 or more
+     - 1
+     - 2
    * - 1
-     - Per-client miss register set
-     - Tracker, middle of the strip
-   * - 2
-     - Escalation flag and ``esc_miss`` set, ready flop of the client's port
-       cleared
-     - Tracker and client slice
-   * - 3
-     - First edge at which no transfer is accepted
-     - Client port
+     - 2
+     - 3
+   * - 0
+     - 3
+     - 4
+
+Every case is within the specification's bound of 5 edges. The testbench
+measures 4 (``throttle_cycles`` in ``test=throttle``, from a bound of 0).
 
 The port stays throttled while the miss register or the escalation flag is
 set. The flag is sticky and is cleared by writing ``ESC_CLEAR``. If a late
@@ -321,14 +335,15 @@ A completion with ``cpl_error`` sets the entry's error bit. A completion whose
 tag matches no valid entry (a duplicate, or one issued before a reset) is
 dropped and sets the unknown-tag fault.
 
-After the capture of a last completion in cycle *k*, the completion unit reads
-the client's context in cycle *k* + 1, checks its parity and forms the status
-in cycle *k* + 2, and the client sees ``cli_cpl_valid`` in cycle *k* + 4. The
-status priority is ADDRESS ERROR, then DATA ERROR, then LATE, then OK. The same
-register that returns the completion also frees the context slot, and one stage
-later ``{client, write, latency}`` goes to the statistics. A parity error gives
-DATA ERROR and a fault, and the request is not binned, because its stamp cannot
-be trusted.
+A last completion presented in cycle *k* is reduced to hit, late and error
+inside the tracker in cycle *k* + 1. The completion unit gets the release
+record and reads the client's context in cycle *k* + 2, checks its parity and
+forms the status in cycle *k* + 3, and returns it and frees the context slot
+from one register in cycle *k* + 4. The client sees ``cli_cpl_valid`` in cycle
+*k* + 5, when ``{client, write, latency}`` also goes to the statistics. The
+status priority is ADDRESS ERROR, then DATA ERROR, then LATE, then OK. A
+parity error gives DATA ERROR and a fault, and the request is not binned,
+because its stamp cannot be trusted.
 
 Address errors come straight from the atomizers. The completion unit takes them
 round-robin in cycles when no pin completion is in its context stage, returns
@@ -363,8 +378,10 @@ An APB histogram read takes the RAM ahead of the next job and waits at most
 one cycle. It returns the RAM word plus the pending bit plus two for each job
 of that bin still in the queue, saturated, which is exactly the number of
 updates that had passed the pending stage. Reads are therefore exact and never
-go backwards. The plan had kept every fourth RAM cycle for APB. Giving the read
-priority instead keeps the engine at full speed whenever no read waits.
+go backwards. The reviewed plan kept every fourth RAM cycle for APB instead.
+Giving the read priority keeps the engine at full speed whenever no read waits,
+and even at the bridge's fastest rate of one access every 48 ``clk`` cycles the
+reads take only one RAM cycle in 48 (*Daly-DMC design review*, DR-14).
 
 When an update needs a job and the queue is full, the update is lost, the
 pending bit stays set and ``esc_fault`` is raised with the statistics overflow
@@ -443,9 +460,11 @@ A reset of the ``clk`` domain alone clears all traffic, tracker entries,
 configuration registers, escalation flags and histograms. While it is held, no
 port is ready, completions are dropped, ``esc_miss`` and ``esc_fault`` are low,
 and the APB bridge, which keeps running, completes every access at once with
-``apb_pslverr`` and no effect. The bridge keeps its link to the ``clk`` side
-down until 64 cycles after the synchronized release, which is long enough for
-it to see even the shortest reset pulse. The drain time then keeps the ports
+``apb_pslverr`` and no effect. The ``clk`` side reports itself up to the bridge
+only 64 cycles after the synchronized release, which is long enough for the
+bridge to see even the shortest reset pulse. With the synchronizer delay on
+top, an access that starts within 80 cycles of the release of ``rst_n`` can
+still be refused. The drain time then keeps the ports
 not ready and drops completions until 1024 cycles (1.28 us) after the release.
 The data path returns every completion within 512 cycles of its column command,
 so no completion issued before the reset can complete a new request that reuses
@@ -467,8 +486,18 @@ enabled, so that shifting cannot write them.
 
 Scan uses eight chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 7
 the ``clk`` flops, so that no chain crosses a clock domain. Every flop is
-swapped for its scan twin after synthesis, and the chains are stitched in
-placement order. No chain ends on the first stage of a synchronizer.
+swapped for its scan twin during placement, and a stage of its own
+(``make scan``, run outside CI) stitches the chains in placement order. In the
+48-entry placement chain 0 holds 86 flops and chains 1 to 7 about 1,155 each.
+Chains 1 to 7 each take one of seven horizontal bands of the core and run east
+through its lower half and back west through its upper half, because every
+scan pin is on the west edge. No chain ends on the first stage of a
+synchronizer.
+
+The ASAP7 scan flop (``SDFH``) has only an inverted output, so every stage
+inverts and a chain of odd length inverts from end to end. A shift simulation
+must expect ``scan_out`` to be ``scan_in`` delayed by the chain length, and
+inverted when the length is odd.
 
 
 Ports
@@ -511,11 +540,11 @@ port, register and transfer rule is listed in *Daly-DMC interface*.
 Floorplan
 =========
 
-The block is a strip of about 253 um by 65 um of core, between the SoC
+The block is a strip with a core of 273.3 um by 68.0 um, between the SoC
 interconnect on the north and the channel's PHY and data path on the south. The
 outline is computed from the synthesized area (see `Sizes and margins`_), and
-it is fixed at RTL freeze. A margin of 2.16 um separates the core from the die
-edge.
+it will be fixed at RTL freeze, which has not been declared yet. A margin of
+2.16 um separates the core from the die edge.
 
 - **East zone.** The eastern 40 um hold no client logic. Both ``hist_ram``
   macros sit there flush with the south core edge, 8 um clear of the east
@@ -524,7 +553,7 @@ edge.
   bridge, ``cfg_regs`` and the escalation flops lie above the macros, next to
   the east pins.
 - **North band.** The rest of the strip holds eight client slices of
-  equal width (about 26.6 um), client 0 at the west end, each under its own
+  equal width (29.2 um), client 0 at the west end, each under its own
   pins. A slice holds the port registers, the atomizer and the slot free list.
   Its ``ctx_ram`` is centred in the slice, flush with the north core edge.
 - **Middle.** The latency tracker and the time base sit at the middle of the
@@ -564,8 +593,10 @@ Physical rules
 - The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every
   output with 4 fF.
 - The SRAM macros come with a typical timing view only. Their arcs carry a
-  derate of 10% on top of the 5% OCV, and figures that rest on them are
+  derate of 10% instead of the 5% OCV, and figures that rest on them are
   estimates.
+- The design is flat, a single level with no hardened partition, so there is
+  no timing across a hierarchy to check.
 
 
 Restricted kit
@@ -587,10 +618,24 @@ stages, each of which saves a database.
 Model checking
 ==============
 
-The bank command protocol of the command generator is model-checked in Murphi
-before its RTL, at the smallest size at which commands to different banks
-collide. The model, what it leaves out and what it found are described in the
-back-end part.
+The bank command protocol of the command generator and the pipeline from the
+arbiter to DFI were model-checked in Murphi before their RTL, at the smallest
+size at which commands to different banks collide. The models, what they leave
+out and what their writer had to decide are described in *Daly-DMC command
+generator*. They found three faults in the first draft of the rules, and each
+became a test:
+
+- A counter loaded and decremented in the same cycle reached zero one cycle
+  early, which let an activate in one cycle inside tRPab. Counters now load
+  the programmed value minus one.
+- PREab could issue in the cycle in which a closing bank starts its
+  auto-precharge. PREab now waits until every bank is idle.
+- A refresh that started in the first cycle of ``refresh_pending`` let a grant
+  from that cycle into the queue behind it. The refresh sequence now starts
+  only after ``refresh_pending`` has been high for a cycle.
+
+The testbench later found that tRFCab did not guard the next PREab and REFab.
+That fault and the rows above are kept in *Daly-DMC design review*.
 
 
 Sizes and margins
@@ -599,8 +644,11 @@ Sizes and margins
 Outline
 -------
 
-The macros are fixed by the kit, and the standard-cell area is the plan's
-estimate of 50,000 cells at a mean of 0.14 um².
+The macros are fixed by the kit. The standard-cell area was first estimated at
+50,000 cells with a mean of 0.14 um², and is now taken from the synthesis at
+``TRACKER_DEPTH`` = 48. The synthesis report gives 9,499 um² with the macros,
+from the Liberty areas. The floorplan script sums the footprints of the same
+netlist, which come to 2% more, and sizes the core from that.
 
 .. list-table::
    :header-rows: 1
@@ -618,37 +666,36 @@ estimate of 50,000 cells at a mean of 0.14 um².
      - 2
      - 8.36 x 42.00
      - 702
-   * - Standard cells, estimate
+   * - Standard cells, first estimate
      - 50,000
      -
      - 7,000
-   * - Total placed, estimate
+   * - Standard cells, synthesized (Liberty area)
+     - 65,054
      -
+     - 7,980
+   * - Standard cells, synthesized (footprints)
+     - 65,054
      -
-     - 8,519
-   * - Core at 52% utilization, estimate
+     - 8,152
+   * - Core at 52.0% of cells and macros
      -
+     - 273.348 x 68.040
+     - 18,599
+   * - Placed, with repair buffers and macros (57.6%)
+     - 66,853
      -
-     - 16,383
-   * - Standard cells, measured after first synthesis
-     -
-     -
-     - to be filled
-   * - Core at 52% utilization, measured
-     -
-     -
-     - to be filled
+     - 10,710
 
-The floorplan script derives the outline from the synthesized area. The core
-height is the height of a 4:1 strip rounded up to a whole number of 4.32 um
-steps (16 rows of 0.27 um, or 90 M4 tracks), so that row pairs stay whole and a
-macro flush with either edge has its pins on track. The width is the area over
-the height, rounded up to whole sites of 0.054 um. With the estimate,
-sqrt(16,383 / 4) = 64.0 um rounds up to 15 steps, or 64.8 um, and the width is
-252.9 um, so the core is 252.9 um by 64.8 um (3.9:1) and the die 257.2 um by
-69.1 um. The histogram macros then leave 22.8 um above them for the APB and
-escalation logic. The first synthesis replaces the estimate, and the outline is
-fixed from it at RTL freeze.
+The core height is the height of a 4:1 strip of that area rounded to whole row
+pairs of 0.54 um, so that the followpin straps stay symmetric. The width is the
+area over the height, rounded up to whole sites of 0.054 um. Here
+sqrt(18,599 / 4) = 68.19 um rounds to 126 row pairs, or 68.04 um, and the width
+is 273.348 um (4.02:1). With the margin the die is 277.668 um by 72.360 um. The
+histogram macros leave 26.0 um above them for the APB and escalation logic.
+Placement adds scan flops and repair buffers and brings the utilization to
+57.6%. The outline will be fixed at RTL freeze, which has not been declared
+yet.
 
 Pins per edge
 -------------
@@ -663,7 +710,6 @@ escalation pins, 92 in all, and the west edge holds the 17 scan pins.
 
 The north and south edges take pins on vertical M5 and the east and west edges
 on horizontal M4. The ASAP7 technology LEF gives both layers a pitch of 48 nm.
-The table uses the estimated outline.
 
 .. list-table::
    :header-rows: 1
@@ -679,56 +725,59 @@ The table uses the estimated outline.
    * - One client slice
      - 83
      - M5
-     - 26.6
-     - 554
-     - 15%
+     - 29.2
+     - 607
+     - 14%
      - 15.9
    * - North edge
      - 664
      - M5
-     - 252.9
-     - 5,268
-     - 13%
+     - 273.3
+     - 5,694
+     - 12%
      - 127.5
    * - DFI, one slice
      - 25
      - M5
-     - 24.6
-     - 512
-     - 5%
+     - 27.2
+     - 566
+     - 4%
      - 4.8
    * - East edge
      - 92
      - M4
-     - 64.8
-     - 1,350
-     - 7%
+     - 68.0
+     - 1,417
+     - 6%
      - 17.7
    * - West edge
      - 17
      - M4
-     - 64.8
-     - 1,350
+     - 68.0
+     - 1,417
      - 1%
      - 3.3
 
 Even with a pin only on every fourth track, a client's 83 pins take 15.9 um of
-its 26.6 um slice. One layer per edge is enough, and M7 is not needed for pins.
+its 29.2 um slice. One layer per edge is enough, and M7 is not needed for pins.
 
 Throttle path
 -------------
 
-The throttle takes two register stages from edge 0, so the first edge at which
-the port refuses a transfer is edge 3, against the specification's bound of 5.
-That leaves two cycles of margin. The first cycle is spent inside the tracker
-on the compare of every entry and the reduction to eight misses. The second
-carries the miss from the middle of the strip to the ready flop in the client
-port. The farthest port belongs to client 0, whose slice centre lies 93 um
-west of the tracker and about 20 um north of it, so the wire is about 115 um
-long. On M6, with the platform's 11.9 ohm/um and 0.18 fF/um, that is 1.4 kohm
-and 20 fF, a wire delay of 10 to 14 ps. With a driver and a repeater, the
-transport takes a small part of the 1.25 ns cycle, so it needs no pipelining,
-and the two spare cycles stay as margin.
+For a bound of 2 or more the throttle takes two register stages from edge 0,
+so ready is low from edge 2, three edges inside the specification's bound of 5.
+The first cycle is spent inside the tracker on the compare of every entry and
+the reduction to eight misses. The second carries the miss from the middle of
+the strip to the ready flop in the client port. Bounds of 1 and 0 add one and
+two edges before the entry is valid, so a bound of 0 leaves one edge of margin.
+
+The farthest port belongs to client 0, whose slice centre lies 102 um west of
+the tracker and about 20 um north of it, so the wire is about 122 um long. On
+M6, with the platform's 11.9 ohm/um and 0.18 fF/um, that is 1.45 kohm and
+22 fF, or about 12 ps of wire delay. In the 48-entry placement the admission
+path from client 0's port to the tracker, which covers the same distance the
+other way, spends about 130 ps in wire and repeaters. The transport therefore
+takes about a tenth of the 1.25 ns cycle and needs no pipelining.
 
 Tracker depth
 -------------
@@ -738,15 +787,17 @@ time each one spends in the block. An entry is valid from admission to the
 capture of the last completion, a round trip *W*. At the channel's full rate of
 0.5 atoms per cycle, requests of *n* atoms arrive at 0.5/*n* per cycle, so the
 tracker needs 0.5 *W*/*n* valid entries to keep the channel full. On top of
-those, each active port holds up to two entries ahead of need, 16 in all.
+those, each active port holds up to two entries ahead of need, 16 in all, and
+valid and held entries together never exceed the depth. At a depth of 48 at
+least 32 entries are therefore left for valid ones.
 
-*W* has three parts. From acceptance to the first column command takes about 25
-cycles: two to reach the skid buffer output, about six through the atomizer and
-the arbiter, and about 17 in the command generator (ACT-1 to ACT-2, then tRCD
-of 15). The run itself adds 14 cycles from its first to its last column
-command for eight atoms. The data path adds its latency from the column
-command to the completion, which is at most 512 cycles and 32 cycles in the
-testbench.
+*W* has three parts. From acceptance to the first column command takes 27
+cycles on an idle block (``test=deadline``): the skid buffer, the admission and
+deadline stages, the atomizer and the arbiter, then ACT-1, ACT-2 and tRCD of 15
+in the command generator. The run itself adds 14 cycles from its first to its
+last column command for eight atoms. The data path adds its latency from the
+column command to the completion, which is at most 512 cycles. The table takes
+32 cycles as an example of a fast data path.
 
 .. list-table::
    :header-rows: 1
@@ -761,46 +812,85 @@ testbench.
    * - Eight atoms, data path 32 cycles
      - 8
      - 1/16
-     - 71
+     - 73
      - 5
      - 21
    * - Eight atoms, data path 512 cycles
      - 8
      - 1/16
-     - 551
+     - 553
      - 35
      - 51
-   * - One atom, activate-limited, data path 32 cycles
+   * - One atom at the 250 ceiling, data path 32 cycles
      - 1
      - 1/4
-     - 57
+     - 59
      - 15
      - 31
-   * - One atom, activate-limited, data path 512 cycles
+   * - One atom at the 250 ceiling, data path 512 cycles
      - 1
      - 1/4
-     - 537
+     - 539
      - 135
      - 151
 
-With requests of eight atoms, 48 entries leave 32 valid entries after the held
-ones, which keep the channel full for any round trip up to 32 x 16 = 512
-cycles, that is a data path latency up to about 470 cycles. A data path at the
-full 512-cycle limit needs 51 entries, which the planned 64 cover. Single-atom
-traffic is limited to one atom every four cycles by tRRD and tFAW, and needs
-0.25 *W* valid entries. With a data path near 32 cycles that is 15, well within
-48. Only a slow data path makes single-atom traffic tracker-bound, at about
-32/*W* requests per cycle for a depth of 48.
+With requests of eight atoms, the 32 valid entries keep the channel full for
+any round trip up to 32 x 16 = 512 cycles, that is for a data path latency up
+to about 470 cycles. A data path at the full 512-cycle limit would need 51
+entries, and 48 then carry about 460 atoms per 1,000 cycles (32 requests of
+eight atoms per 553 cycles). The channel is therefore full at a depth of 48
+only while the data path answers within about 470 cycles. Single-atom traffic
+needs 0.25 *W* valid entries at its ceiling, which is 15 for a data path near
+32 cycles. It reaches 93 atoms per 1,000 cycles in ``test=single_atom``, well
+below that ceiling (see `Pattern arithmetic`_), so it needs fewer still. Only
+a slow data path makes single-atom traffic tracker-bound, at about 32/*W*
+requests per cycle.
 
 Pattern arithmetic
 ------------------
 
-The rates are derived in *Daly-DMC command generator*. A run of eight
-same-direction atoms takes 16 cycles, which is 500 atoms per 1,000 cycles.
-Traffic that needs an activate for every atom reaches 250. With clients 0 to 3
-reading and 4 to 7 writing, served in turn, turnaround brings the rate to 408,
-and to 262 if the direction changes after every run. A 1,000-cycle window that
-holds an all-bank refresh carries about 366 atoms of reads or 350 of writes,
-and the long-run read rate at the normal refresh interval is about 457. These
-turnaround and refresh costs, and the wait for a bank pair that an earlier run
-still holds, enter every client's worst-case bound.
+The rates are derived in *Daly-DMC command generator*, and the testbench
+measures them with the LPDDR5-6400 timings programmed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Traffic
+     - Derived
+     - Measured
+     - Run and figure
+   * - Eight-atom runs, same direction, no refresh in the window
+     - 500
+     - 500
+     - ``test=workload``, ``atoms_per_kcycle``
+   * - The same, averaged over 4,000 cycles with one all-bank refresh
+     - 467 (reads)
+     - 466
+     - ``test=workload``, ``refresh_atoms_per_kcycle``
+   * - Clients 0 to 3 reading and 4 to 7 writing, eight-atom runs
+     - 408 at best
+     - 385
+     - ``test=mixed``, ``mixed_atoms_per_kcycle``
+   * - Single atoms
+     - 250 ceiling
+     - 93
+     - ``test=single_atom``, ``single_atom_per_kcycle``
+
+Rates are atoms per 1,000 cycles. A run of eight same-direction atoms takes 16
+cycles, which is the full rate of 500. Traffic that needs an activate for
+every atom is held to 250 by tRRD and tFAW. Turnaround brings mixed traffic to
+408 when the clients are served in turn, and to 262 if the direction changes
+after every run. The mixed run programs credits of 24 per client, so it stays
+below the best case. A 1,000-cycle window that holds an all-bank refresh
+carries about 366 atoms of reads or 350 of writes. A refresh costs about 266
+cycles of read traffic, so a 4,000-cycle window with one refresh averages about
+467, and the long-run read rate at the normal interval of 3,124 cycles is about
+457.
+
+Single atoms reach only 93. The run queue is served in order, so a run whose
+bank is still in tRC or tRP holds back every run behind it, even when those
+could use other banks. This is a limitation of the in-order queue, and no fix
+is planned (*Daly-DMC design review*, DR-19). These turnaround and refresh
+costs, and the wait for a bank pair that an earlier run still holds, enter
+every client's worst-case bound.
