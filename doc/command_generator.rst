@@ -260,7 +260,7 @@ n    Name      Value  Rule                                Source
 11   T_RDPRE   8      Read to precharge start, same bank  2 + tRTP 7.5 ns
 12   T_WRPRE   40     Write to precharge start, same      WL + 2 + tWR 34 ns + 1
                       bank
-13   T_RFCAB   224    REFab to ACT-1                      tRFCab 280 ns
+13   T_RFCAB   224    REFab to ACT-1, PREab or REFab      tRFCab 280 ns
 ===  ========  =====  ==================================  ==============================
 
 The write-to-read rule uses the long tWTR for both bank-group cases. The read
@@ -285,7 +285,7 @@ Counter                    Loaded with                            Guards
 ``ccd_l[g]`` (4)           T_CCD_L at RD16 and WR16 to group g    RD16 and WR16 to ``g``
 ``read_wait``              T_WTR at WR16                          RD16
 ``write_wait``             T_RTW at RD16                          WR16
-``refresh_wait``           T_RFCAB at REFab                       ACT-1
+``refresh_wait``           T_RFCAB at REFab                       ACT-1, PREab and REFab
 =========================  =====================================  ========================
 
 Each bank also has a state: idle, activating (ACT-1 issued), open (ACT-2
@@ -297,10 +297,10 @@ issued) or closing (auto-precharge issued). The commands wait as follows:
   which ``pre[b]`` is zero. The device applies the same rule to an
   auto-precharge, so the counters and the device agree on when the bank is
   closed.
-- PREab needs every bank idle. A closing bank whose ``pre[b]`` has just reached
-  zero is still closing in that cycle, so PREab never meets an auto-precharge
-  that starts in the same cycle.
-- REFab needs every bank idle with ``act[b]`` zero.
+- PREab needs every bank idle and ``refresh_wait`` zero. A closing bank whose
+  ``pre[b]`` has just reached zero is still closing in that cycle, so PREab
+  never meets an auto-precharge that starts in the same cycle.
+- REFab needs every bank idle with ``act[b]`` zero, and ``refresh_wait`` zero.
 
 A command is decided in one cycle and appears on DFI in the next, so the rules
 hold between the DFI cycles exactly as they hold between the decisions.
@@ -379,6 +379,13 @@ Other traffic
   runs falls well below 250. Under the equal-share credits, whose rates add up
   to twice the single-atom capacity, the highest-priority clients take most
   grants in turn, so their own addresses decide the rate.
+
+  This is a known limitation of the in-order queue. The testbench's
+  single-atom run (rate 16 for every client, client ``c``'s ``i``-th atom at
+  atom address ``64*i + 8*c + (i mod 2)``) measures 93 atoms per 1,000 cycles.
+  The rate is lost where a run waits for a bank that is still in tRC or tRP
+  from an earlier atom, because every run behind it in the queue waits with it,
+  even when its own bank is free.
 - **Mixed directions.** A change from read to write costs 10 cycles beyond the
   normal two (T_RTW 12) and a change from write to read 19 (T_WTR 21). With
   clients 0 to 3 reading and 4 to 7 writing, served in turn, every eight runs
@@ -411,6 +418,14 @@ and the run queue is empty. The sequence is the
 refresh pattern: PREab, then REFab, then the wait before the next ACT-1.
 ``refresh_pending`` is cleared in the cycle that REFab is issued, so the arbiter
 can queue new runs during tRFCab.
+
+The timer keeps counting through the sequence, so a refresh that was held up
+by a long queue drain can be followed by the next expiry while tRFCab is still
+running. With an interval of 400 cycles, for example, a REFab that comes 300
+cycles after its expiry is followed by the next expiry only 100 cycles later,
+well inside tRFCab (224 cycles). The next PREab then waits for
+``refresh_wait`` like any activate. The refresh pattern's own delays do not
+cover this case, because they count from the start of the sequence.
 
 REFRESH_INTERVAL (``0x014``, bits ``[15:0]``, reset 3124) can be written at any
 time. The write goes to a shadow register, which becomes the active interval
@@ -463,8 +478,8 @@ the counters gives a counterexample.
 =================  ==========  =========  ==========
 Model              States      Time       Result
 =================  ==========  =========  ==========
-bank_protocol.m    1,521,144   81 s       No error
-cmd_pipeline.m     7,127,721   202 s      No error
+bank_protocol.m    1,521,108   62 s       No error
+cmd_pipeline.m     7,127,721   195 s      No error
 =================  ==========  =========  ==========
 
 Times are for one thread. The models found two faults in the first draft of
@@ -483,3 +498,18 @@ pick in the first cycle of ``refresh_pending`` presents its grant one cycle
 later, so the sequence may only start once ``refresh_pending`` was already
 high in the cycle before. Starting one cycle earlier lets that grant into the
 queue behind the running refresh (counterexample in 1,172 states).
+
+Both models missed a fault that the testbench later found. With a short
+refresh interval, a refresh held up by a long queue drain was followed by the
+next expiry inside tRFCab, and PREab and REFab came 104 and 134 cycles after
+the previous REFab (T_RFCAB 224). The counters let ``refresh_wait`` guard
+ACT-1 only, and the device model in ``bank_protocol.m`` checked tRFCab only
+at ACT-1 as well, so the model shared the mistake and accepted the sequence.
+``cmd_pipeline.m`` checks ownership and order but no device timing, and its
+T_RFCAB of 2 cycles runs out before the quickest restart of the sequence
+anyway. The device model now checks tRFCab at PREab and REFab too, and the
+counters guard both with ``refresh_wait``. With the old guards the model
+fails in 19 states on "PREab inside tRFCab" (REFab, then PREab two cycles
+later), and with the PREab guard alone it fails in 19 states on "REFab inside
+tRFCab". The table above is for the new rule. ``cmd_pipeline.m`` has the same
+guards, so it follows the RTL, and its state count did not change.

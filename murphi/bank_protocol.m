@@ -132,7 +132,7 @@ end;
 
 function preab_allowed(): boolean;
 begin
-  if phase != 1 | act2_due then
+  if phase != 1 | act2_due | refresh_wait != 0 then
     return false;
   end;
   -- a closing bank whose precharge starts in this cycle still counts as busy
@@ -146,7 +146,7 @@ end;
 
 function refab_allowed(): boolean;
 begin
-  if phase != 1 | act2_due then
+  if phase != 1 | act2_due | refresh_wait != 0 then
     return false;
   end;
   for b: bank_t do
@@ -290,6 +290,7 @@ begin
     end;
     device_state[b] := D_IDLE;
   end;
+  assert since_refab >= T_RFCAB "PREab inside tRFCab";
   since_preab := 0;
 end;
 
@@ -303,6 +304,7 @@ begin
     device_state[b] := D_IDLE;
   end;
   assert since_preab >= T_RPAB "REFab before tRPab";
+  assert since_refab >= T_RFCAB "REFab inside tRFCab";
   since_refab := 0;
 end;
 

@@ -266,7 +266,7 @@ begin
       return false;
     end;
   end;
-  return refresh_since >= REFRESH_REFAB;
+  return refresh_wait = 0 & refresh_since >= REFRESH_REFAB;
 end;
 
 -- command effects
@@ -409,7 +409,7 @@ begin
   issued := true;
   if phase = 1 & act2_due then
     issue_act2();
-  elsif phase = 1 & refresh_state = WAIT_PREAB & all_banks_idle() & refresh_since >= REFRESH_PREAB then
+  elsif phase = 1 & refresh_state = WAIT_PREAB & all_banks_idle() & refresh_wait = 0 & refresh_since >= REFRESH_PREAB then
     for b: bank_t do
       act_wait[b] := at_least(act_wait[b], T_RPAB);
     end;

@@ -493,6 +493,8 @@ module cmd_gen (
   assign start_refresh = pending & pending_before & (refresh_state == REFRESH_NONE)
                        & (fill == 3'd0) & ~grant_valid & ~act2_due;
 
+  // rfc_zero holds PREab and REFab as well as ACT-1, because an interval
+  // shorter than a queue drain can start the next refresh inside tRFCab
   always @(*) begin
     issue_act1   = 1'b0;
     issue_act2   = 1'b0;
@@ -503,9 +505,9 @@ module cmd_gen (
       if (act2_due)
         issue_act2 = 1'b1;
       else if (refresh_state == REFRESH_PREAB)
-        issue_preab = all_idle & (refresh_since >= refresh_delay[0]);
+        issue_preab = all_idle & rfc_zero & (refresh_since >= refresh_delay[0]);
       else if (refresh_state == REFRESH_REFAB)
-        issue_refab = all_act_ok & (refresh_since >= refresh_delay[1]);
+        issue_refab = all_act_ok & rfc_zero & (refresh_since >= refresh_delay[1]);
       else
         issue_act1 = act1_allowed;
     end else begin
