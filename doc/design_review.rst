@@ -222,7 +222,8 @@ made on a netlist yet.
      - High
      - tRFCab guards PREab and REFab as well as ACT-1.
      - ``test=cmdgen``
-     - Open, fix in progress. ``test=cmdgen`` fails on this fault only
+     - Fixed. ``test=cmdgen`` passes, and the bank protocol model now finds
+       the old rule in 19 states
    * - DR-18
      - A stray completion whose tag names a request with an address error,
        before that request's error completion, releases its entry and frees
