@@ -18,7 +18,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export FLOW_HOME NUM_CORES
 
-.PHONY: all kit synth floorplan grid place place-global scan cts picture check-floorplan slvt model \
+.PHONY: all kit synth floorplan grid place place-global scan cts global-route picture check-floorplan slvt model \
         signoff-ci signoff clean FORCE
 all: place
 
@@ -51,6 +51,8 @@ $(BUILD)/hash/place: flow/place.tcl flow/scan_swap.tcl flow/common.tcl constrain
 $(BUILD)/hash/scan: flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/cts: flow/cts.tcl flow/common.tcl constraints/func.sdc FORCE
+	$(content_hash)
+$(BUILD)/hash/global-route: flow/global_route.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 
 # restricted kit
@@ -102,7 +104,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_1_global_place.odb
 	$(STAGE_ENV) PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/count_slvt.py $@
 
-# scan chains and clock tree, outside CI for now
+# scan chains, clock tree and global route, outside CI for now
 scan: $(BUILD)/4_scan.odb
 $(BUILD)/4_scan.odb: $(BUILD)/4_place.odb $(BUILD)/hash/scan
 	$(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/4_scan.log; test $${PIPESTATUS[0]} -eq 0
@@ -111,6 +113,11 @@ $(BUILD)/4_scan.odb: $(BUILD)/4_place.odb $(BUILD)/hash/scan
 cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_scan.odb $(BUILD)/hash/cts
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/count_slvt.py $@
+
+global-route: $(BUILD)/6_1_global_route.odb
+$(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb $(BUILD)/hash/global-route
+	$(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/6_1_global_route.log; test $${PIPESTATUS[0]} -eq 0
 	$(PYTHON) scripts/count_slvt.py $@
 
 # layout picture for the README
@@ -141,18 +148,18 @@ $(BUILD)/model/%.log: murphi/%.m
 # what CI runs on every landing
 SIGNOFF := signoff run signoff/daly_dmc.toml -D build=$(BUILD)
 signoff-ci: $(BUILD)/4_1_global_place.odb
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,mutants
 	$(SIGNOFF) --early $(BUILD)/4_1_global_place.odb
 	PLACED_ODB=$(abspath $(BUILD)/4_1_global_place.odb) $(OPENROAD) scripts/check_floorplan.tcl
 
-# The full run needs every stage to GDS. Until the clock tree, routing and
-# GDS stages exist it stops here rather than judge a partial layout.
-FINAL_STAGES := $(BUILD)/5_cts.odb $(BUILD)/6_route.odb $(BUILD)/6_final.gds
-signoff: place
+# The full run needs every stage to GDS. Until the routing and GDS stages
+# exist it stops after the clock tree rather than judge a partial layout.
+FINAL_STAGES := $(BUILD)/6_route.odb $(BUILD)/6_final.gds
+signoff: cts
 	@for stage in $(FINAL_STAGES); do \
 	    if [ ! -f $$stage ]; then echo "signoff: $$stage has no stage to build it yet" >&2; missing=1; fi; \
 	done; \
-	if [ -n "$$missing" ]; then echo "signoff: FAILED, the flow ends at placement" >&2; exit 1; fi
+	if [ -n "$$missing" ]; then echo "signoff: FAILED, the flow ends at the clock tree" >&2; exit 1; fi
 	$(SIGNOFF)
 
 clean:

@@ -1,4 +1,4 @@
-# Clock tree: BUFx12f tree on M5 estimates, SRAM clocks on the register tree, repair at SS and FF
+# Clock tree: BUFx12f tree on M5 estimates, SRAM clocks at the clock-gate level, repair at SS and FF
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -14,8 +14,9 @@ read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 
 # SRAM clocks off the tree
-# Left on, the tree builder puts the ten macros on a tree of their own and
-# clocks them well ahead of the flops, so they join the register tree after.
+# Left on, the macros join the clock gates on the first-level tree, and the
+# latency balancer then delays them to the flops' latency, which costs hold
+# at their inputs. They are connected by hand after the tree is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -31,9 +32,11 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 
-# SRAM clocks onto the nearest ungated leaf of the clk tree
-# A leaf is a tree buffer that drives flops and reaches the clk port through
-# tree buffers alone, so no clock gate sits between it and the port.
+# SRAM clocks onto the nearest leaf of the clock-gate level
+# The macros need 50 ps of hold, so they take their clock from a leaf that
+# feeds the clock gates, 30 to 60 ps ahead of the flops that launch their
+# inputs. A leaf is a tree buffer that drives ICG clock pins and reaches the
+# clk port through tree buffers alone.
 proc ungated_clk {inst} {
     while {$inst ne "NULL"} {
         set net [[$inst findITerm A] getNet]
@@ -54,20 +57,28 @@ set leaves {}
 foreach inst [$block getInsts] {
     if {![string match "clkbuf*" [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    set drives_flops 0
+    set drives_gates 0
     foreach iterm [$output getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
-            set drives_flops 1
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gates 1
             break
         }
     }
-    if {$drives_flops && [ungated_clk $inst]} {
+    if {$drives_gates && [ungated_clk $inst]} {
         lappend leaves [list $inst $output]
     }
 }
-puts "cts: [llength $leaves] ungated clk leaves for [llength $macro_clocks] SRAM clock pins"
+puts "cts: [llength $leaves] clock-gate leaves for [llength $macro_clocks] SRAM clock pins"
+
+# Each macro gets a buffer beside its leaf, so that the long wire to the
+# macro does not slow the clock gates on the same leaf.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macros {}
 foreach iterm $macro_clocks {
-    set box [[$iterm getInst] getBBox]
+    dict lappend macros [$iterm getInst] $iterm
+}
+dict for {macro pins} $macros {
+    set box [$macro getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -77,11 +88,22 @@ foreach iterm $macro_clocks {
         lassign [$inst getLocation] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    lassign $best leaf_inst leaf_net
+    set name "clkbuf_macro_[string map {\\ {} [ _ ] _ . _ / _} [$macro getName]]"
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation {*}[$leaf_inst getLocation]
+    $buffer setPlacementStatus PLACED
 }
 detailed_placement
 
@@ -99,6 +121,14 @@ report_worst_slack -min
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
+
+# Legalizing the hold buffers moves cells on the tracker's allocation paths,
+# so setup is repaired once more after it. Slew is repaired first, because
+# one long net in the completion unit ended the stage over its limit.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -112,3 +142,12 @@ report_checks -path_delay min -group_path_count 5 -format end -corner fast
 report_design_area
 
 write_db $build/5_cts.odb
+
+# shift mode on the same tree
+read_sdc $project/constraints/shift.sdc
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 5 -format end -corner fast

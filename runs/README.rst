@@ -3,12 +3,13 @@ Flow runs
 =========
 
 Every run below went through the project's own stages at the slow corner
-(SS, 0.63 V, 100 C) with the functional constraints, 5% OCV and ideal clocks.
-The flow ends at detailed placement so far, so no run has a global route or a
-GDS yet, and overflow and DRC are not measured. Hold is reported but not yet
-repaired, because hold repair comes with the clock tree. Cells are placed
-standard cells without taps and endcaps. Area is the placed design area with
-the ten macros, and the percentage is that area over the core.
+(SS, 0.63 V, 100 C) with the functional constraints and 5% OCV. Runs that end
+at detailed placement have ideal clocks, and their hold is reported but not
+repaired. Clock-tree runs have propagated clocks, and their hold is repaired
+and reported at SS and FF. No run has a GDS yet, so DRC is not measured.
+Cells are placed standard cells without taps and endcaps. Area is the placed
+design area with the ten macros, and the percentage is that area over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,33 @@ the ten macros, and the percentage is that area over the core.
      - no GDS
      - 10,710 (58%)
      - 66,853
+   * - `tRFCab refresh hold fix <07_refresh_fix.rst>`_
+     - Detailed placement
+     - +4.80
+     - 0
+     - -6.18
+     - not routed
+     - no GDS
+     - 10,636 (58%)
+     - 66,353
+   * - `Clock tree, SRAM clocks at gate level <08_clock_tree.rst>`_
+     - Clock tree
+     - +1.47
+     - 0
+     - +4.74
+     - not routed
+     - no GDS
+     - 11,356 (61%)
+     - 73,398
+   * - `First global route <09_global_route.rst>`_
+     - Global route, not finished
+     - not timed
+     - not timed
+     - not timed
+     - left after 50 extra iterations, not reported
+     - no GDS
+     - 11,356 (61%)
+     - 73,396
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its
