@@ -91,9 +91,12 @@ $(BUILD)/1_synth.v: $(KIT)/config.mk $(BUILD)/hash/rtl $(BUILD)/hash/synth
 # layout stages, each saving its database
 # The detailed router does not converge on this floorplan yet (run 11), so
 # its iterations are bounded. The number is the last iteration, counted
-# from 0, so the detailed-route stage runs two and the ECO one.
+# from 0, so each routing stage runs two. The routing stages may take more
+# threads than the others, since they take most of the time.
 DROUTE_END_ITER ?= 1
-ECO_DROUTE_END_ITER ?= 0
+ECO_DROUTE_END_ITER ?= 1
+ROUTE_CORES ?= $(NUM_CORES)
+ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 STAGE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT)) \
              DONT_USE="$(DONT_USE)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
              ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
@@ -141,13 +144,13 @@ $(BUILD)/6_1_global_route.odb: $(BUILD)/5_cts.odb $(BUILD)/hash/global-route
 
 detail-route: $(BUILD)/6_2_detail_route.odb
 $(BUILD)/6_2_detail_route.odb: $(BUILD)/6_1_global_route.odb $(BUILD)/hash/detail-route
-	$(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log; \
+	$(STAGE_ENV) $(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/6_2_detail_route.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 
 eco: $(BUILD)/6_3_eco.odb
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_detail_route.odb $(BUILD)/hash/eco
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log; \
+	$(STAGE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 

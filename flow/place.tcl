@@ -72,6 +72,11 @@ if {$::env(PLACE_STEP) eq "global"} {
 # the root net's slew comes from the port's driving cell.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# port buffers
+# Sign-off wants a buffer at every port that switches. The scan ports are
+# tied or open until the chains are stitched, which buffers them then.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 

@@ -150,6 +150,14 @@ close $report
 set_project_rc
 read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
+
+# port buffers of the chains
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]]
+    }
+}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
