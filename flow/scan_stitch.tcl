@@ -152,9 +152,27 @@ read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 
 # port buffers of the chains
+# Placement buffered every other port. Each buffer goes at the core edge
+# beside its pin, and the legalization below moves it onto a row.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core_left [[$block getCoreArea] xMin]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]]
+    foreach {kind input} {scan_in 1 scan_out 0} {
+        set bterm [$block findBTerm "$kind\[$chain\]"]
+        set inner [$bterm getNet]
+        set outer [odb::dbNet_create $block "${kind}_${chain}_port"]
+        $bterm disconnect
+        $bterm connect $outer
+        set buffer [odb::dbInst_create $block $port_buffer "${kind}_${chain}_port_buffer"]
+        if {$input} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $outer
+        }
+        $buffer setLocation $core_left [[$bterm getBBox] yMin]
+        $buffer setPlacementStatus PLACED
     }
 }
 
