@@ -537,7 +537,12 @@ and escalation in the ``clk`` domain carry on unchanged.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
 analysis and both clocks run at 10 ns. Clock gates are instantiated in RTL
 through ``clock_gate`` (kit ``ICGx1``) with their test enable on ``scan_en``.
-While ``scan_en`` is 1, ``reset_sync`` holds its domain out of reset, so that
+Every SRAM clock pin has a gate of its own, opened only in a cycle that uses
+the port (read and write enables of a context RAM, the enable of a histogram
+RAM). The kit's macro views charge about 1.3 pJ at each clock edge, so a
+free-running clock would cost each context RAM over 4 mW whether it is used or
+not. The histogram RAM's gate has no test enable, since that RAM is idle in
+shift. While ``scan_en`` is 1, ``reset_sync`` holds its domain out of reset, so that
 shifting does not reset the logic behind it, and the histogram RAMs are not
 enabled, so that shifting cannot write them.
 

@@ -1,4 +1,4 @@
-# Clock tree: BUFx12f tree on M5 estimates, SRAM clocks at the clock-gate level, repair at SS and FF
+# Clock tree: BUFx12f tree on M5 estimates, SRAM clock gates at the clock-gate level, repair at SS and FF
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -16,14 +16,31 @@ set_dont_use $dont_use_cells
 # SRAM clocks off the tree
 # Left on, the macros join the clock gates on the first-level tree, and the
 # latency balancer then delays them to the flops' latency, which costs hold
-# at their inputs. They are connected by hand after the tree is built.
+# at their inputs. Each macro's clock comes from clock gates of its own,
+# whose clock pins are taken off the tree and connected by hand after it is
+# built. A macro clock pin without a gate is handled the same way.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend macro_clocks $iterm
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set gate "NULL"
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
+            lappend macro_clocks [list $inst $iterm]
             $iterm disconnect
+        } else {
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] ne "NULL"} {
+                lappend macro_clocks [list $inst $gate_clock]
+                lappend macro_gates [list $inst $gate $iterm]
+                $gate_clock disconnect
+            }
         }
     }
 }
@@ -68,14 +85,15 @@ foreach inst [$block getInsts] {
         lappend leaves [list $inst $output]
     }
 }
-puts "cts: [llength $leaves] clock-gate leaves for [llength $macro_clocks] SRAM clock pins"
+puts "cts: [llength $leaves] clock-gate leaves for [llength $macro_clocks] SRAM clock pins and gates"
 
 # Each macro gets a buffer beside its leaf, so that the long wire to the
 # macro does not slow the clock gates on the same leaf.
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macros {}
-foreach iterm $macro_clocks {
-    dict lappend macros [$iterm getInst] $iterm
+foreach entry $macro_clocks {
+    lassign $entry macro iterm
+    dict lappend macros $macro $iterm
 }
 dict for {macro pins} $macros {
     set box [$macro getBBox]
@@ -104,6 +122,29 @@ dict for {macro pins} $macros {
     }
     $buffer setLocation {*}[$leaf_inst getLocation]
     $buffer setPlacementStatus PLACED
+}
+
+# macro gates beside their pins
+# The placer leaves a macro's gate wherever its enable logic pulls it, up to
+# a macro's height from the clock pin, and an ICGx1 then drives that wire
+# and the 25 fF pin with about 400 ps of slew. Each gate moves out of the
+# macro's halo level with its pin and is upsized.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set halo_clearance [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+foreach entry $macro_gates {
+    lassign $entry macro gate pin
+    set macro_box [$macro getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {[$macro_box xMin] - $halo_clearance - [$gate_master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo_clearance}]
+    }
+    $gate swapMaster $gate_master
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
 }
 detailed_placement
 

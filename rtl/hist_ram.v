@@ -2,9 +2,7 @@
 
 module hist_ram (
   input         clk,
-  /* verilator lint_off UNUSEDSIGNAL */
   input         rst_n,
-  /* verilator lint_on UNUSEDSIGNAL */
   input         scan_en,
   input         ce,
   input         we,
@@ -18,12 +16,24 @@ module hist_ram (
 
   assign macro_ce = ce & ~scan_en;
 
+  // The clock runs only in a cycle that enables the macro, whose clock pin
+  // draws most of its power.
+  wire macro_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .reset_n     (rst_n),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
