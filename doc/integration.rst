@@ -174,7 +174,7 @@ Power and IR drop
 =================
 
 The block's ``VDD`` and ``VSS`` pins are its M9 straps, 1.6 um wide at a
-21.6 um pitch, where the chip grid must land. The block's own static IR drop,
+5.4 um pitch, where the chip grid must land. The block's own static IR drop,
 from those pins to every cell and macro pin, is held to the specification's
 2.5% of the supply per rail, at the power of the sustained workload. That
 figure is the block's alone. The drop of the chip grid down to the block's M9

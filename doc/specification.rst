@@ -646,9 +646,11 @@ Physical rules
 - Signals route on M1 to M7. M8 and M9 carry power only, and the ``VDD`` and
   ``VSS`` block pins are the M9 straps.
 - The power grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch,
-  M7 straps at 21.6 um, and M8 and M9 straps 1.6 um wide at 10.8 um and
-  21.6 um. Over every macro, M5 straps at a 1.6 um pitch pick up its M4 supply
-  rails and hand them to the M6 straps.
+  M7 straps at 21.6 um, and M8 and M9 straps 1.6 um wide at 5.4 um. Over every
+  macro, M5 straps at a 1.6 um pitch pick up its M4 supply rails and hand them
+  to the M6 straps. Each context macro also has two pairs of M7 straps over
+  it, which take its current straight up to M8 instead of along M6 to the
+  nearest core M7 strap.
 - Static IR drop must stay within 2.5% per rail, with 1.5 mW per
   ``fakeregfile_32x46`` and 3 mW per ``fakeram7_256x32`` at full load, or
   18 mW of macro power in all.

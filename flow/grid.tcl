@@ -19,8 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+
+# M8 and M9 carry no signals, so they are packed as tight as the wide-metal
+# spacing allows. The supply is fed at fixed points on every fourth M9 pair,
+# so the M9 offset and width must keep a strap over each of them.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,14 +35,26 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macro grid
-# The SRAM supply pins are M4 rails, which M5 straps over each macro pick up
-# and hand to the M6 mesh.
-define_pdn_grid -name macros -macro -cells {fakeregfile_32x46 fakeram7_256x32} \
+# context macro grid
+# The SRAM supply pins are M4 rails, which M5 straps over each macro pick up.
+# The context macros sit at the north edge, where the M6 mesh alone would
+# carry their current sideways to M7 straps 21.6 um apart, so two M7 pairs
+# over every macro take it straight up to M8.
+define_pdn_grid -name context -macro -cells {fakeregfile_32x46} \
     -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.8
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_stripe -grid context -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.8
+add_pdn_stripe -grid context -layer M7 -width 0.544 -spacing 0.288 -pitch 3.2 -offset 0.8
+add_pdn_connect -grid context -layers {M4 M5}
+add_pdn_connect -grid context -layers {M5 M6}
+add_pdn_connect -grid context -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid context -layers {M7 M8}
+
+# histogram macro grid
+define_pdn_grid -name histogram -macro -cells {fakeram7_256x32} \
+    -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid histogram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.8
+add_pdn_connect -grid histogram -layers {M4 M5}
+add_pdn_connect -grid histogram -layers {M5 M6}
 
 pdngen
 
