@@ -32,20 +32,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.270
-set site_width 0.054
-
-# Whole row pairs keep the followpin straps symmetric, and the width is
-# rounded up to sites so the area never falls short of the target.
-set core_height [expr {round(sqrt($core_area / 4.0) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# frozen outline
+# The core was sized at RTL freeze for 52% of the frozen netlist's area, as
+# a 4:1 strip of whole row pairs and sites (specification, section Sizes and
+# margins). Later RTL changes keep it and only move the start utilization.
+set core_width 273.348
+set core_height 68.580
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2)" \
-          $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), %.2f%%" \
+          $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # kept with the database for the floorplan check
 odb::dbDoubleProperty_create $block synth_area [expr {$cell_area + $macro_area}]

@@ -55,8 +55,8 @@ judge placed_utilization [expr {$placed_utilization <= 70.0}] [format "%.1f%% of
 
 set synth_area [[odb::dbDoubleProperty_find $block synth_area] getValue]
 set start_utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-judge start_utilization [expr {$start_utilization >= 50.0 && $start_utilization <= 52.0}] \
-    [format "%.1f%% from the synthesized %.1f um2, target 52%% less rounding" $start_utilization $synth_area]
+judge start_utilization [expr {$start_utilization >= 51.5 && $start_utilization < 52.5}] \
+    [format "%.2f%% from the synthesized %.1f um2, target 52%%" $start_utilization $synth_area]
 
 # macros
 set context_orient {MY MY MY MY R0 R0 R0 R0}
