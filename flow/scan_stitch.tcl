@@ -152,17 +152,22 @@ read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 
 # port buffers of the chains
-# Placement buffered every other port. Each buffer goes at the core edge
-# beside its pin, and the legalization below moves it onto a row.
+# Placement buffered every other port. The port keeps its net and the cells
+# on it move to a new one, because a net that kept the port's name apart
+# from the port reads as a second driver of it in the written netlist. Each
+# buffer goes at the core edge beside its pin, and the legalization below
+# moves it onto a row.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core_left [[$block getCoreArea] xMin]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     foreach {kind input} {scan_in 1 scan_out 0} {
         set bterm [$block findBTerm "$kind\[$chain\]"]
-        set inner [$bterm getNet]
-        set outer [odb::dbNet_create $block "${kind}_${chain}_port"]
-        $bterm disconnect
-        $bterm connect $outer
+        set outer [$bterm getNet]
+        set inner [odb::dbNet_create $block "${kind}_${chain}_chain"]
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         set buffer [odb::dbInst_create $block $port_buffer "${kind}_${chain}_port_buffer"]
         if {$input} {
             [$buffer findITerm A] connect $outer
