@@ -159,9 +159,12 @@ Plan review and later findings
      - Placement legal and floorplan check 28 of 28 passed (run *Tracker
        depth 48*). Global routing passes with no overflow since the
        layer reserves of run *Global route: a restart loop and a horizontal
-       cut*, but the detailed router does not converge on the horizontal
-       cut (run *First full pass on the frozen RTL*), so this case is
-       still open at the routing stage
+       cut*, but the detailed router does not converge: 32,071 markers
+       after two iterations, nine in ten of them over the tracker between
+       x = 20 and 100 um (run *Rebuild from a clean checkout and sign-off
+       run*). Fencing the tracker at the middle of the strip made the cut
+       worse (run *Tracker fence at the middle of the strip*). Open at the
+       routing stage
    * - DR-12
      - With ``TRACKER_DEPTH``/8 entries reserved per client, depth 64
        reserves all 64 entries and leaves no pool, so every client is held

@@ -645,12 +645,14 @@ Physical rules
 
 - Signals route on M1 to M7. M8 and M9 carry power only, and the ``VDD`` and
   ``VSS`` block pins are the M9 straps.
-- The power grid has M1 and M2 followpins, M5 and M6 straps at a 5.4 um pitch,
-  M7 straps at 21.6 um, and M8 and M9 straps 1.6 um wide at 5.4 um. Over every
-  macro, M5 straps at a 1.6 um pitch pick up its M4 supply rails and hand them
-  to the M6 straps. Each context macro also has two pairs of M7 straps over
-  it, which take its current straight up to M8 instead of along M6 to the
-  nearest core M7 strap.
+- The power grid has M1 and M2 followpins, M5 and M6 straps at a 10.8 um
+  pitch, M7 straps at 21.6 um, and M8 and M9 straps 1.6 um wide at 5.4 um.
+  Over every macro, M5 straps at a 1.6 um pitch pick up its M4 supply rails
+  and hand them to the M6 straps, and two pairs of M7 straps take the current
+  straight up to M8. The M5 and M6 pitch is twice the platform's, because
+  each M6 pair takes about 13 horizontal tracks and each M5 strap's via
+  stacks break the M4 tracks beside every rail, in a strip that is short of
+  horizontal tracks.
 - Static IR drop must stay within 2.5% per rail, with 1.5 mW per
   ``fakeregfile_32x46`` and 3 mW per ``fakeram7_256x32`` at full load, or
   18 mW of macro power in all.

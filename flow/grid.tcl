@@ -16,8 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M5 and M6 straps are at twice the platform's 5.4 um pitch. The strip is
+# short of horizontal tracks, and each M6 pair takes about 13 of them, while
+# each M5 strap's via stacks break the M4 tracks next to every rail.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 21.6 -offset 2.7
 
 # M8 and M9 carry no signals, so they are packed as tight as the wide-metal
@@ -55,6 +58,13 @@ define_pdn_grid -name histogram -macro -cells {fakeram7_256x32} \
 add_pdn_stripe -grid histogram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.6 -offset 0.8
 add_pdn_connect -grid histogram -layers {M4 M5}
 add_pdn_connect -grid histogram -layers {M5 M6}
+
+# With M6 at 10.8 um the histogram macros and the cells between them would
+# reach M7 only through the core straps 21.6 um apart, so they get M7 pairs
+# of their own, as the context macros do.
+add_pdn_stripe -grid histogram -layer M7 -width 0.544 -spacing 0.288 -pitch 3.2 -offset 0.8
+add_pdn_connect -grid histogram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid histogram -layers {M7 M8}
 
 pdngen
 
