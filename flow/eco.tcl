@@ -1,4 +1,4 @@
-# ECO on the routed database: repair the last setup, hold and slew misses and route the changes
+# ECO on the routed database: repair the last setup, hold and slew misses and route the design again
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -44,26 +44,12 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# global router for the incremental route
-# The global route below skips every net that has wires and only sets the
-# router up, which the incremental route after the repair needs. The repair
-# estimates the nets it changes from their placement, because an estimate
-# from these partial global routes stops on nets that they do not reach
-# (RSZ-0074). The timer keeps the extracted parasitics of the other nets.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.00
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.25
-global_route -congestion_iterations 30 -allow_congestion
+# repair
+# The repair estimates the nets it changes from their placement, and the
+# timer keeps the extracted parasitics of the others.
 estimate_parasitics -placement
 read_spef -corner slow $build/6_2_detail_route.spef
 read_spef -corner fast $build/6_2_detail_route.spef
-
-# repair
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 3
@@ -84,26 +70,37 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed are removed and routed again.
+# nets that the repair changed
 set pins_after [net_pins]
 set changed 0
 dict for {name items} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+        incr changed
     }
-    incr changed
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets to route"
-global_route -end_incremental -congestion_report_file $build/6_3_congestion.rpt
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets changed"
 
-if {$changed > 0} {
-    # The router works on the changed nets and on every marker that the
-    # detailed-route stage left, within its own bound on iterations.
-    detailed_route -output_drc $build/6_3_route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+# route again
+# An incremental global route of the changed nets among the detailed wires
+# of the rest ran for over half an hour without an end on this route, whose
+# markers leave the global router no room. So every signal wire is removed
+# and the whole design is routed again with the global-route stage's
+# settings, and the detailed router starts from those guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.00
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.25
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $build/6_3_congestion.rpt
+detailed_route -output_drc $build/6_3_route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
 check_antennas -report_file $build/6_3_antenna.rpt
 global_connect
 
