@@ -8,8 +8,11 @@ set block [ord::get_db_block]
 
 # filler cells
 # Fill goes in after the last routing change. Its only shapes are the
-# supply rails, which the followpins already cover.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# supply rails, which the followpins already cover. The placer fills each
+# gap with fillers of its neighbours' threshold voltage and stops when a
+# voltage has none (DPL-0050), so both flavours are listed.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -18,7 +21,7 @@ check_placement -verbose
 # taps and fill, the physical one keeps them with their supply pins.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [list $tap_cell FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R] $build/6_final.v
+write_verilog -remove_cells [concat $tap_cell $fillers] $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_physical.v
 
 # extraction
