@@ -238,7 +238,7 @@ SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XCHECK_RTL ?= $(RTL)
 SIM := $(BUILD)/sim
 SIM_MACROS := tb/macros/fakeregfile_32x46.v tb/macros/fakeram7_256x32.v
-SIM_CELLS := $(SIM)/cells.v tests/scan/ICGx1_ASAP7_75t_R.v
+SIM_CELLS := $(SIM)/cells.v tests/scan/ICGx1_ASAP7_75t_R.v tests/scan/ICGx4_ASAP7_75t_R.v
 
 $(SIM)/cells.v: $(KIT)/config.mk
 	@mkdir -p $(@D)
