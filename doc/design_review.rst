@@ -73,8 +73,10 @@ Plan review and later findings
        one cycle.
      - ``test=model`` and ``test=single_atom`` (slot reuse, histogram totals)
        on RTL and on both netlists
-     - Pass on RTL (``test=model``, ``test=single_atom``). Netlists not
-       run
+     - Pass on RTL (``test=model``, ``test=single_atom``), and on the
+       synthesized and the final netlist from three random starts and from
+       all ones (sign-off's gatesim in run *Rebuild from a clean checkout
+       and sign-off run*)
    * - DR-5
      - With the entry released two cycles after capture, a request with
        deadline 100 captured at 99 is still valid when the time base reaches
@@ -120,7 +122,9 @@ Plan review and later findings
      - ``test=clk_reset`` with the tracker full, on RTL and on both
        netlists, and the gate-level runs from all ones
      - Pass on RTL, reset with 48 of 48 entries valid
-       (``test=clk_reset``). Netlists not run
+       (``test=clk_reset``), and on both netlists from three random starts
+       and from all ones (sign-off's gatesim in run *Rebuild from a clean
+       checkout and sign-off run*)
    * - DR-9
      - Clients 6 and 7 holding 58 of 64 entries leave client 0 waiting at its
        port without a stamp. A ready flop that ignores the transfer being

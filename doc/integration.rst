@@ -179,7 +179,11 @@ from those pins to every cell and macro pin, is held to the specification's
 2.5% of the supply per rail, at the power of the sustained workload. That
 figure is the block's alone. The drop of the chip grid down to the block's M9
 pins belongs to the chip and adds to it, so chip integration must budget its
-own share above the block pins and count the two together.
+own share above the block pins and count the two together. The block's
+figure assumes that the chip feeds each rail at two points on every fourth
+M9 strap of that rail, at y = 19.2 um and y = 53.2 um, 21.6 um apart along
+the strip, as the sign-off configuration lists them. A chip grid that lands
+on fewer straps must check the block's drop again with its own points.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +198,10 @@ own share above the block pins and count the two together.
      -
    * - Block power, sustained workload
      -
-     - not yet run
-   * - Static IR drop, ``VDD``
+     - 28.4 mW, 19.7 mW of it in the macros (run 13)
+   * - Static IR drop, worst of ``VDD`` and ``VSS``
      - 2.5%
-     - not yet run
-   * - Static IR drop, ``VSS``
-     - 2.5%
-     - not yet run
+     - 0.67%, 4.72 mV (run 13)
 
 
 Kit

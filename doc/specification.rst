@@ -845,7 +845,10 @@ up to 5,062 sites or 273.348 um (3.99:1). The core is 18,746 um², which gives
 52.0% at the start. With the margin the die is 277.668 um by 72.900 um, or
 20,242 um². The histogram macros leave 26.6 um above them for the APB and
 escalation logic. Placement adds scan flops and repair buffers and brings the
-utilization to 58%. This outline is fixed from RTL freeze on.
+utilization to 58%. This outline is fixed from RTL freeze on, and the
+floorplan stage places it as it stands. The clock gates that were later added
+on the SRAM clocks brought the footprints to 8,234 um², so the start
+utilization of the current RTL is 52.03%.
 
 Pins per edge
 -------------

@@ -133,6 +133,48 @@ core.
      - 2,718 (33,781 router markers)
      - 11,658 (62%) at global route
      - 76,210
+   * - `Tracker fence at the middle of the strip <12_tracker_fence.rst>`_,
+       no fence
+     - Global route, ideal clocks
+     - +6.61 (placed)
+     - 0
+     - not run
+     - 0
+     - no GDS
+     - not measured
+     - not measured
+   * - `Tracker fence at the middle of the strip <12_tracker_fence.rst>`_,
+       arbiter and tracker fenced
+     - Global route, ideal clocks
+     - +1.39 (placed)
+     - 0
+     - not run
+     - 44
+     - no GDS
+     - not measured
+     - not measured
+   * - `Rebuild from a clean checkout and sign-off run <13_clean_rebuild.rst>`_
+     - Final, GDS, full sign-off
+     - -39.26
+     - -177.90
+     - -13.94
+     - 0 at global route
+     - 2,269 (32,437 router markers)
+     - 11,710 (62%)
+     - 76,080
+   * - `Sparser M5 and M6 mesh over the cells <14_sparser_mesh.rst>`_
+     - Global route on run 13's clock-tree database
+     - not run
+     - not run
+     - not run
+     - 0 (3,844 after the first pass, 5,828 before)
+     - no GDS
+     - as run 13
+     - as run 13
+
+``signoff.csv`` holds the figures of the last full sign-off run, written by
+``signoff run --record`` from ``make signoff`` (run 13), and
+``signoff_excerpt.txt`` that run's summary lines.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

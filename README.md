@@ -11,51 +11,58 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc after two detailed-route iterations, M2 to M7](runs/routed.png)
+![daly_dmc after the ECO's route, M2 to M7](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen and the full-size block
-goes through synthesis, scan, clock tree and global routing with timing met,
-but the detailed router does not converge on this floorplan yet. The picture
-shows the route after two iterations, which still holds 33,781 markers. There
-is no final database or full sign-off run, and `signoff/pending` lists each
-check that fails with its figure.
+The design is **not signed off**. The whole flow runs from a clean checkout
+to GDS and through the full sign-off (run 13), but the detailed router does
+not converge on this floorplan: the route in the picture still holds
+32,437 markers after two iterations, so routing, timing, DRC and LVS
+fail on it. `signoff/pending` lists each failing check with its figure.
 
 ## RTL freeze and outline
 
-The RTL is frozen as of commit `59a1fd1`. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. The outline
-follows from 52% utilization at the start: the synthesized footprints
-(8,227 um²) and the ten macros (1,519 um²) need a core of 18,743 um², which a
-4:1 strip rounded to whole row pairs and sites makes 273.348 x 68.580 um
-(18,746 um², 52.0%). With a 2.16 um margin the die is 277.668 x 72.900 um, or
-20,242 um². The derivation is in the specification, section Sizes and margins.
+The RTL was frozen at commit `59a1fd1`. A later RTL change needs a reason
+from a report, a review or a failing test, written in its commit. One has
+been made since: a clock gate on every SRAM clock pin (`eb4f502`, for the IR
+drop at the context macros). The outline follows from 52% utilization at the
+start of the frozen RTL: the synthesized footprints (8,227 um²) and the ten
+macros (1,519 um²) need a core of 18,743 um², which a 4:1 strip rounded to
+whole row pairs and sites makes 273.348 x 68.580 um (18,746 um², 52.0%).
+With a 2.16 um margin the die is 277.668 x 72.900 um, or 20,242 um². The
+floorplan stage places this outline as it stands, so the clock gates moved
+the start utilization to 52.03%. The derivation is in the specification,
+section Sizes and margins.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the clean-clone CI run of
-commit `cdc2635` (`9 passed, 0 failed`). Layout figures come from run 11
-(`runs/11_first_full_pass.rst`) on the frozen RTL of `59a1fd1`, at SS,
-0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty, with hold at SS and
-FF.
+Layout and sign-off figures come from run 13 (`runs/13_clean_rebuild.rst`):
+`make signoff` in a clean checkout, ending at commit `883d989`, whose sign-off run
+is recorded in `runs/signoff.csv` and excerpted in `runs/signoff_excerpt.txt`.
+Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
+with hold at SS and FF. Bench, coverage and mutant figures come from the same
+sign-off run and from CI.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +2.76 ps after the clock tree, +2.83 ps at global route; -83.4 ps at SS after two detailed-route iterations, not met | run 11, `signoff --only timing` on that route |
-| Hold at SS and FF | met | +4.64 ps after the clock tree, +3.97 ps at global route; -4.3 ps at SS and -8.2 ps at FF after detailed route, not met | run 11, `signoff --only timing` |
-| APB clock | 100 MHz, asynchronous | met at every stage through global route | run 11 |
-| Shift mode | 100 MHz | setup +5,397 ps, hold +5.01 ps after the clock tree | run 11 |
-| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | in the SDC; `signoff --early` passes sdc and constrained on the placed database | CI, `cdc2635` |
-| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, CI |
-| Throttle latency | at most 5 cycles | 4 | `test=throttle`, `test=deadline`, CI |
-| SLVT instances | 0 at every stage, routed netlist and GDS | 0 in the synthesized netlist and every database through detailed route; no routed netlist or GDS yet | run 11, `count_slvt.py` at each stage |
-| Utilization at start | 52% | 52.06% (62% after global route) | run 11, `check_utilization.tcl` |
-| Static IR drop | 2.5% per rail | 5.05% on VDD and 4.48% on VSS at a context macro, not met (66.9 mW of steady workload power) | run 11, `signoff --only power,ir` on the two-iteration route |
-| Routing | M1 to M7, M8 and M9 for power | 0 global-route overflow; 33,781 router markers after two detailed-route iterations | run 11, `signoff --only routing` |
-| DRC and LVS | no class of error beyond a stock block's | 2,718 DRC markers beyond the stock cells' own; LVS fails on wells and shorts | run 11, `signoff --only drc`, `--only lvs` |
-| Clock-pin slew | at most 60 ps at TT | 63.8 ps on 4 of 8,153 pins | run 11, `signoff --only clocks` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | CI |
-| Placed cells | about 50,000 (estimate) | 66,319 synthesized, 76,210 after detailed route (62.2% of the core) | run 11 |
+| Core clock, setup | 800 MHz (1.25 ns) | -39.3 ps at SS on 16 of 17,002 endpoints (the worst a configuration read into the tracker), not met; +1.84 ps at global route | run 13, sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | not reported apart from the core clock; the five worst setup misses listed end on `clk` registers | run 13, sign-off `slack` |
+| Hold at SS and FF | met | -12.0 ps at SS, -9.7 ps at TT, -13.9 ps at FF (125 endpoints at FF, the worst on scan inputs in the tracker), not met; +1.13 ps at global route | run 13, sign-off `slack` |
+| Shift mode | 100 MHz | setup +5,344 ps at SS; hold as in the functional mode, not met | run 13, sign-off `slack` |
+| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 13 |
+| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 13 and CI |
+| Throttle latency | at most 5 cycles | 4 | `test=throttle`, `test=deadline`, run 13 and CI |
+| SLVT instances | 0 at every stage, routed netlist and GDS | 0 in the synthesized netlist, every stage's database, the routed netlists and the GDS | run 13, `count_slvt.py` in the own checks |
+| Utilization at start | 52% | 52.03% of the frozen outline from the synthesized netlist, 52.10% with taps (62.5% placed, 76,080 cells) | run 13, `check_utilization.tcl` and sign-off `placement` |
+| Static IR drop | 2.5% per rail | 0.67% (4.72 mV) at 28.4 mW of steady workload power, met | run 13, sign-off `power` and `ir` |
+| Routing | M1 to M7, M8 and M9 for power | 0 global-route overflow; 32,437 router markers and 7,869 shorts after the ECO's route, not met | run 13, sign-off `routing` |
+| DRC and LVS | no class of error beyond a stock block's | 2,269 DRC markers beyond the stock cells' own 39,900; LVS finds 515 shorts, not met | run 13, sign-off `drc`, `lvs` |
+| Clock-pin slew | at most 60 ps at TT | 65.9 ps on 2 of 8,153 pins, not met | run 13, sign-off `clocks` |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 767 pins over 320 ps at SS on long tracker nets, not met; every port has its buffer | run 13, sign-off `electrical` |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist, from three random starts and all ones) | run 13, sign-off `gatesim` |
+| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 13 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 13 and CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | run 13 and CI |
+| Placed cells | about 50,000 (estimate) | 66,375 synthesized, 76,080 placed | run 13 |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
 window with an all-bank refresh, 400 for mixed reads and writes, 250 for
@@ -64,8 +71,8 @@ two other clients fight over one bank pair.
 
 ## Status
 
-Done and checked on every landing (CI, `bash .ci/run`; the clean-clone
-run of `cdc2635` ended `9 passed, 0 failed` in about 10 minutes):
+Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
+`785ca3e` ended `9 passed, 0 failed` in about 14 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all twelve bench
   runs pass, coverage and the mutant draw pass their bars.
@@ -78,35 +85,47 @@ run of `cdc2635` ended `9 passed, 0 failed` in about 10 minutes):
 The block is one flat level, so there is no timing across a hierarchy to
 check and the whole IR-drop budget of 2.5% is its own.
 
-Done outside CI, on the frozen RTL (run 11): scan stitching into eight
-chains, the clock tree, global routing with no overflow and timing met, and
-two detailed-route iterations. The scan shift simulation (`make scan-sim`)
-and the four-state reset check (`make xcheck`) pass on the clock-tree
-database of run 08, and each fails on its bad input in `tests/cases/`. The
-Murphi models pass (`make model`).
+Run once outside CI: `make signoff` from a clean checkout (run 13). Its
+sign-off verdict was `SIGNOFF FAIL`: 20 checks passed, `structure` failed
+(below) and so did `ir`, only because its pending row had nothing left to
+hold (the drop now passes and the row is gone), and routing, drc, lvs,
+slack, clocks and electrical were open. The run needed four starts, for a
+core that the floorplan stage widened, an ECO global route without an end,
+missing fillers of one threshold voltage and, in the own checks, a missing
+simulation model; each fix is in its own commit and in the run record. The
+own checks then passed utilization (52.10% with taps), the floorplan check and the SLVT
+count (0 everywhere), and failed the scan shift simulation and the four-state
+check on the routed netlist, both through the same scan-in port fault. The
+hand-off views (`make views`) were built from the same database. The Murphi models pass (`make model`).
+
+Commits after run 13 that no full run has used yet: `1e189ca` keeps each
+scan port on its own net (the `structure` failure; structure and equiv pass
+on a clock-tree database built with it), and `c5dd6b1` sets the M5 and M6
+straps to 10.8 um (run 14, judged at global route only).
 
 Open:
 
-- Detailed routing does not converge: 34,768 markers after two iterations
-  (33,781 by signoff's own checker), at about 23 minutes an iteration, mostly
-  end-of-line and spacing markers on M2 in the tracker's half of the strip
-  (runs 10 and 11). Setup, hold, slew, clock slew, DRC and LVS fail on that
-  route, as `signoff/pending` lists. The ECO stage was still routing when the
-  working session closed. The final stage, the hand-off views
-  (`make views`), the full sign-off run with `--record` (so there is no
-  `runs/signoff.csv` yet), `make signoff` from a clean checkout, gate-level
-  simulation, and the scan and four-state checks on a routed netlist have not
-  run on this design.
-- 53 input ports (APB among them) reach logic without a port buffer.
-- Static IR drop: 5.05% on VDD and 4.48% on VSS at the context macros
-  against 2.5%, because their M4 supply pins reach M9 only through 0.12 um
-  macro straps and M7 straps 21.6 um apart. The grid needs more straps there.
-- Gate-level simulation (signoff's gatesim) and equivalence run only in the
-  full sign-off run, which has not run on the frozen RTL.
-- Mutant survivors: 24 (no input reaches it since the tRFCab fix) and 103
-  (differs only at a T_WRPRE of 0, below the specification's value).
-- In the gate netlist a chain can end on a flop without reset, so
-  `scan_out` may be unknown in functional mode until the drain time ends.
+- Detailed routing does not converge: 52,206 markers after the first
+  iteration and 32,071 after the second in the detailed-route stage, and
+  32,437 by sign-off's checker after the ECO's own two-iteration route. Nine
+  in ten lie over the tracker (x = 20 to 100 um, y = 10 to 40 um), mostly
+  end-of-line, short and spacing markers on M2 to M4 (runs 13 and 14). A
+  fence at the middle of the strip made the horizontal cut worse (run 12),
+  and a sparser grid frees horizontal tracks but has not been routed in
+  detail yet (run 14). Routing, DRC, LVS, setup (-39.3 ps), hold (-13.9 ps),
+  slew and clock-pin slew fail on that route, as `signoff/pending` lists.
+- `structure` fails in run 13 on the scan-in port nets (fixed since, not yet
+  in a routed run).
+- Mutant survivors: 24 (no input reaches it since the tRFCab fix), 103
+  (differs only at a T_WRPRE of 0, below the specification's value) and 98
+  (a bank's tRP count bit stuck at 1), which the longer wait in
+  `test=cmdgen` no longer catches. It needs a better test.
+- A chain can end on a flop without reset, so `scan_out` can stay unknown
+  in the functional mode: on a clock-tree database with the scan port fix,
+  `scan_out[7]` stayed unknown from clk cycle 1160 and the four-state check
+  failed on the netlist (the RTL passes). The scan shift simulation passed
+  8 of 8 chains there. Both failed on run 13's routed netlist through the
+  scan-in port fault.
 - Known limitation: a stray completion that names an address-error request
   can free its slot twice (DR-18).
 - The placed cell count is above the estimate of about 50,000 even at the
@@ -114,6 +133,11 @@ Open:
 - signoff has no limit key for the outline, so the outline stands in the
   specification and this README, and the floorplan check holds the aspect
   ratio and utilization.
+- The locked IR setting adds 1.5 mW to each context macro's own Liberty
+  power, where the specification takes 1.5 mW per macro in all. With the
+  SRAM clocks gated the Liberty share is small and the drop passes either
+  way. It is noted here rather than in `signoff/pending`, where a row over
+  a passing check fails the run.
 
 ## Layout of the repository
 
