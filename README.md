@@ -72,7 +72,7 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`785ca3e` ended `9 passed, 0 failed` in about 14 minutes):
+`5d4f418` ended `9 passed, 0 failed` in about 13 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all twelve bench
   runs pass, coverage and the mutant draw pass their bars.
@@ -93,10 +93,12 @@ slack, clocks and electrical were open. The run needed four starts, for a
 core that the floorplan stage widened, an ECO global route without an end,
 missing fillers of one threshold voltage and, in the own checks, a missing
 simulation model; each fix is in its own commit and in the run record. The
-own checks then passed utilization (52.10% with taps), the floorplan check and the SLVT
-count (0 everywhere), and failed the scan shift simulation and the four-state
-check on the routed netlist, both through the same scan-in port fault. The
-hand-off views (`make views`) were built from the same database. The Murphi models pass (`make model`).
+own checks then passed utilization (52.10% with taps), the floorplan check
+and the SLVT count (0 everywhere), and failed the scan shift simulation and
+the four-state check on the routed netlist, both through the same scan-in
+port fault. The hand-off views (`make views`) were built from the same
+database. The Murphi models passed `make model` when they last changed, and
+were not run again for run 13.
 
 Commits after run 13 that no full run has used yet: `1e189ca` keeps each
 scan port on its own net (the `structure` failure; structure and equiv pass
@@ -185,3 +187,7 @@ database, the SLVT count and the floorplan check, and ends with a line
     make own-checks       # utilization, floorplan, SLVT at every stage, scan shift, four-state check
     make picture picture-routed
     make model            # Murphi models (outside CI)
+
+Run 13 used `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_CORES=6`. The
+thread counts are pinned because the placer and router repeat exactly only
+at a fixed count, and a detailed route needs about 28 GB of memory.
