@@ -53,6 +53,7 @@ sign-off run and from CI.
 | Throttle latency | at most 5 cycles | 4 | `test=throttle`, `test=deadline`, run 13 and CI |
 | SLVT instances | 0 at every stage, routed netlist and GDS | 0 in the synthesized netlist, every stage's database, the routed netlists and the GDS | run 13, `count_slvt.py` in the own checks |
 | Utilization at start | 52% | 52.03% of the frozen outline from the synthesized netlist, 52.10% with taps (62.5% placed, 76,080 cells) | run 13, `check_utilization.tcl` and sign-off `placement` |
+| Die area | at most 20,242 um² (the outline of RTL freeze) | 277.668 x 72.900 um = 20,242.0 um²; the limit was added after run 13, so sign-off's `goals` has not judged it yet | run 13 floorplan |
 | Static IR drop | 2.5% per rail | 0.67% (4.72 mV) at 28.4 mW of steady workload power, met | run 13, sign-off `power` and `ir` |
 | Routing | M1 to M7, M8 and M9 for power | 0 global-route overflow; 32,437 router markers and 7,869 shorts after the ECO's route, not met | run 13, sign-off `routing` |
 | DRC and LVS | no class of error beyond a stock block's | 2,269 DRC markers beyond the stock cells' own 39,900; LVS finds 515 shorts, not met | run 13, sign-off `drc`, `lvs` |
@@ -132,9 +133,6 @@ Open:
   can free its slot twice (DR-18).
 - The placed cell count is above the estimate of about 50,000 even at the
   smallest allowed tracker depth.
-- signoff has no limit key for the outline, so the outline stands in the
-  specification and this README, and the floorplan check holds the aspect
-  ratio and utilization.
 - The locked IR setting adds 1.5 mW to each context macro's own Liberty
   power, where the specification takes 1.5 mW per macro in all. With the
   SRAM clocks gated the Liberty share is small and the drop passes either
