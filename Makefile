@@ -184,6 +184,12 @@ runs/placed.png: $(BUILD)/4_place.odb flow/layout_image.py
 check-floorplan: $(BUILD)/4_1_global_place.odb
 	PLACED_ODB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl
 
+# horizontal route demand per 1 um column, by net class, against the tracks
+.PHONY: route-cut
+route-cut: $(BUILD)/6_1_global_route.odb
+	$(STAGE_ENV) CUT_ODB=$(abspath $<) $(OPENROAD) scripts/route_cut.tcl 2>&1 | tee $(BUILD)/6_1_route_cut.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # SLVT count on every netlist, database and GDS built so far
 slvt:
 	$(PYTHON) scripts/count_slvt.py $(wildcard $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/*.gds)
