@@ -290,6 +290,9 @@ LPDDR5-6400 timings that the specification programs (``tCK`` = 1.25 ns, RL 17,
 WL 9, BL16), rounded up to whole cycles. They are also the reset values.
 ``TIMING[n]`` is at ``0x600 + 4n``, every field is ``[5:0]`` except
 ``T_RFCAB`` ``[9:0]``, and addresses ``0x638`` to ``0x67C`` read as zero.
+``T_RCD`` must not be programmed below 8, because the tracker's admission lane
+relies on the time from acceptance to the first column command (*Daly-DMC
+specification*, section Admission lane).
 
 ===  ========  =====  ==================================  ==============================
 n    Name      Value  Rule                                Source

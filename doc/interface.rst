@@ -281,7 +281,13 @@ low in the cycle after a cycle in which it was high. Ready is also low while:
 - the port holds no context slot or no tracker entry for the next transfer,
   because the client has 32 requests outstanding, or has used its reserved
   tracker entries and its cap of the pool, or the tracker is full,
+- the client has two accepted requests whose records the tracker has not yet
+  written into their entries, which takes up to 19 cycles after acceptance,
 - the skid buffer is full.
+
+The last rule limits one port alone to two requests every six cycles on an
+idle block, more than single-atom traffic can use at its ceiling of one
+request every four cycles.
 
 Completions
 -----------
@@ -350,17 +356,20 @@ The data path must answer every atom with exactly one completion: ``cpl_valid``
 high for one cycle, with ``cpl_tag`` equal to the atom's tag and ``cpl_error``
 high if its data transfer failed. Completions must come in the order in which
 the atoms were issued, at most one per cycle, and no later than 512 cycles
-after the cycle of the atom's column command on DFI. The drain time after a
-reset relies on that limit. A completion whose tag matches no outstanding
-request is dropped and sets the unknown-tag fault, except during reset and the
+after the cycle of the atom's column command on DFI, and at the earliest in
+the cycle after it. The drain time after a reset relies on the upper limit,
+and the tracker's admission on the lower one. A completion whose tag matches
+no outstanding request is dropped and sets the unknown-tag fault, except during reset and the
 drain time, when every completion is dropped without a fault.
 
 A completion whose tag matches an outstanding request is taken as that
-request's own, whether or not the atom was issued, so a duplicate is detected
-only when it matches nothing. This includes a request with an address error
-before its error completion. A stray tag that names such a request releases
-its entry and frees its slot, and the error completion frees the slot again
-later. If a new request has taken the slot in between, two requests share it.
+request's own once the tracker has written the request's entry, whether or not
+the atom was issued, so a duplicate is detected only when it matches nothing.
+Before the entry is written, up to 19 cycles after acceptance, the tag counts
+as unknown. This includes a request with an address error before its error
+completion. A stray tag that names such a request releases its entry and frees
+its slot, and the error completion frees the slot again later. If a new
+request has taken the slot in between, two requests share it.
 The block cannot tell this case apart, because the address check comes after
 admission, so the data path must never present a tag that it was not given.
 
@@ -395,8 +404,10 @@ The wait states are counted in ``apb_pclk`` cycles of the access phase with a
 100 MHz ``apb_pclk``. The larger figure applies when the phase between the two
 clocks moves the answer past one more ``apb_pclk`` edge. A histogram read takes
 the RAM ahead of the statistics updates and waits for it at most one ``clk``
-cycle. A new access starts only when the previous handshake has returned to
-idle, so back-to-back accesses run at one every six ``apb_pclk`` cycles.
+cycle. A write has taken effect in the ``clk`` domain before ``apb_pready``
+rises. A new access starts only when the previous handshake has returned to
+idle, so back-to-back accesses run at one every six ``apb_pclk`` cycles, and
+histogram reads at one every seven.
 
 ``apb_pslverr`` is valid in the cycle with ``apb_pready`` high, and an access
 that returns it has no effect. It is returned for:
@@ -472,7 +483,8 @@ generator*, with their field layouts.
      - RO
      - 0x0000_0230
      - [7:0] ``TRACKER_DEPTH``, [15:8] reserved entries per client (2),
-       [22:16] valid entries, not counting entries held by ports
+       [22:16] valid entries, not counting entries held by ports or
+       waiting in the tracker's admission queues
    * - 0x020
      - ``CTRL``
      - RW
@@ -513,7 +525,8 @@ generator*, with their field layouts.
      - ``TIMING[n]``
      - RW sched
      - LPDDR5-6400
-     - Bank timing ``n`` (0 to 13), 0x638 to 0x67C read 0
+     - Bank timing ``n`` (0 to 13), 0x638 to 0x67C read 0. ``T_RCD``
+       must be 8 or more
    * - 0x800 + 4(256d + 32c + b)
      - ``HIST[d][c][b]``
      - RO
@@ -616,7 +629,13 @@ address or resource, or says that the order is free.
        always been read by then.
    * - Reuse of a tracker entry
      - An entry can be handed to a port again from the cycle after its
-       release.
+       release. An entry whose address-error release came while its record
+       was still queued can be handed out again from the cycle after the
+       tracker's admission lane has passed it.
+   * - Deadline of a request with an address error
+     - The request can raise a miss only if its deadline passes before the
+       completion unit takes the address error and releases its entry by
+       index.
    * - Completion in the same cycle as an admission
      - Both take effect. The completion releases one entry and the admission
        fills another that its port held in advance, so neither waits for the

@@ -83,8 +83,9 @@ context, returns ``{status, id}`` to the client and bins the latency.
    * - Latency tracker
      - ``lat_tracker``
      - 1
-     - ``TRACKER_DEPTH`` deadline entries, per-cycle compare, per-client miss,
-       entry allocation, bounds, caps, escalation flags
+     - ``TRACKER_DEPTH`` deadline entries, deadline stage and two-record
+       queue per client, one admission lane, per-cycle compare, per-client
+       miss, entry allocation, bounds, caps, escalation flags
    * - Arbiter
      - ``ccsp_arbiter``
      - 1
@@ -228,7 +229,13 @@ requests.
 Each port holds up to two context slots and two tracker entries ahead of need.
 The atomizer offers the lowest free slot, and the tracker hands out one free
 entry per cycle to the ports in round-robin order. An entry held by a port
-counts against its client's share from the moment it is handed out.
+counts against its client's share from the moment it is handed out. After the
+port accepts a request, the entry stays held until the tracker's admission lane
+writes the request's record into it (see `Admission lane`_). A client's pending
+count covers the entries handed to it that are neither valid nor free: held by
+the port, behind a transfer in the skid buffer or the deadline stage, queued,
+or in the lane. The tracker hands the client a new entry only while that count
+is below two, and the count falls when the lane writes the entry.
 
 All clients draw tracker entries from one array. Two entries are reserved for
 each client, as many as its port holds ahead of need, so a port whose client
@@ -238,9 +245,7 @@ a common pool, 32 at a depth of 48. A client uses its reserved entries first
 and then takes pool entries while its share of the pool is below its cap
 (``ENTRY_CAP[c]``, reset to the pool size). The pool is at least 32 entries at
 every allowed depth, so one client alone can reach its 32 outstanding requests.
-Valid entries and entries held by ports together never exceed
-``TRACKER_DEPTH``, and a held entry turns valid when its port accepts a
-request.
+Valid entries and held entries together never exceed ``TRACKER_DEPTH``.
 
 The caps keep low-priority clients from emptying the pool. Take clients 6 and 7
 streaming long requests while client 0, at top priority, streams short ones.
@@ -264,10 +269,11 @@ deadline, a sticky late bit and the error bit of its atoms. The time base
 ``now`` counts up by one every ``clk`` cycle from 0 after reset and wraps at
 2^20. The miss rule is defined once, in cycles:
 
-- An entry is late in cycle *j* if it is valid during cycle *j* and
-  ``(now_j - deadline) mod 2^20`` lies in 1 to 2^19 - 1. The client's miss
-  register is set at the end of cycle *j*, and the entry's late bit stays set
-  until the entry is released.
+- A request is late in cycle *j* if its record is in the tracker during cycle
+  *j* (in its client's admission queue, in the admission lane or in its entry)
+  and ``(now_j - deadline) mod 2^20`` lies in 1 to 2^19 - 1. The client's miss
+  register is set at the end of cycle *j*, and the request's late bit stays
+  set until its entry is released.
 - A completion presented with ``cpl_valid`` high in cycle *k* releases its entry
   at the end of cycle *k*. The request is in time if ``now_k <= deadline``,
   that is if the entry is not late in cycle *k*, and its latency is
@@ -277,27 +283,82 @@ Because the entry is released at the same edge that captures the last
 completion, a request captured with ``now`` equal to its deadline is in time
 and is never seen late. A request captured one cycle later is LATE.
 
-The deadline sum of stamp and bound has a pipeline stage of its own, so the
-entry turns valid in the cycle in which ``now`` reads stamp + 3. It stores the
-deadline plus one and compares it with ``now`` for equality, and the sticky
-late bit keeps the result from then on. That is cheaper than a subtraction in
-every entry and gives the same answer, because bounds are at most 16 bits and
-far below 2^19. A bound of 2 is first late in the entry's first valid cycle,
-and a bound of 0 or 1 has already passed then, so such an entry starts late.
-Every entry is compared in every cycle, and the late entries are reduced to
-eight per-client misses in the same cycle.
+Every record in the tracker stores its deadline plus one and compares it with
+``now`` for equality, and the sticky late bit keeps the result from then on.
+That is cheaper than a subtraction and gives the same answer, because bounds
+are at most 16 bits and far below 2^19. The record moves from the queue to the
+lane and from the lane to the entry with its late bit, so the compare never
+misses a cycle. Every record is compared in every cycle, and the late ones are
+reduced to eight per-client misses in the same cycle.
+
+Admission lane
+--------------
+
+The port presents a request's admission record (stamp, class, slot and entry)
+in the cycle after the transfer. The tracker adds the client's bound for that
+class to the stamp in a deadline stage of the client's own and keeps the
+result in a queue of two records per client. The deadline stages, the queues
+and the lane sit with the entries at the middle of the strip, so the compare of
+a queued record is inside the tracker, as the throttle path assumes. The
+queue's records are valid in the cycle in which ``now`` reads stamp + 2. A
+bound of 1 is caught there by the equality compare, and a bound of 0 has
+already passed, so such a record starts late.
+
+One admission lane carries the records into the entries. Each cycle it takes
+the oldest record of one client, in round-robin order after the client taken
+last, and the next cycle writes it into the entry that the record names. Only
+the lane's single record is spread over the array, where each entry used to
+select among eight per-client records in every cycle. At one record per cycle
+the lane moves twice the channel's request rate. Each move, inside the queue,
+from the queue to the lane and from the lane to the entry, loads the late bit
+together with the compare of the current cycle, because the equality compare
+is true in one cycle only.
+
+Because the pending count stays below three, a client has at most two records
+queued. Round robin takes at most seven other records before the client's
+oldest and seven more before its second, so a record is taken at the latest 15
+cycles after it enters the queue, and its entry is valid at the latest in the
+cycle in which ``now`` reads stamp + 19. On an idle block a record is taken at
+once and the entry is valid when ``now`` reads stamp + 4.
+
+A completion can never name a record that is not yet in its entry. From
+acceptance to the first column command the block takes at least 11 cycles plus
+``T_RCD`` (the skid buffer, the admission and deadline stages, the atomizer,
+the arbiter, ACT-1 and ACT-2, with ACT-2 on either cycle parity), and the data
+path presents a completion at the earliest in the cycle after the column
+command. Software must not program ``T_RCD`` below 8, so the completion comes
+at the earliest when ``now`` reads stamp + 20, one cycle after the latest
+entry write. The device itself needs 15, which leaves eight cycles of margin.
+The testbench asserts that every completion of an outstanding request finds its
+entry valid, and that no record waits longer than 15 cycles.
+
+An address error releases its entry by index, and the release can come while
+the record still waits in the queue or the lane. The index is compared with
+the valid entries, the queued records and the lane's record. A valid entry is
+freed as before. A queued record or the lane's record is marked cancelled, and
+the mark moves with it like the late bit. A cancelled record no longer counts
+as late, and the lane writes it as a free entry instead of a valid one. The
+client's counts fall when the lane writes it, one cycle later than for a valid
+entry's release, which keeps the queue within two records. A request with an
+address error can therefore raise a miss only if its deadline passes before
+the release.
+
+The tracker is empty for quiescence when no entry is valid and no record is in
+a deadline stage, a queue or the lane. ``TRACKER_INFO`` counts valid entries
+only.
 
 
 Throttle and escalation
 =======================
 
 A miss is counted from edge 0, the clock edge at which ``now`` first exceeds a
-deadline. For a bound of 2 or more the entry is valid in the cycle after edge
-0 and late in it, so the per-client miss register in the tracker is set at edge
-1, and the client's ready flop is cleared at edge 2, in the same edge
-that sets the escalation flag and ``esc_miss``. A transfer can still complete
-at edge 2, and from edge 3 none is accepted. Shorter bounds pass before the
-entry is valid, so their miss comes later.
+deadline. For a bound of 1 or more the record is in the tracker in the cycle
+after edge 0 and late in it, so the per-client miss register in the tracker is
+set at edge 1, and the client's ready flop is cleared at edge 2, in the same
+edge that sets the escalation flag and ``esc_miss``. A transfer can still
+complete at edge 2, and from edge 3 none is accepted. This holds wherever the
+record is, in the queue, in the lane or in the entry. A bound of 0 passes
+before the record reaches the queue, so its miss comes one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +367,15 @@ entry is valid, so their miss comes later.
    * - Bound (cycles)
      - Miss register set at edge
      - Ready low from edge
-   * - 2 or more
+   * - 1 or more
      - 1
      - 2
-   * - 1
+   * - 0
      - 2
      - 3
-   * - 0
-     - 3
-     - 4
 
-Every case is within the specification's bound of 5 edges. The testbench
-measures 4 (``throttle_cycles`` in ``test=throttle``, from a bound of 0).
+Every case is within the specification's bound of 5 edges. From a bound of
+0, ``throttle_cycles`` in ``test=throttle`` is expected to read 3.
 
 The throttle follows the client's escalation flag, so a throttled port never
 reopens by itself. The flag is set by the miss register and stays set until
@@ -348,7 +406,7 @@ at the south pins, and the tag is matched against the tracker entries in the
 same cycle, so that the last completion releases its entry at the capture edge.
 The completion of every atom is matched, not only that of the last. A
 completion with ``cpl_error`` sets the error bit of its entry whether or not it
-carries ``last``, and the bit is cleared when the entry is allocated. The error
+carries ``last``, and the bit is cleared when the lane writes the entry. The error
 pin is registered first and sets the bit one cycle after the capture, and the
 reduction for the release adds the registered pin itself, so an error on the
 atom just before the last is never missed. A completion whose tag matches no
@@ -431,12 +489,33 @@ capacity in ``cfg_regs``. ``cfg_regs`` reaches them over one internal bus, so
 no wide static configuration bus runs along the strip. The register map is in
 *Daly-DMC interface*.
 
+The bus carries a one-cycle write or read strobe with the word address and the
+write data, and brings back the OR of the units' read data. The tracker, the
+arbiter and the command generator sit in the middle of the strip, far from
+``cfg_regs`` at the east end. Each unit therefore registers the strobe, address
+and write data before it decodes them, and registers its read data before it
+drives the bus, so every hop across the strip runs from flop to flop. The
+statistics unit next to ``cfg_regs`` has the same stage, so that all units
+answer in the same cycle.
+
+Counting from the cycle in which ``cfg_regs`` decodes an access as cycle 0, the
+strobe crosses to the units in cycle 1 and each unit decodes its own copy in
+cycle 2. A write takes effect at the end of cycle 2, at the same edge at which
+``cfg_regs`` raises its acknowledge to the bridge. A read's data crosses back
+in cycle 3 and is acknowledged at its end. A histogram read is acknowledged
+at the end of cycle 5, or of cycle 6 when the RAM is busy with the write half of a job.
+Registers that ``cfg_regs`` holds itself, and refused accesses, are answered at
+the end of cycle 0. These few ``clk`` cycles are short against the 10 ns
+``apb_pclk`` period, and the wait states seen on APB are given in *Daly-DMC
+interface*.
+
 The client ports open only while ``CTRL.enable`` is set, and it resets to 0.
 Software programs the block with the ports closed and then sets the bit.
 Writes to the scheduling registers are accepted only while ``CTRL.enable`` is
 0 and the hardware sees the block quiescent, and otherwise complete with
 ``apb_pslverr`` and change nothing. The block is quiescent when the tracker
-holds no valid entry, every skid buffer is empty, every atomizer, the arbiter,
+holds no valid entry and no record in its deadline stages, queues or lane,
+every skid buffer is empty, every atomizer, the arbiter,
 the command generator and the completion unit are idle. The command generator
 is not idle while a refresh is due, so a scheduling write can be refused even
 without traffic and must be retried. The refresh sequence after a reset is the
@@ -499,7 +578,8 @@ has no asynchronous reset. ``clock_gate`` keeps its clock running while its
 domain is in reset, so that the synchronous reset reaches the flops behind it.
 
 A reset of the ``clk`` domain alone clears all traffic, tracker entries,
-configuration registers, escalation flags and histograms. While it is held, no
+the tracker's deadline stages, queues and lane, configuration registers,
+escalation flags and histograms. While it is held, no
 port is ready, completions are dropped, ``esc_miss`` and ``esc_fault`` are low,
 and the APB bridge, which keeps running, completes every access at once with
 ``apb_pslverr`` and no effect. The ``clk`` side reports itself up to the bridge
@@ -917,12 +997,12 @@ its 29.2 um slice. One layer per edge is enough, and M7 is not needed for pins.
 Throttle path
 -------------
 
-For a bound of 2 or more the throttle takes two register stages from edge 0,
+For a bound of 1 or more the throttle takes two register stages from edge 0,
 so ready is low from edge 2, three edges inside the specification's bound of 5.
-The first cycle is spent inside the tracker on the compare of every entry and
+The first cycle is spent inside the tracker on the compare of every record and
 the reduction to eight misses. The second carries the miss from the middle of
-the strip to the ready flop in the client port. Bounds of 1 and 0 add one and
-two edges before the entry is valid, so a bound of 0 leaves one edge of margin.
+the strip to the ready flop in the client port. A bound of 0 adds one edge
+before the record is in the queue, so it leaves two edges of margin.
 
 The farthest port belongs to client 0, whose slice centre lies 102 um west of
 the tracker and about 20 um north of it, so the wire is about 122 um long. On
@@ -936,12 +1016,13 @@ Tracker depth
 -------------
 
 By Little's law the number of requests in flight is the request rate times the
-time each one spends in the block. An entry is valid from admission to the
+time each one spends in the block. An entry is occupied from acceptance to the
 capture of the last completion, a round trip *W*. At the channel's full rate of
 0.5 atoms per cycle, requests of *n* atoms arrive at 0.5/*n* per cycle, so the
 tracker needs 0.5 *W*/*n* valid entries to keep the channel full. On top of
-those, each active port holds up to two entries ahead of need, 16 in all, and
-valid and held entries together never exceed the depth. At a depth of 48 at
+those, each active port holds up to two entries ahead of need or has them
+queued for the admission lane, 16 in all, and valid and held entries together
+never exceed the depth. At a depth of 48 at
 least 32 entries are therefore left for valid ones.
 
 *W* has three parts. From acceptance to the first column command takes 27
