@@ -42,6 +42,38 @@ module ccsp_arbiter (
   integer c;
   integer d;
 
+  // configuration access, registered before the decode
+  // The bus comes across the strip from cfg_regs, so only these local flops
+  // are decoded. cfg_regs waits the extra cycle.
+  reg         cfg_wr_q;
+  reg         cfg_rd_q;
+  reg  [9:0]  cfg_addr_q;
+  reg  [15:0] cfg_wdata_q;
+  wire        access_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_wr | cfg_rd),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[15:0];
+  end
+
   // configuration
   reg  [8:0]  credit_rate  [0:7];
   reg  [15:0] credit_burst [0:7];
@@ -52,9 +84,9 @@ module ccsp_arbiter (
   wire [2:0]  cfg_index;
   wire        config_clk;
 
-  assign cfg_hit   = (cfg_addr[9:5] == 5'b00100) & (cfg_addr[4:3] != 2'b11);
-  assign cfg_write = cfg_wr & cfg_hit;
-  assign cfg_index = cfg_addr[2:0];
+  assign cfg_hit   = (cfg_addr_q[9:5] == 5'b00100) & (cfg_addr_q[4:3] != 2'b11);
+  assign cfg_write = cfg_wr_q & cfg_hit;
+  assign cfg_index = cfg_addr_q[2:0];
 
   clock_gate u_config_gate (
     .clk         (clk),
@@ -72,10 +104,10 @@ module ccsp_arbiter (
         client_priority[c]     <= c[2:0];
       end
     end else if (cfg_write) begin
-      case (cfg_addr[4:3])
-        2'b00: credit_rate[cfg_index]  <= cfg_wdata[8:0];
-        2'b01: credit_burst[cfg_index] <= cfg_wdata[15:0];
-        default: client_priority[cfg_index]   <= cfg_wdata[2:0];
+      case (cfg_addr_q[4:3])
+        2'b00: credit_rate[cfg_index]  <= cfg_wdata_q[8:0];
+        2'b01: credit_burst[cfg_index] <= cfg_wdata_q;
+        default: client_priority[cfg_index]   <= cfg_wdata_q[2:0];
       endcase
     end
   end
@@ -85,7 +117,7 @@ module ccsp_arbiter (
   reg [31:0] read_q;
 
   always @(*) begin
-    case (cfg_addr[4:3])
+    case (cfg_addr_q[4:3])
       2'b00: read_data = {23'd0, credit_rate[cfg_index]};
       2'b01: read_data = {16'd0, credit_burst[cfg_index]};
       default: read_data = {29'd0, client_priority[cfg_index]};
@@ -95,7 +127,7 @@ module ccsp_arbiter (
   always @(posedge clk) begin
     if (!rst_n)
       read_q <= 32'd0;
-    else if (cfg_rd & cfg_hit)
+    else if (cfg_rd_q & cfg_hit)
       read_q <= read_data;
     else
       read_q <= 32'd0;

@@ -50,8 +50,9 @@ module cfg_regs (
   localparam IDLE = 3'd0;
   localparam DECODE = 3'd1;
   localparam STROBE = 3'd2;
-  localparam COLLECT = 3'd3;
-  localparam DONE = 3'd4;
+  localparam ACCESS = 3'd3;
+  localparam COLLECT = 3'd4;
+  localparam DONE = 3'd5;
 
   // Drain timer
   reg [10:0] drain_count;
@@ -234,7 +235,14 @@ module cfg_regs (
           end
         end
 
+        // The units register the strobe, address and write data before they
+        // decode them, because the bus crosses the strip. A unit therefore
+        // applies a write or registers its read data at the end of ACCESS.
         STROBE: begin
+          state <= ACCESS;
+        end
+
+        ACCESS: begin
           if (write_q) begin
             rdata_q <= 32'd0;
             error_q <= 1'b0;

@@ -57,6 +57,38 @@ module cmd_gen (
 
   integer i;
 
+  // configuration access, registered before the decode
+  // The bus comes across the strip from cfg_regs, so only these local flops
+  // are decoded. cfg_regs waits the extra cycle.
+  reg        cfg_wr_q;
+  reg        cfg_rd_q;
+  reg [9:0]  cfg_addr_q;
+  reg [15:0] cfg_wdata_q;
+  wire       access_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_wr | cfg_rd),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[15:0];
+  end
+
   // configuration decode
   wire hit_interval;
   wire hit_pattern;
@@ -64,10 +96,10 @@ module cmd_gen (
   wire schedule_write;
   wire config_clk;
 
-  assign hit_interval   = (cfg_addr == 10'h005);
-  assign hit_pattern    = (cfg_addr[9:6] == 4'b0100) | (cfg_addr[9:4] == 6'b010100);
-  assign hit_timing     = (cfg_addr[9:5] == 5'b01100);
-  assign schedule_write = cfg_wr & (hit_pattern | hit_timing);
+  assign hit_interval   = (cfg_addr_q == 10'h005);
+  assign hit_pattern    = (cfg_addr_q[9:6] == 4'b0100) | (cfg_addr_q[9:4] == 6'b010100);
+  assign hit_timing     = (cfg_addr_q[9:5] == 5'b01100);
+  assign schedule_write = cfg_wr_q & (hit_pattern | hit_timing);
 
   clock_gate u_config_gate (
     .clk         (clk),
@@ -103,8 +135,8 @@ module cmd_gen (
   wire [2:0] pattern_index;
   wire [3:0] slot_index;
 
-  assign pattern_index = cfg_addr[6:4];
-  assign slot_index    = cfg_addr[3:0];
+  assign pattern_index = cfg_addr_q[6:4];
+  assign slot_index    = cfg_addr_q[3:0];
 
   // reset values are the LPDDR5-6400 setting
   always @(posedge config_clk) begin
@@ -134,31 +166,31 @@ module cmd_gen (
       t_rfcab <= RESET_RFCAB;
     end else if (schedule_write & hit_pattern) begin
       if (pattern_index == 3'd0 && slot_index < 4'd10)
-        read_delay[slot_index] <= cfg_wdata[5:0];
+        read_delay[slot_index] <= cfg_wdata_q[5:0];
       if (pattern_index == 3'd1 && slot_index < 4'd10)
-        write_delay[slot_index] <= cfg_wdata[5:0];
+        write_delay[slot_index] <= cfg_wdata_q[5:0];
       if (pattern_index == 3'd2 && slot_index == 4'd0)
-        read_to_write <= cfg_wdata[5:0];
+        read_to_write <= cfg_wdata_q[5:0];
       if (pattern_index == 3'd3 && slot_index == 4'd0)
-        write_to_read <= cfg_wdata[5:0];
+        write_to_read <= cfg_wdata_q[5:0];
       if (pattern_index == 3'd4 && slot_index < 4'd3)
-        refresh_delay[slot_index[1:0]] <= cfg_wdata[9:0];
+        refresh_delay[slot_index[1:0]] <= cfg_wdata_q[9:0];
     end else if (schedule_write) begin
-      case (cfg_addr[4:0])
-        5'd0:  t_rcd   <= cfg_wdata[5:0];
-        5'd1:  t_rp    <= cfg_wdata[5:0];
-        5'd2:  t_rpab  <= cfg_wdata[5:0];
-        5'd3:  t_ras   <= cfg_wdata[5:0];
-        5'd4:  t_rc    <= cfg_wdata[5:0];
-        5'd5:  t_rrd   <= cfg_wdata[5:0];
-        5'd6:  t_faw   <= cfg_wdata[5:0];
-        5'd7:  t_ccd_s <= cfg_wdata[5:0];
-        5'd8:  t_ccd_l <= cfg_wdata[5:0];
-        5'd9:  t_rtw   <= cfg_wdata[5:0];
-        5'd10: t_wtr   <= cfg_wdata[5:0];
-        5'd11: t_rdpre <= cfg_wdata[5:0];
-        5'd12: t_wrpre <= cfg_wdata[5:0];
-        5'd13: t_rfcab <= cfg_wdata[9:0];
+      case (cfg_addr_q[4:0])
+        5'd0:  t_rcd   <= cfg_wdata_q[5:0];
+        5'd1:  t_rp    <= cfg_wdata_q[5:0];
+        5'd2:  t_rpab  <= cfg_wdata_q[5:0];
+        5'd3:  t_ras   <= cfg_wdata_q[5:0];
+        5'd4:  t_rc    <= cfg_wdata_q[5:0];
+        5'd5:  t_rrd   <= cfg_wdata_q[5:0];
+        5'd6:  t_faw   <= cfg_wdata_q[5:0];
+        5'd7:  t_ccd_s <= cfg_wdata_q[5:0];
+        5'd8:  t_ccd_l <= cfg_wdata_q[5:0];
+        5'd9:  t_rtw   <= cfg_wdata_q[5:0];
+        5'd10: t_wtr   <= cfg_wdata_q[5:0];
+        5'd11: t_rdpre <= cfg_wdata_q[5:0];
+        5'd12: t_wrpre <= cfg_wdata_q[5:0];
+        5'd13: t_rfcab <= cfg_wdata_q[9:0];
         default: ;
       endcase
     end
@@ -170,8 +202,8 @@ module cmd_gen (
   always @(posedge clk) begin
     if (!rst_n)
       interval_shadow <= 16'd3124;
-    else if (cfg_wr & hit_interval)
-      interval_shadow <= cfg_wdata[15:0];
+    else if (cfg_wr_q & hit_interval)
+      interval_shadow <= cfg_wdata_q[15:0];
   end
 
   // register read
@@ -195,7 +227,7 @@ module cmd_gen (
         read_data = {22'd0, refresh_delay[slot_index[1:0]]};
     end
     if (hit_timing) begin
-      case (cfg_addr[4:0])
+      case (cfg_addr_q[4:0])
         5'd0:  read_data = {26'd0, t_rcd};
         5'd1:  read_data = {26'd0, t_rp};
         5'd2:  read_data = {26'd0, t_rpab};
@@ -218,7 +250,7 @@ module cmd_gen (
   always @(posedge clk) begin
     if (!rst_n)
       read_q <= 32'd0;
-    else if (cfg_rd)
+    else if (cfg_rd_q)
       read_q <= read_data;
     else
       read_q <= 32'd0;

@@ -75,14 +75,47 @@ module lat_tracker #(
   genvar e;
   genvar k;
 
+  // Configuration access, registered before the decode
+  // cfg_regs sits at the east end of the strip, so we take the strobe,
+  // address and write data into local flops and decode only those. cfg_regs
+  // waits the extra cycle before it collects the read data.
+  reg        cfg_wr_q;
+  reg        cfg_rd_q;
+  reg [9:0]  cfg_addr_q;
+  reg [15:0] cfg_wdata_q;
+  wire       access_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_wr | cfg_rd),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata[15:0];
+  end
+
   // Register decode (word addresses)
   wire esc_clear_wr;
   wire cap_wr;
   wire bound_wr;
 
-  assign esc_clear_wr = cfg_wr & (cfg_addr == 10'h004);
-  assign cap_wr = cfg_wr & (cfg_addr[9:3] == 7'h04);
-  assign bound_wr = cfg_wr & (cfg_addr[9:5] == 5'h02);
+  assign esc_clear_wr = cfg_wr_q & (cfg_addr_q == 10'h004);
+  assign cap_wr = cfg_wr_q & (cfg_addr_q[9:3] == 7'h04);
+  assign bound_wr = cfg_wr_q & (cfg_addr_q[9:5] == 5'h02);
 
   // Bounds, one gated register per client and class
   wire [15:0] bound [0:31];
@@ -94,7 +127,7 @@ module lat_tracker #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (bound_wr & (cfg_addr[4:0] == k)),
+        .enable      (bound_wr & (cfg_addr_q[4:0] == k)),
         .test_enable (scan_en),
         .reset_n     (rst_n),
         .gated_clk   (bound_clk)
@@ -104,7 +137,7 @@ module lat_tracker #(
         if (!rst_n)
           bound_q <= 16'hffff;
         else
-          bound_q <= cfg_wdata[15:0];
+          bound_q <= cfg_wdata_q;
       end
 
       assign bound[k] = bound_q;
@@ -119,8 +152,8 @@ module lat_tracker #(
     for (c = 0; c < 8; c = c + 1) begin
       if (!rst_n)
         cap_q[c] <= POOL[6:0];
-      else if (cap_wr & (cfg_addr[2:0] == c[2:0]))
-        cap_q[c] <= cfg_wdata[6:0];
+      else if (cap_wr & (cfg_addr_q[2:0] == c[2:0]))
+        cap_q[c] <= cfg_wdata_q[6:0];
     end
   end
 
@@ -555,7 +588,7 @@ module lat_tracker #(
   reg [2:0] cause_q;
   wire      fault_clear;
 
-  assign fault_clear = esc_clear_wr & cfg_wdata[8];
+  assign fault_clear = esc_clear_wr & cfg_wdata_q[8];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -563,7 +596,7 @@ module lat_tracker #(
       fault_q <= 1'b0;
       cause_q <= 3'd0;
     end else begin
-      esc_q <= (esc_q & ~({8{esc_clear_wr}} & cfg_wdata[7:0])) | miss_q;
+      esc_q <= (esc_q & ~({8{esc_clear_wr}} & cfg_wdata_q[7:0])) | miss_q;
       fault_q <= (fault_q & ~fault_clear) | (|fault_in);
       cause_q <= (cause_q & ~{3{fault_clear}}) | fault_in;
     end
@@ -575,20 +608,20 @@ module lat_tracker #(
 
   always @(*) begin
     rdata = 32'd0;
-    if (cfg_addr == 10'h003)
+    if (cfg_addr_q == 10'h003)
       rdata = {20'd0, cause_q, fault_q, esc_q};
-    if (cfg_addr == 10'h007)
+    if (cfg_addr_q == 10'h007)
       rdata = {8'd0, 1'b0, valid_count_q, RESERVED[7:0], TRACKER_DEPTH[7:0]};
-    if (cfg_addr[9:3] == 7'h04)
-      rdata = {25'd0, cap_q[cfg_addr[2:0]]};
-    if (cfg_addr[9:5] == 5'h02)
-      rdata = {16'd0, bound[cfg_addr[4:0]]};
+    if (cfg_addr_q[9:3] == 7'h04)
+      rdata = {25'd0, cap_q[cfg_addr_q[2:0]]};
+    if (cfg_addr_q[9:5] == 5'h02)
+      rdata = {16'd0, bound[cfg_addr_q[4:0]]};
   end
 
   always @(posedge clk) begin
     if (!rst_n)
       rdata_q <= 32'd0;
-    else if (cfg_rd)
+    else if (cfg_rd_q)
       rdata_q <= rdata;
     else
       rdata_q <= 32'd0;

@@ -30,16 +30,49 @@ module stat_unit (
 
   localparam QUEUE_DEPTH = 8;
 
+  // Configuration access, registered as in the other units, so that every
+  // unit answers a read in the same cycle
+  reg       cfg_wr_q;
+  reg       cfg_rd_q;
+  reg [9:0] cfg_addr_q;
+  reg       cfg_clear_q;
+  reg [3:0] cfg_shift_q;
+  wire      access_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_wr_q <= 1'b0;
+      cfg_rd_q <= 1'b0;
+    end else begin
+      cfg_wr_q <= cfg_wr;
+      cfg_rd_q <= cfg_rd;
+    end
+  end
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (cfg_wr | cfg_rd),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    cfg_addr_q <= cfg_addr;
+    cfg_clear_q <= cfg_wdata[8];
+    cfg_shift_q <= cfg_wdata[3:0];
+  end
+
   // Configuration
   wire ctrl_write;
   wire ctrl_read;
   wire hist_read;
   wire clear_start;
 
-  assign ctrl_write = cfg_wr & (cfg_addr == 10'd6);
-  assign ctrl_read = cfg_rd & (cfg_addr == 10'd6);
-  assign hist_read = cfg_rd & cfg_addr[9];
-  assign clear_start = ctrl_write & cfg_wdata[8];
+  assign ctrl_write = cfg_wr_q & (cfg_addr_q == 10'd6);
+  assign ctrl_read = cfg_rd_q & (cfg_addr_q == 10'd6);
+  assign hist_read = cfg_rd_q & cfg_addr_q[9];
+  assign clear_start = ctrl_write & cfg_clear_q;
 
   reg [3:0] bin_shift;
 
@@ -47,7 +80,7 @@ module stat_unit (
     if (!rst_n)
       bin_shift <= 4'd3;
     else if (ctrl_write)
-      bin_shift <= cfg_wdata[3:0];
+      bin_shift <= cfg_shift_q;
   end
 
   // Sweep to zero after reset and on clear
@@ -285,8 +318,8 @@ module stat_unit (
 
   always @(posedge clk) begin
     if (hist_read) begin
-      apb_sel <= cfg_addr[8];
-      apb_addr <= cfg_addr[7:0];
+      apb_sel <= cfg_addr_q[8];
+      apb_addr <= cfg_addr_q[7:0];
     end
   end
 

@@ -133,7 +133,7 @@ reason = "each reset reaches only its own reset_sync, asserted asynchronously an
 [[coverage.exclude]]
 module = "cfg_regs"
 text = ["default: begin"]
-reason = "The handshake state is reset to IDLE and every transition names a defined state, so codes 5 to 7 are never entered."
+reason = "The handshake state is reset to IDLE and every transition names a defined state, so codes 6 and 7 are never entered."
 
 [[coverage.exclude]]
 module = "ccsp_arbiter"
