@@ -222,7 +222,10 @@ them. Chain 0 holds the ``apb_pclk`` flops and runs on ``apb_pclk``, and chains
 domain. ``scan_in[n]`` and ``scan_out[n]`` belong to chain ``n``. The chains
 are stitched after placement, and in the 48-entry placement chain 0 holds 86
 flops and chains 1 to 7 about 1,155 each. The lengths change with the
-netlist. Every scan flop has only an inverted output, so a chain of odd length
+netlist. Every chain ends on a flop that resets and depends on no data input,
+so ``scan_out`` is known after reset in functional operation (chains 1 to 7
+end on time-base bits, which keep counting). Every scan flop has only an
+inverted output, so a chain of odd length
 inverts its data from ``scan_in`` to ``scan_out``. While
 ``scan_en`` is high the internal reset synchronizers hold both domains out of
 reset, every clock gate is open and the histogram RAMs are disabled, so

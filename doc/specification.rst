@@ -633,8 +633,12 @@ swapped for its scan twin during placement, and a stage of its own
 48-entry placement chain 0 holds 86 flops and chains 1 to 7 about 1,155 each.
 Chains 1 to 7 each take one of seven horizontal bands of the core and run east
 through its lower half and back west through its upper half, because every
-scan pin is on the west edge. No chain ends on the first stage of a
-synchronizer.
+scan pin is on the west edge. Along each band, the flops behind one clock gate
+are stitched as one run of at most 20 um, so that neighbours in a chain mostly
+share a clock branch and their shift paths need few hold buffers. Every chain
+ends on a flop that resets and depends on no data input or RAM output, so
+``scan_out`` is known after reset in the functional mode, and no chain ends on
+the first stage of a synchronizer.
 
 The ASAP7 scan flop (``SDFH``) has only an inverted output, so every stage
 inverts and a chain of odd length inverts from end to end. A shift simulation
