@@ -11,26 +11,7 @@ set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 set_dont_use $dont_use_cells
 
-# routing layers
-# M1 carries the cell pins and is left to pin access. The clock stays on
-# M5 and above, the layer its wire estimate assumed in the tree stage.
-set_routing_layers -signal M2-M7 -clock M5-M7
-
-# In a 4:1 strip the horizontal layers run out first. The cut across the
-# tracker carries about 2,850 horizontal wires, which the platform's flat
-# 0.25 reserve cuts to about 2,650 tracks, while M5 and M7 stay under a
-# quarter full. M2 and M3 keep the largest reserve because they also serve
-# pin access, where the detailed router's violations gather, and M4 and M6
-# give up theirs to carry the long horizontal wires. With M2 at 0.35 the
-# router left one overflow in each of ten gcells along the M5 strap at
-# x = 72.7 um, where the strap's via stacks take horizontal tracks.
-# At 0.30 one such gcell stayed, so M4 gives up its reserve too.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.00
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.25
+source $project/flow/routing_layers.tcl
 
 # Clear the tree's double-spacing rules. When overflow remains, the router
 # drops one of these rules and restarts all its extra iterations, which with

@@ -171,6 +171,15 @@ core.
      - no GDS
      - as run 13
      - as run 13
+   * - `Route demand across the strip, by class <15_route_demand.rst>`_
+     - Global route at the new reserves, on the clock-tree database of ``0627677``
+     - -368.85
+     - -23,483
+     - -71.57
+     - 2,338
+     - no GDS
+     - as run 13
+     - as run 13
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
 ``signoff run --record`` from ``make signoff`` (run 13), and
