@@ -52,13 +52,13 @@ $(BUILD)/hash/scan: flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc FO
 	$(content_hash)
 $(BUILD)/hash/cts: flow/cts.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
-$(BUILD)/hash/global-route: flow/global_route.tcl flow/common.tcl constraints/func.sdc FORCE
+$(BUILD)/hash/global-route: flow/global_route.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/detail-route: HASH_EXTRA = $(DROUTE_END_ITER)
 $(BUILD)/hash/detail-route: flow/detail_route.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/eco: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
-$(BUILD)/hash/eco: flow/eco.tcl flow/common.tcl constraints/func.sdc FORCE
+$(BUILD)/hash/eco: flow/eco.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/final: flow/final.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_hash)
@@ -89,12 +89,12 @@ $(BUILD)/1_synth.v: $(KIT)/config.mk $(BUILD)/hash/rtl $(BUILD)/hash/synth
 	$(PYTHON) scripts/count_slvt.py $@ || (rm -f $@; false)
 
 # layout stages, each saving its database
-# The detailed router does not converge on this floorplan yet (run 11), so
-# its iterations are bounded. The number is the last iteration, counted
-# from 0, so each routing stage runs two. The routing stages may take more
-# threads than the others, since they take most of the time.
-DROUTE_END_ITER ?= 1
-ECO_DROUTE_END_ITER ?= 1
+# The detailed router runs to its own end. DROUTE_END_ITER and
+# ECO_DROUTE_END_ITER bound it for an experiment (the last iteration,
+# counted from 0). The routing stages may take more threads than the
+# others, since they take most of the time.
+DROUTE_END_ITER ?=
+ECO_DROUTE_END_ITER ?=
 ROUTE_CORES ?= $(NUM_CORES)
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 STAGE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT)) \

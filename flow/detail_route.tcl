@@ -6,9 +6,14 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 read_db $build/6_1_global_route.odb
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-# The end iteration bounds a pass that does not converge. Markers left at
-# the end are in the DRC report and fail sign-off's routing check.
-detailed_route -output_drc $build/6_2_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+# The router runs to its own end unless DROUTE_END_ITER bounds it for an
+# experiment. Markers left at the end are in the DRC report and fail
+# sign-off's routing check.
+set iterations {}
+if {$::env(DROUTE_END_ITER) ne ""} {
+    set iterations [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $build/6_2_route_drc.rpt {*}$iterations -verbose 1
 
 check_antennas -report_file $build/6_2_antenna.rpt
 
