@@ -380,3 +380,131 @@ DR-22 and DR-23 needed RTL changes, and their tests failed before them.
      - Pass (``test=clk_reset``, ``test=single_atom``), also on the RTL
        before this round. Without the sweep a bin reads 0xFFFFFF00 after the
        reset
+
+
+Review of the admission lane
+============================
+
+The single admission lane of the tracker changed the architecture after RTL
+freeze, so the changed specification was reviewed against the requirements
+before the RTL was changed. The reviewer read only the requirements and the
+specification, worked the cases cycle by cycle and checked the queue and lane
+bounds with a cycle model of the text. The text was fixed for every finding
+before the RTL followed it. Results are from the bench on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 31 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - LR-1
+     - The client's counts fell at an address-error release while the
+       cancelled record was still queued. With all eight ports sending at
+       cycles 0 and 2 and client 1 served last, client 1 got a new entry at
+       cycle 4, sent again at cycle 6, and its queue held three records at
+       cycle 8. A deeper queue only moves the fault, since the wait becomes
+       23 cycles and the completion bound fails.
+     - High
+     - A pending count per client covers entries handed out and neither valid
+       nor free, and a new entry is handed out only while it is below two.
+       For a cancelled record the counts fall when the lane writes the entry
+       as free.
+     - ``test=errors``, an address error behind 0 to 7 records in the lane,
+       then the tracker filled to all 48 entries
+     - Pass (``test=errors``)
+   * - LR-2
+     - A release by index in the cycle in which the lane writes that entry
+       was not covered. One reading leaves the entry valid with nothing to
+       release it, so it goes late, closes the port for good and keeps the
+       block from being quiescent.
+     - Medium
+     - The release is compared with the lane's record too, and a cancelled
+       record is written as a free entry.
+     - ``test=errors``, the release meeting its record in the queue, in the
+       lane's write cycle and in a valid entry; TRACKER_INFO back to 0 and
+       ``STATUS.quiescent`` set afterwards
+     - Pass (``test=errors``)
+   * - LR-3
+     - "Moves with its late bit" could copy the stored bit only. The equality
+       compare is true in one cycle, so a bound of 1 whose compare falls in
+       the cycle the lane takes the record completes OK instead of LATE, and
+       a clear before its completion reopens the port.
+     - Medium
+     - Every move, inside the queue, to the lane and to the entry, loads the
+       late bit together with the compare of the current cycle.
+     - ``test=throttle``, bounds 0 to 17 on an idle port and 1 to 17 on the
+       client that the congested lane serves last
+     - Pass (``test=throttle``)
+   * - LR-4
+     - Whether an address error raised ``esc_miss`` depended on other
+       clients' traffic: a cancelled record still queued when its deadline
+       passed set the miss after its ADDRESS ERROR completion had returned.
+     - Medium
+     - A cancelled record no longer counts as late, so such a request can
+       miss only if its deadline passes before the release. The interface
+       states the rule.
+     - ``test=errors``, address errors with a long bound and with bounds of 0
+       and 1
+     - Pass (``test=errors``)
+   * - LR-5
+     - The interface's reasons for ready low missed the pending records, so a
+       bench written from it expected a lone port ready again at cycle 4.
+     - Medium
+     - The interface lists the reason and the lone port's rate of two
+       requests every six cycles.
+     - ``test=exhaustion`` and ``test=clk_reset``, the lone port's pattern
+     - Pass (``test=exhaustion``, ``test=clk_reset``)
+   * - LR-6
+     - TRACKER_INFO and quiescence were defined two ways, so a read two
+       cycles after a transfer could give 0 or 1.
+     - Medium
+     - TRACKER_INFO counts valid entries only. Quiescence needs no valid
+       entry and no record in a deadline stage, queue or lane, stated once.
+     - ``test=errors`` and ``test=exhaustion``, TRACKER_INFO after the lane
+       and at a full tracker
+     - Pass (``test=errors``, ``test=exhaustion``)
+   * - LR-7
+     - The bound that keeps a completion behind its entry write rested on
+       ``T_RCD`` and on the data path's earliest answer, and neither was in
+       the interface. With ``T_RCD`` = 1 a completion is dropped as an unknown
+       tag and its slot and entry leak.
+     - Medium
+     - ``T_RCD`` must be 8 or more, in the interface and the command
+       generator, and the data path answers at the earliest in the cycle
+       after the column command. The bound is given for both acceptance
+       parities.
+     - ``test=deadline`` at ``T_RCD`` = 8 with a next-cycle data path, both
+       parities; in every run, each completion of an outstanding request must
+       be taken, and no first column command may come sooner than 11 +
+       ``T_RCD`` cycles after acceptance
+     - Pass, the critical request completes at stamp + 23
+       (``earliest_completion_cycles``)
+   * - LR-8
+     - The interface took any tag that names an outstanding request as that
+       request's own, which no longer holds while its record is queued.
+     - Medium
+     - The interface says that such a tag counts as unknown until the entry
+       is written, up to 19 cycles after acceptance.
+     - Text only. A stray tag needs a faulty data path, which the bench does
+       not model
+     - Not tested
+   * - LR-9
+     - The specification gave a throttle figure of 3 before any run had
+       measured it.
+     - Low
+     - Given as the expected figure until measured.
+     - ``test=throttle`` (``throttle_cycles``)
+     - 3, against 4 before the change
+   * - LR-10
+     - Wording left from the old admission: bound 2 in the throttle margin,
+       "valid from admission" in the depth derivation, the reset paragraph
+       and the error bit's clear.
+     - Low
+     - Rewritten.
+     - Text only
+     - n/a

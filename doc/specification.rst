@@ -329,15 +329,20 @@ path presents a completion at the earliest in the cycle after the column
 command. Software must not program ``T_RCD`` below 8, so the completion comes
 at the earliest when ``now`` reads stamp + 20, one cycle after the latest
 entry write. The device itself needs 15, which leaves eight cycles of margin.
-The testbench asserts that every completion of an outstanding request finds its
-entry valid, and that no record waits longer than 15 cycles.
+The testbench checks in every run that each completion of an outstanding
+request is taken, and ``test=deadline`` does so at ``T_RCD`` = 8 with a data
+path that answers in the cycle after the column command, the lane congested
+and both acceptance parities.
 
 An address error releases its entry by index, and the release can come while
 the record still waits in the queue or the lane. The index is compared with
 the valid entries, the queued records and the lane's record. A valid entry is
 freed as before. A queued record or the lane's record is marked cancelled, and
-the mark moves with it like the late bit. A cancelled record no longer counts
-as late, and the lane writes it as a free entry instead of a valid one. The
+the mark moves with it like the late bit. A release takes effect at the end
+of its cycle, wherever the record is, so the record still counts as late in
+that cycle, as a valid entry does. From the next cycle a cancelled record no
+longer counts as late, and the lane writes it as a free entry instead of a
+valid one. The
 client's counts fall when the lane writes it, one cycle later than for a valid
 entry's release, which keeps the queue within two records. A request with an
 address error can therefore raise a miss only if its deadline passes before
@@ -800,7 +805,11 @@ client ports, APB and a model of the data path, and it scores every atom on
 DFI, every completion, the escalation outputs and every histogram bin. A
 monitor checks every DFI command against the programmed LPDDR5 timings. The
 monitor stands for the DRAM, so it is never reset with the block. Every run
-programs the block and then sets ``CTRL.enable``.
+programs the block and then sets ``CTRL.enable``. Three checks at the ports run in
+every test: a late request raises ``esc_miss`` and closes its port exactly at
+the edge that `Throttle and escalation`_ gives, every request whose last atom
+has completed returns on its port, and no request's first column command comes
+sooner than 11 + ``T_RCD`` cycles after its acceptance.
 
 The reference model in ``model/`` works at transaction level, without a clock.
 It gives the per-client order of atoms with their bank, row and column, the
@@ -823,27 +832,38 @@ and a scheduling write after the enable bit, as the block does.
      - Misses at several bounds, ``throttle_cycles`` at most 5, and the
        release of a throttled port: a clear after the late request has
        completed reopens it, and a clear while it is outstanding does not.
+       Every bound from 0 to 17, 32767 and 65535 on an idle port with the
+       exact miss edge, and rounds in which all eight ports accept at once so
+       that records wait for the lane while their deadlines pass. The wrap of
+       the time base runs only with ``+wrap`` (about 30 s).
    * - ``test=deadline``
      - Completions at the deadline and one cycle after it, alone and for
        several clients at once, and a sweep over every client and class.
+       ``T_RCD`` = 8 with a data path that answers in the cycle after each
+       column command and the lane congested, at both acceptance parities
+       (``earliest_completion_cycles``).
    * - ``test=errors``
      - Address errors at, across and beyond the capacity and misaligned, data
        errors on atom 0, 3 or 6 of eight-atom requests (completions with
        ``last`` = 0), unknown and duplicate tags, register
-       access errors, and one client reaching 32 outstanding requests.
+       access errors, and one client reaching 32 outstanding requests. An
+       address error behind 0 to 7 records in the lane, with a long bound and
+       bounds of 0 and 1.
    * - ``test=clk_reset``
      - A ``clk`` reset in mid-traffic with completions in flight, one with the
        tracker full, one with DRAM rows open and one just after a REFab. The
        APB window after the release, ports closed after the drain until
        ``CTRL.enable`` is set, the register walk to reset values, and every
        histogram bin zero after the reset, with RAMs that start with non-zero
-       content.
+       content. A reset with all sixteen admission records queued.
    * - ``test=apb_reset``
      - An ``apb_pclk`` reset in the middle of reads and writes, and an access
        in the first cycle after it.
    * - ``test=exhaustion``
      - The tracker filled to its depth while client 0 keeps its bound, one
-       slot left with back-to-back offers, and every entry index in use.
+       slot left with back-to-back offers, and every entry index in use. A
+       lone port's pattern of two requests every six cycles, and a client's
+       reserved pair while the other seven hold the rest.
    * - ``test=single_atom``
      - Single-atom reads (``single_atom_per_kcycle``) with histogram reads
        over APB (``apb_wait_max``), back-to-back updates of one bin, and every

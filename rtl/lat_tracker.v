@@ -1,14 +1,14 @@
 // Latency tracker, entry allocation and escalation
 //
-// Every admitted request holds one entry with its client, context slot and
-// deadline, and every entry is compared with the time base in every cycle.
-// The late entries are reduced to one miss flop per client in the same cycle,
-// and the miss flop throttles that client's port and sets its sticky
-// escalation flag. A completion on the pins is matched against {client, slot}
-// of the valid entries in the cycle it is captured, so the entry is released
-// at that edge, and the outcome is reduced and registered one cycle later.
-// Entries are handed to the ports ahead of need from a reserved share per
-// client and a capped common pool.
+// Every admitted request gets its deadline added in front of a two-record
+// queue of its client, and one lane takes a record per cycle, round-robin
+// over the clients, and writes it into the entry that the port held for it.
+// Every record, whether queued, in the lane or in its entry, is compared with
+// the time base in every cycle, and the late ones are reduced to one miss flop
+// per client that throttles the port and sets its sticky escalation flag. A
+// completion on the pins is matched against {client, slot} of the valid
+// entries in the cycle it is captured, and entries are handed to the ports
+// ahead of need from a reserved share per client and a capped common pool.
 
 module lat_tracker #(
   parameter TRACKER_DEPTH = 64
@@ -157,78 +157,232 @@ module lat_tracker #(
     end
   end
 
-  // Deadline of each admission
-  // The sum is registered before it is written into the entry, because the
-  // admission record travels from the port and the bound select and add
-  // leave no room for the fan-out to every entry. The entry therefore turns
-  // valid when the time base reads stamp + 3. A bound of 2 is caught there by
-  // the equality compare, and bounds of 0 and 1 start the entry late.
-  reg  [7:0]  stage_valid_q;
-  wire [INDEX_W-1:0] stage_entry [0:7];
-  wire [4:0]  stage_slot [0:7];
-  wire [19:0] stage_expiry [0:7];
-  wire [7:0]  stage_late;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      stage_valid_q <= 8'd0;
-    else
-      stage_valid_q <= adm_valid;
-  end
+  // Deadline stage and admission queue, two records per client
+  // The deadline is added on the way into the queue, so a record is queued
+  // when the time base reads stamp + 2. A bound of 1 is caught there by the
+  // equality compare, and a bound of 0 has already passed, so its record
+  // starts late. Every move loads the late and cancel bits together with
+  // this cycle's compare, which is true in one cycle only.
+  wire [7:0]         lane_take;
+  wire [7:0]         head_valid;
+  wire [INDEX_W-1:0] head_index [0:7];
+  wire [19:0]        head_expiry [0:7];
+  wire [4:0]         head_slot [0:7];
+  wire [7:0]         head_late;
+  wire [7:0]         head_cancel;
+  wire [7:0]         queue_late;
 
   generate
-    for (k = 0; k < 8; k = k + 1) begin : u_stage
+    for (k = 0; k < 8; k = k + 1) begin : u_queue
       localparam [2:0] CLIENT = k;
 
-      wire        stage_clk;
-      wire [15:0] adm_bound;
-      reg  [INDEX_W-1:0] entry_q;
-      reg  [4:0]  slot_q;
-      reg  [19:0] expiry_q;
-      reg         late_q;
+      wire [15:0]        adm_bound;
+      wire [19:0]        new_expiry;
+      wire               new_late;
+      wire               push;
+      wire               pop;
+
+      reg                head_valid_q;
+      reg                head_late_q;
+      reg                head_cancel_q;
+      reg [INDEX_W-1:0]  head_index_q;
+      reg [19:0]         head_expiry_q;
+      reg [4:0]          head_slot_q;
+      reg                tail_valid_q;
+      reg                tail_late_q;
+      reg                tail_cancel_q;
+      reg [INDEX_W-1:0]  tail_index_q;
+      reg [19:0]         tail_expiry_q;
+      reg [4:0]          tail_slot_q;
 
       assign adm_bound = bound[{CLIENT, adm_class[2*k +: 2]}];
+      assign new_expiry = adm_stamp[20*k +: 20] + {4'd0, adm_bound} + 20'd1;
+      assign new_late = (adm_bound == 16'd0);
+      assign push = adm_valid[k];
+      assign pop = lane_take[k];
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (adm_valid[k]),
-        .test_enable (scan_en),
-        .reset_n     (rst_n),
-        .gated_clk   (stage_clk)
-      );
+      // Compare and release by index, per record
+      wire head_late_now;
+      wire tail_late_now;
+      wire head_cancel_now;
+      wire tail_cancel_now;
 
-      always @(posedge stage_clk) begin
-        entry_q <= adm_entry[7*k +: INDEX_W];
-        slot_q <= adm_slot[5*k +: 5];
-        expiry_q <= adm_stamp[20*k +: 20] + {4'd0, adm_bound} + 20'd1;
-        late_q <= (adm_bound[15:1] == 15'd0);
+      assign head_late_now = head_late_q | (now == head_expiry_q);
+      assign tail_late_now = tail_late_q | (now == tail_expiry_q);
+      assign head_cancel_now = head_cancel_q | (err_rel_valid & (err_rel_entry[INDEX_W-1:0] == head_index_q));
+      assign tail_cancel_now = tail_cancel_q | (err_rel_valid & (err_rel_entry[INDEX_W-1:0] == tail_index_q));
+
+      // Moves
+      // The tail moves up when the lane takes the head. A new record goes
+      // to the head when the head is free or leaves without a tail behind
+      // it, and to the tail otherwise.
+      wire shift;
+      wire head_load;
+      wire tail_load;
+
+      assign shift = pop & tail_valid_q;
+      assign head_load = shift | (push & (pop | ~head_valid_q));
+      assign tail_load = push & (shift | (head_valid_q & ~pop));
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          head_valid_q <= 1'b0;
+          tail_valid_q <= 1'b0;
+        end else begin
+          head_valid_q <= (head_valid_q & ~pop) | tail_valid_q | push;
+          tail_valid_q <= (tail_valid_q & ~pop) | tail_load;
+        end
       end
 
-      assign stage_entry[k] = entry_q;
-      assign stage_slot[k] = slot_q;
-      assign stage_expiry[k] = expiry_q;
-      assign stage_late[k] = late_q;
+      always @(posedge clk) begin
+        if (shift) begin
+          head_late_q <= tail_late_now;
+          head_cancel_q <= tail_cancel_now;
+        end else if (head_load) begin
+          head_late_q <= new_late;
+          head_cancel_q <= 1'b0;
+        end else begin
+          head_late_q <= head_late_now;
+          head_cancel_q <= head_cancel_now;
+        end
+
+        if (tail_load) begin
+          tail_late_q <= new_late;
+          tail_cancel_q <= 1'b0;
+        end else begin
+          tail_late_q <= tail_late_now;
+          tail_cancel_q <= tail_cancel_now;
+        end
+      end
+
+      // Record fields, written only when a record arrives
+      wire head_clk;
+      wire tail_clk;
+
+      clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .reset_n     (rst_n),
+        .gated_clk   (head_clk)
+      );
+
+      clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .reset_n     (rst_n),
+        .gated_clk   (tail_clk)
+      );
+
+      always @(posedge head_clk) begin
+        if (shift) begin
+          head_index_q <= tail_index_q;
+          head_expiry_q <= tail_expiry_q;
+          head_slot_q <= tail_slot_q;
+        end else begin
+          head_index_q <= adm_entry[7*k +: INDEX_W];
+          head_expiry_q <= new_expiry;
+          head_slot_q <= adm_slot[5*k +: 5];
+        end
+      end
+
+      always @(posedge tail_clk) begin
+        tail_index_q <= adm_entry[7*k +: INDEX_W];
+        tail_expiry_q <= new_expiry;
+        tail_slot_q <= adm_slot[5*k +: 5];
+      end
+
+      // A record counts as late until the cycle after its release by index,
+      // like a valid entry that is dropped.
+      assign queue_late[k] = (head_valid_q & head_late_now & ~head_cancel_q) | (tail_valid_q & tail_late_now & ~tail_cancel_q);
+
+      assign head_valid[k] = head_valid_q;
+      assign head_index[k] = head_index_q;
+      assign head_expiry[k] = head_expiry_q;
+      assign head_slot[k] = head_slot_q;
+      assign head_late[k] = head_late_now;
+      assign head_cancel[k] = head_cancel_now;
     end
   endgenerate
 
-  // Admission decode, one-hot per client
-  reg [TRACKER_DEPTH-1:0] adm_hot [0:7];
+  // Admission lane
+  // Round robin over the clients with a queued record, after the client
+  // taken last. The lane holds the record for one cycle and the next edge
+  // writes it into its entry, as a free entry if it was cancelled.
+  reg [2:0] lane_last_q;
+  reg [2:0] lane_pick;
+  reg       lane_pick_any;
 
-  always @(*) begin : admit_decode
-    integer c;
-    integer i;
-    for (c = 0; c < 8; c = c + 1) begin
-      for (i = 0; i < TRACKER_DEPTH; i = i + 1)
-        adm_hot[c][i] = stage_valid_q[c] & (stage_entry[c] == i[INDEX_W-1:0]);
+  always @(*) begin : lane_round_robin
+    integer   i;
+    reg [2:0] candidate;
+    lane_pick = 3'd0;
+    lane_pick_any = 1'b0;
+    for (i = 8; i > 0; i = i - 1) begin
+      candidate = lane_last_q + i[2:0];
+      if (head_valid[candidate]) begin
+        lane_pick = candidate;
+        lane_pick_any = 1'b1;
+      end
     end
   end
+
+  assign lane_take = {8{lane_pick_any}} & (8'd1 << lane_pick);
+
+  reg                lane_valid_q;
+  reg [2:0]          lane_client_q;
+  reg [INDEX_W-1:0]  lane_index_q;
+  reg [19:0]         lane_expiry_q;
+  reg [4:0]          lane_slot_q;
+  reg                lane_late_q;
+  reg                lane_cancel_q;
+  wire               lane_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid_q <= 1'b0;
+      lane_last_q <= 3'd7;
+    end else begin
+      lane_valid_q <= lane_pick_any;
+      if (lane_pick_any)
+        lane_last_q <= lane_pick;
+    end
+  end
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_pick_any),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gated_clk   (lane_clk)
+  );
+
+  always @(posedge lane_clk) begin
+    lane_client_q <= lane_pick;
+    lane_index_q <= head_index[lane_pick];
+    lane_expiry_q <= head_expiry[lane_pick];
+    lane_slot_q <= head_slot[lane_pick];
+    lane_late_q <= head_late[lane_pick];
+    lane_cancel_q <= head_cancel[lane_pick];
+  end
+
+  wire lane_late_now;
+  wire lane_cancel_now;
+  wire lane_admit;
+
+  assign lane_late_now = lane_late_q | (now == lane_expiry_q);
+  assign lane_cancel_now = lane_cancel_q | (err_rel_valid & (err_rel_entry[INDEX_W-1:0] == lane_index_q));
+  assign lane_admit = lane_valid_q & ~lane_cancel_now;
 
   // Completion from the pins
   // The error pin goes into a flop and sets the matching entry's error flop
   // one cycle after capture, to keep it off the release path. The release
   // reduction ORs in the captured error, and at one completion per cycle the
   // entry's flop is always current for the next atom of the same request.
-  wire                    cpl_take;
+  // The drain enable gates only the capture flop. No entry is valid before
+  // the drain ends, so the match needs no gate, and the enable from the east
+  // end of the strip does not reach the entries.
   wire [7:0]              cpl_key;
   reg                     capture_q;
   reg [TRACKER_DEPTH-1:0] hit_q;
@@ -237,7 +391,6 @@ module lat_tracker #(
   reg [19:0]              capture_now_q;
   wire                    capture_hit;
 
-  assign cpl_take = cpl_valid_pin & cpl_enable;
   assign cpl_key = cpl_tag_pin[7:0];
 
   // Address-error release by index
@@ -256,7 +409,6 @@ module lat_tracker #(
   wire [TRACKER_DEPTH-1:0] free_first;
   wire [7:0]               grant_hot;
   wire                     grant_any;
-  wire [2:0]               grant_client;
   wire                     grant_pooled;
 
   // Lowest free entry, found in groups of eight to keep the carry chains short
@@ -287,25 +439,11 @@ module lat_tracker #(
 
   generate
     for (e = 0; e < TRACKER_DEPTH; e = e + 1) begin : u_entry
-      reg        admit;
-      reg [19:0] admit_expiry;
-      reg [4:0]  admit_slot;
-      reg        admit_late;
+      localparam [INDEX_W-1:0] INDEX = e;
 
-      // Only the port that holds the entry can admit into it
-      always @(*) begin : admit_select
-        integer c;
-        admit = 1'b0;
-        admit_expiry = 20'd0;
-        admit_slot = 5'd0;
-        admit_late = 1'b0;
-        for (c = 0; c < 8; c = c + 1) begin
-          admit = admit | adm_hot[c][e];
-          admit_expiry = admit_expiry | ({20{adm_hot[c][e]}} & stage_expiry[c]);
-          admit_slot = admit_slot | ({5{adm_hot[c][e]}} & stage_slot[c]);
-          admit_late = admit_late | (adm_hot[c][e] & stage_late[c]);
-        end
-      end
+      wire admit;
+
+      assign admit = lane_valid_q & (lane_index_q == INDEX);
 
       tracker_entry u_entry (
         .clk          (clk),
@@ -313,12 +451,13 @@ module lat_tracker #(
         .scan_en      (scan_en),
         .now          (now),
         .grant        (grant_any & free_first[e]),
-        .grant_client (grant_client),
         .admit        (admit),
-        .admit_expiry (admit_expiry),
-        .admit_slot   (admit_slot),
-        .admit_late   (admit_late),
-        .cpl_valid    (cpl_take),
+        .admit_cancel (lane_cancel_now),
+        .admit_expiry (lane_expiry_q),
+        .admit_slot   (lane_slot_q),
+        .admit_client (lane_client_q),
+        .admit_late   (lane_late_now),
+        .cpl_valid    (cpl_valid_pin),
         .cpl_key      (cpl_key),
         .cpl_last     (cpl_tag_pin[8]),
         .error_set    (hit_q[e] & capture_error_q),
@@ -341,7 +480,7 @@ module lat_tracker #(
     integer c;
     integer i;
     for (c = 0; c < 8; c = c + 1) begin
-      miss[c] = 1'b0;
+      miss[c] = queue_late[c] | (lane_valid_q & lane_late_now & ~lane_cancel_q & (lane_client_q == c[2:0]));
       for (i = 0; i < TRACKER_DEPTH; i = i + 1)
         miss[c] = miss[c] | (entry_late[i] & (entry_client[i] == c[2:0]));
     end
@@ -366,7 +505,7 @@ module lat_tracker #(
     if (!rst_n)
       capture_q <= 1'b0;
     else
-      capture_q <= cpl_take;
+      capture_q <= cpl_valid_pin & cpl_enable;
   end
 
   always @(posedge clk) begin
@@ -428,13 +567,29 @@ module lat_tracker #(
     drop_client_q <= drop_client;
   end
 
+  // Cancelled record, counted one cycle after the lane has freed its entry
+  reg       cancel_done_q;
+  reg [2:0] cancel_client_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cancel_done_q <= 1'b0;
+    else
+      cancel_done_q <= lane_valid_q & lane_cancel_now;
+  end
+
+  always @(posedge clk) begin
+    cancel_client_q <= lane_client_q;
+  end
+
   // Per-client occupancy
   // A client's count covers its entries held and valid. It rises one cycle
-  // after a grant and falls one or two cycles after a release. The client
-  // granted last cycle sits out one cycle and the pool check allows for a
-  // grant in flight, so a grant never relies on a stale count. Because the
-  // reserved shares and the pool add up to the depth, every grant finds a
-  // free entry.
+  // after a grant and falls one or two cycles after a release. The pending
+  // count covers the entries granted and not yet written by the lane, and
+  // it keeps the client's queue within two records. The client granted last
+  // cycle sits out one cycle and the pool check allows for a grant in
+  // flight, so a grant never relies on a stale count. Because the reserved
+  // shares and the pool add up to the depth, every grant finds a free entry.
   wire rel_done;
 
   assign rel_done = rel_valid_q & rel_hit_q & rel_last_q;
@@ -452,6 +607,8 @@ module lat_tracker #(
   reg [7:0] eligible;
   reg [7:0] rel_hot;
   reg [7:0] drop_hot;
+  reg [7:0] cancel_hot;
+  reg [7:0] lane_hot;
   reg [7:0] cap_limit [0:7];
 
   always @(*) begin : eligibility
@@ -461,6 +618,8 @@ module lat_tracker #(
       eligible[c] = entry_req[c] & ~grant_q[c] & (held_q[c] != 2'd2) & ((count_q[c] < RESERVED[6:0]) | (pool_room & ({1'b0, count_q[c]} < cap_limit[c])));
       rel_hot[c] = rel_done & (rel_client_q == c[2:0]);
       drop_hot[c] = drop_done_q & (drop_client_q == c[2:0]);
+      cancel_hot[c] = cancel_done_q & (cancel_client_q == c[2:0]);
+      lane_hot[c] = lane_valid_q & (lane_client_q == c[2:0]);
     end
   end
 
@@ -477,17 +636,19 @@ module lat_tracker #(
     integer   c;
     reg [1:0] leave;
     reg [6:0] remain;
+    reg [6:0] above;
     pool_in = 1'b0;
     pool_out = 2'd0;
     for (c = 0; c < 8; c = c + 1) begin
-      leave = {1'b0, rel_hot[c]} + {1'b0, drop_hot[c]};
+      leave = {1'b0, rel_hot[c]} + {1'b0, drop_hot[c]} + {1'b0, cancel_hot[c]};
       remain = count_q[c] - {5'd0, leave};
+      above = (count_q[c] > RESERVED[6:0]) ? count_q[c] - RESERVED[6:0] : 7'd0;
       if (grant_q[c] & (remain >= RESERVED[6:0]))
         pool_in = 1'b1;
-      if ((leave == 2'd2) & (count_q[c] > RESERVED[6:0] + 7'd1))
-        pool_out = pool_out + 2'd2;
-      else if ((leave != 2'd0) & (count_q[c] > RESERVED[6:0]))
-        pool_out = pool_out + 2'd1;
+      if (above < {5'd0, leave})
+        pool_out = pool_out + above[1:0];
+      else
+        pool_out = pool_out + leave;
     end
   end
 
@@ -511,7 +672,6 @@ module lat_tracker #(
   end
 
   assign grant_any = pick_any;
-  assign grant_client = pick;
   assign grant_pooled = (count_q[pick] >= RESERVED[6:0]);
   assign grant_hot = {8{grant_any}} & (8'd1 << pick);
 
@@ -529,8 +689,8 @@ module lat_tracker #(
         last_q <= pick;
       pool_used_q <= pool_used_q + {6'd0, pool_in} - {5'd0, pool_out};
       for (c = 0; c < 8; c = c + 1) begin
-        count_q[c] <= count_q[c] + {6'd0, grant_q[c]} - {6'd0, rel_hot[c]} - {6'd0, drop_hot[c]};
-        held_q[c] <= held_q[c] + {1'b0, grant_q[c]} - {1'b0, adm_valid[c]};
+        count_q[c] <= count_q[c] + {6'd0, grant_q[c]} - {6'd0, rel_hot[c]} - {6'd0, drop_hot[c]} - {6'd0, cancel_hot[c]};
+        held_q[c] <= held_q[c] + {1'b0, grant_q[c]} - {1'b0, lane_hot[c]};
       end
     end
   end
@@ -564,20 +724,12 @@ module lat_tracker #(
 
   // Valid entry count for the status register
   reg [6:0] valid_count_q;
-  reg [3:0] adm_count;
-
-  always @(*) begin : admit_count
-    integer c;
-    adm_count = 4'd0;
-    for (c = 0; c < 8; c = c + 1)
-      adm_count = adm_count + {3'd0, stage_valid_q[c]};
-  end
 
   always @(posedge clk) begin
     if (!rst_n)
       valid_count_q <= 7'd0;
     else
-      valid_count_q <= valid_count_q + {3'd0, adm_count} - {6'd0, rel_done} - {6'd0, drop_done_q};
+      valid_count_q <= valid_count_q + {6'd0, lane_admit} - {6'd0, rel_done} - {6'd0, drop_done_q};
   end
 
   // Escalation flags
@@ -640,7 +792,7 @@ module lat_tracker #(
   assign throttle_req = miss_q | esc_q;
   assign esc_miss = esc_q;
   assign esc_fault = fault_q;
-  assign empty = ~|entry_valid;
+  assign empty = ~|entry_valid & ~|head_valid & ~lane_valid_q;
   assign cfg_rdata = rdata_q;
 
 endmodule

@@ -7,11 +7,12 @@ module tracker_entry (
   input  [19:0] now,
 
   input         grant,
-  input  [2:0]  grant_client,
 
   input         admit,
+  input         admit_cancel,
   input  [19:0] admit_expiry,
   input  [4:0]  admit_slot,
+  input  [2:0]  admit_client,
   input         admit_late,
 
   input         cpl_valid,
@@ -42,8 +43,8 @@ module tracker_entry (
   // base. The entry stays valid from admission on, so the equality fires in
   // the first cycle past the deadline, and the late flop keeps it. Bounds
   // are at most 16 bits, so this matches the wrap-safe difference compare
-  // except that a late entry stays late after 2^19 cycles. Admission presets
-  // the flop when the deadline has already gone by.
+  // except that a late entry stays late after 2^19 cycles. The lane loads
+  // the flop with the record's late bit and the compare of its last cycle.
   wire expired;
 
   assign expired = (now == expiry_q);
@@ -53,6 +54,7 @@ module tracker_entry (
   assign match = valid_q & cpl_valid & ~drop & ({client_q, slot_q} == cpl_key);
 
   // State
+  // A record that was cancelled on its way to the entry frees the entry.
   always @(posedge clk) begin
     if (!rst_n) begin
       held_q <= 1'b0;
@@ -61,16 +63,10 @@ module tracker_entry (
       held_q <= 1'b1;
     end else if (admit) begin
       held_q <= 1'b0;
-      valid_q <= 1'b1;
+      valid_q <= ~admit_cancel;
     end else if (drop | (match & cpl_last)) begin
       valid_q <= 1'b0;
     end
-  end
-
-  // Owner, written at grant
-  always @(posedge clk) begin
-    if (grant)
-      client_q <= grant_client;
   end
 
   // Late and error flags
@@ -84,7 +80,7 @@ module tracker_entry (
     end
   end
 
-  // Deadline and slot, written at admission only
+  // Deadline, slot and owner, written at admission only
   wire admit_clk;
 
   clock_gate u_admit_gate (
@@ -98,6 +94,7 @@ module tracker_entry (
   always @(posedge admit_clk) begin
     expiry_q <= admit_expiry;
     slot_q <= admit_slot;
+    client_q <= admit_client;
   end
 
   assign free = ~held_q & ~valid_q;
