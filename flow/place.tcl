@@ -53,6 +53,12 @@ if {$::env(PLACE_STEP) eq "global"} {
         error "check_setup found [llength $problems] unconstrained or unclocked items"
     }
 
+    # synthesis buffers
+    # ABC built its fan-out trees without a placement, so each leaf of a wide
+    # broadcast reaches sinks all along the strip. Repair after global
+    # placement builds the trees again from the placed sinks.
+    remove_buffers
+
     # global placement
     # Timing-driven placement gained 12 ps after repair but took 17 minutes
     # against 3.5, which CI cannot afford, so repair alone closes the gap.
