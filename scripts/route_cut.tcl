@@ -87,27 +87,27 @@ foreach net [$block getNets] {
 # data pins. "elsewhere" holds every other start, so that a net fed only
 # from one group can be told apart.
 set start_groups {
-    stage     {inst {^u_tracker/(u_stage|stage_valid_q)}}
+    stage     {inst {^u_tracker/(u_stage|stage_valid_q|u_queue|lane_)}}
     now       {inst {^u_time_base/now_q}}
     cpl       {port {^cpl_(valid|tag)} net {^cpl_enable$}}
     entry     {inst {^u_tracker/u_entry}}
     hit       {inst {^u_tracker/hit_q}}
-    release   {inst {^u_tracker/(capture_|rel_|drop_)}}
+    release   {inst {^u_tracker/(capture_|rel_|drop_|cancel_)}}
     drop      {inst {^u_cpl/drop_}}
     miss      {inst {^u_tracker/(miss_q|esc_q)}}
     grant     {inst {^u_tracker/(grant_|last_q|count_q|held_q|pool_used_q)}}
-    config    {inst {^u_tracker/(u_bound|cap_q|cfg_rdata)}}
+    config    {inst {^u_tracker/(u_bound|cap_q|cfg_)}}
     control   {inst {^u_rst_(clk|apb)/} port {^scan_en$}}
 }
 set end_groups {
     entry      {^u_tracker/u_entry}
     hit        {^u_tracker/hit_q}
     miss       {^u_tracker/miss_q}
-    release    {^u_tracker/(rel_|capture_|drop_)}
+    release    {^u_tracker/(rel_|capture_|drop_|cancel_)}
     grant      {^u_tracker/(grant_|last_q|count_q|held_q|pool_used_q)}
-    stage      {^u_tracker/(u_stage|stage_valid_q)}
+    stage      {^u_tracker/(u_stage|stage_valid_q|u_queue|lane_)}
     escalation {^u_tracker/(esc_q|fault_q|cause_q)}
-    config     {^u_tracker/(u_bound|cap_q|cfg_rdata)}
+    config     {^u_tracker/(u_bound|cap_q|cfg_)}
 }
 
 proc spread_forward {bit seeds} {
@@ -251,14 +251,14 @@ while {$changed} {
 
 # net classes, first match wins
 set classes {
-    admission   "admission lanes: forward cone of the u_stage and stage_valid_q registers"
+    admission   "admission lanes: forward cone of the deadline stage, queue and lane registers"
     time_base   "time base: fed by now_q alone (now bus and its buffers)"
     miss        "miss reduction: backward cone of miss_q (entry compare, entry_late, entry_client)"
     cpl_key     "completion key: cpl_valid/cpl_tag/cpl_enable into hit_q or the entries, and the entry match"
     release     "release read-out: from or into hit_q, capture_*, rel_*, drop_*, and the address-error drop"
     grant       "grant and free: into or from grant_*, last_q, count_q, held_q, pool_used_q"
     throttle    "throttle and escalation: from miss_q/esc_q, or into esc_q, fault_q, cause_q"
-    adm_setup   "admission setup: ports, bounds and class into the u_stage registers"
+    adm_setup   "admission setup: ports, bounds and class into the deadline stage and queue registers"
     config      "configuration and status: from or into bound, cap and cfg_rdata registers"
     control     "reset and scan enable trees"
     tracker     "other tracker nets"
