@@ -660,6 +660,21 @@ match in the capture cycle, and APB, which has a whole 10 ns period. Port
 budgets are counted from the mean clock arrival at the port registers. Every
 port, register and transfer rule is listed in *Daly-DMC interface*.
 
+Every minimum port delay is 0, so at hold the budgets leave the clock only the
+10 ps of hold uncertainty. With 5% OCV the timer takes the outside's edge at
+the reference register's early arrival and the port register's edge late. On
+the tree these stand about 27 ps apart at FF and 50 ps at SS, and we call the
+difference the window. A port group further from the mean than the window
+plus the hold uncertainty gains nothing at hold and only spends setup, and the
+registers of one group serve one budget, so they must lie within one window
+of each other. The maximum delays do not bind: the tightest, 650 ps on
+escalation, leaves 570 ps of the cycle after the setup uncertainty, and a
+register at its pins needs under 100 ps of it at SS. The own check
+``port-skew`` (``scripts/port_skew.tcl``) holds every port group to these
+bounds at SS and FF. Inside the window, the client input registers still need
+hold buffers, about 1,250 in all, because the 5% OCV alone costs them 20 to
+35 ps against a pin path of about 15 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 56 15 15

@@ -1,4 +1,4 @@
-# Clock tree: BUFx12f tree on M5 estimates, SRAM clock gates at the clock-gate level, repair at SS and FF
+# Clock tree: BUFx12f tree on M5 estimates, SRAM clock gates tapped for their hold, repair at SS and FF
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -49,11 +49,88 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 
+# arrivals on the built tree
+# The wires are estimated before the constraints are read again, because
+# the port budgets take their reference register from these arrivals.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+
+proc sta_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# clock arrival at the fast corner, midway between early and late as the
+# port budgets' mean takes it, in ps
+proc fast_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins [sta_name $pin_name]] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ fast \S+ clk \^ \(clock prop\)} [$path tag]]} {
+                lappend times [expr {[$path arrival] * 1e12}]
+            }
+        }
+        $paths finish
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# ungated clock nets
+# Every buffer output between the clk port and the first clock gate, with
+# its driver's place and arrival, is a tap that a sink can be moved to.
+set taps {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        lappend taps [list $output $inst $x $y [fast_arrival [$inst getName]/Y]]
+        lappend nets $output
+    }
+}
+puts "cts: [llength $taps] ungated tree nets"
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# The tap whose arrival, with the wire from it to a point, comes nearest to
+# a target. The wire is taken on M5 (19.3 ohm/um, 0.17 fF/um) from a
+# BUFx12f: about 4 ps over 50 um and 20 ps over 100 um.
+set dbu [$block getDbUnitsPerMicron]
+proc wire_delay {length} {
+    return [expr {0.034 * $length + 0.00166 * $length * $length}]
+}
+proc distance {x y other_x other_y} {
+    return [expr {double(abs($x - $other_x) + abs($y - $other_y)) / $::dbu}]
+}
+proc nearest_tap {x y target} {
+    set best ""
+    foreach tap $::taps {
+        lassign $tap net inst tap_x tap_y arrival
+        set length [distance $x $y $tap_x $tap_y]
+        if {$length > 150} continue
+        set error [expr {abs($arrival + [wire_delay $length] - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    return $best
+}
+
 # SRAM clocks onto the nearest leaf of the clock-gate level
-# The macros need 50 ps of hold, so they take their clock from a leaf that
-# feeds the clock gates, 30 to 60 ps ahead of the flops that launch their
-# inputs. A leaf is a tree buffer that drives ICG clock pins and reaches the
-# clk port through tree buffers alone.
+# The macros need 50 ps of hold, so they first take their clock from a leaf
+# that feeds the clock gates, ahead of most flops that launch their inputs.
+# A leaf is a tree buffer that drives ICG clock pins and reaches the clk
+# port through tree buffers alone. The hold at each macro's inputs then
+# decides its final tap, below.
 proc ungated_clk {inst} {
     while {$inst ne "NULL"} {
         set net [[$inst findITerm A] getNet]
@@ -89,7 +166,7 @@ puts "cts: [llength $leaves] clock-gate leaves for [llength $macro_clocks] SRAM 
 
 # Each macro gets a buffer beside its leaf, so that the long wire to the
 # macro does not slow the clock gates on the same leaf.
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffers {}
 set macros {}
 foreach entry $macro_clocks {
     lassign $entry macro iterm
@@ -112,7 +189,7 @@ dict for {macro pins} $macros {
     }
     lassign $best leaf_inst leaf_net
     set name "clkbuf_macro_[string map {\\ {} [ _ ] _ . _ / _} [$macro getName]]"
-    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $leaf_net
@@ -122,6 +199,7 @@ dict for {macro pins} $macros {
     }
     $buffer setLocation {*}[$leaf_inst getLocation]
     $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $macro $buffer]
 }
 
 # macro gates beside their pins
@@ -146,14 +224,132 @@ foreach entry $macro_gates {
     $gate setLocation $x $pin_y
     $gate setPlacementStatus PLACED
 }
+
+# port registers on leaves of their own
+# A gate's tree can end in a leaf that also clocks registers far from the
+# pins: the arrival stamp sits by the tracker and the class bits at the
+# pins, about 100 um apart, with up to 66 ps of slew at TT at the far end.
+# Client input registers behind a clock gate that lie more than 25 um from
+# another register on their leaf get a buffer of their own beside them, fed
+# from the leaf's input.
+proc gated {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return 1
+        }
+        if {![regexp {^BUF} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set port_leaves {}
+foreach pin [get_fanout -from [get_ports {cli_req_valid* cli_req_data*}] -endpoints_only -flat] {
+    set register [sta::sta_to_db_inst [$pin instance]]
+    if {[$register findITerm CLK] eq "NULL" || ![gated $register]} continue
+    dict lappend port_leaves [[$register findITerm CLK] getNet] $register
+}
+set split 0
+dict for {leaf registers} $port_leaves {
+    set x 0
+    set y 0
+    foreach register $registers {
+        lassign [$register getLocation] register_x register_y
+        incr x $register_x
+        incr y $register_y
+    }
+    set x [expr {$x / [llength $registers]}]
+    set y [expr {$y / [llength $registers]}]
+    set driver "NULL"
+    set far 0
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {$inst ni $registers} {
+            lassign [$inst getLocation] other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) > 25 * $dbu} {
+                set far 1
+            }
+        }
+    }
+    if {!$far || $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set name "clkbuf_leaf_port_[incr split]"
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach register $registers {
+        set clock [$register findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $registers] port registers of [sta_name [$leaf getName]] on $name"
+}
+
+# SRAM clocks ahead of the flops that feed them
+# A clock-gate leaf is not always early enough: a macro needs 50 ps of hold
+# at every input, and some of its gates' leaves sit 40 ps behind the flops
+# that write it. Each macro buffer is moved to the tree net near its macro
+# that gives what the worst hold slack at the macro's inputs asks for, and
+# once more on the wires that the move made. Those inputs have over 200 ps
+# of setup to spare at SS, and the read paths gain what the inputs lose.
+set macro_margin 10
+foreach round {1 2} {
+    estimate_parasitics -placement
+    foreach entry $macro_buffers {
+        lassign $entry macro buffer
+        set slack ""
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+            set pin [get_pins -quiet [sta_name [$iterm getName]]]
+            if {$pin eq ""} continue
+            set pin_slack [get_property $pin slack_min]
+            if {$slack eq "" || $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack >= $macro_margin} continue
+        set input [$buffer findITerm A]
+        set arrival [fast_arrival [$input getName]]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+        }
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set wire [wire_delay [distance $x $y $buffer_x $buffer_y]]
+        set target [expr {$arrival + $wire - ($macro_margin - $slack)}]
+        lassign [nearest_tap $x $y $target] net inst tap_x tap_y tap_arrival
+        $input disconnect
+        $input connect $net
+        $buffer setLocation $tap_x $tap_y
+        puts [format "cts: %s from %.1f to the net of %s at %.1f ps (hold slack %.1f ps)" \
+                  [sta_name [$buffer getName]] $arrival [sta_name [$inst getName]] $tap_arrival $slack]
+    }
+}
 detailed_placement
 
 # propagated clocks
 # The port budgets count from the mean clock arrival at the port registers,
-# so the constraints are read again now that the tree exists.
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+# so the constraints are read again on the finished tree, after its wires.
 estimate_parasitics -placement
+read_sdc $project/constraints/func.sdc
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -26,6 +26,11 @@ judge() {
 judge utilization env FLOORPLAN_ODB="$(realpath -m "$build/2_floorplan.odb")" $openroad scripts/check_utilization.tcl
 judge floorplan env PLACED_ODB="$(realpath -m "$build/6_final.odb")" $openroad scripts/check_floorplan.tcl
 
+# clock arrival at each port group's registers, on the routed database
+judge port-skew env PROJECT_DIR="$PWD" BUILD_DIR="$(realpath -m "$build")" KIT_DIR="$(realpath -m "${KIT_DIR:-build/kit}")" \
+    DONT_USE="" LAYOUT_ODB="$(realpath -m "$build/6_final.odb")" LAYOUT_SPEF="$(realpath -m "$build/6_final.spef")" \
+    $openroad scripts/port_skew.tcl
+
 # every stage's netlist or database, the routed netlists and the GDS
 stages=(1_synth.v 2_floorplan.odb 3_grid.odb 4_1_global_place.odb 4_place.odb 4_scan.odb 5_cts.odb)
 files=("${stages[@]/#/$build/}")
