@@ -1,4 +1,4 @@
-# ECO on the routed database: repair the last setup, hold and slew misses and route the design again
+# ECO on the routed database: repair the last setup, hold and slew misses and route the changed nets
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -44,6 +44,25 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# router markers of the detailed route
+proc count_markers {report} {
+    set markers 0
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
+puts "eco: [count_markers $build/6_2_route_drc.rpt] router markers before the repair"
+
+# The global router takes the detailed wires as its starting state, so
+# that only the nets that the repair changes are routed again.
+source $project/flow/routing_layers.tcl
+global_route -start_incremental
+
 # repair
 # The repair estimates the nets it changes from their placement, and the
 # timer keeps the extracted parasitics of the others.
@@ -71,36 +90,29 @@ foreach inst $locked {
 }
 
 # nets that the repair changed
+# Their old wires are removed, so that the incremental global route and
+# the detailed router route them again among the wires of the rest.
 set pins_after [net_pins]
 set changed 0
 dict for {name items} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
         incr changed
     }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets changed"
 
-# route again
-# An incremental global route of the changed nets among the detailed wires
-# of the rest ran for over half an hour without an end on this route, whose
-# markers leave the global router no room. So every signal wire is removed
-# and the whole design is routed again with the global-route stage's
-# settings, and the detailed router starts from those guides.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+# route the changed nets
+global_route -end_incremental -congestion_report_file $build/6_3_congestion.rpt
+set iterations {}
+if {$::env(ECO_DROUTE_END_ITER) ne ""} {
+    set iterations [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.00
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.25
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $build/6_3_congestion.rpt
-detailed_route -output_drc $build/6_3_route_drc.rpt -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+detailed_route -output_drc $build/6_3_route_drc.rpt {*}$iterations -verbose 1
+puts "eco: [count_markers $build/6_3_route_drc.rpt] router markers after the route"
 check_antennas -report_file $build/6_3_antenna.rpt
 global_connect
 
