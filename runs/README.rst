@@ -180,6 +180,33 @@ core.
      - no GDS
      - as run 13
      - as run 13
+   * - `Detailed route of run 13, without the bound <16_route_baseline.rst>`_
+     - Detailed route, stopped in iteration 4 (19,949 markers after iteration 3)
+     - not run
+     - not run
+     - not run
+     - as run 13
+     - no GDS
+     - as run 13
+     - as run 13
+   * - `One admission lane into the tracker <17_admission_lane.rst>`_, detailed route
+     - Detailed route, 0 markers after five iterations
+     - -22.35
+     - -47.9
+     - -0.08
+     - 0
+     - no GDS
+     - 10,603 (57%)
+     - 64,180
+   * - `One admission lane into the tracker <17_admission_lane.rst>`_, after the ECO
+     - Final database, 0 router markers
+     - -2.55
+     - -2.6
+     - +2.57
+     - 0
+     - not run
+     - 10,607 (57%)
+     - 64,233
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
 ``signoff run --record`` from ``make signoff`` (run 13), and

@@ -1,0 +1,223 @@
+===================================
+One admission lane into the tracker
+===================================
+
+Run 15 showed that the eight admission lanes, through which every tracker
+entry selected among eight staged records, carried half of the horizontal
+wires at the strip's peak column and two fifths of the tracker's cells. The
+specification now has one round-robin lane into the entries (section
+Admission lane), reviewed before the RTL changed (design review, LR-1 to
+LR-10). This run builds that RTL with the flow of the same files as commit
+``4add922``: synthesis buffers removed before global placement, scan chains
+ending on known reset flops, and the global route at the new reserves
+(M2 0.30, M3 0.40, M4 to M7 0.25). It ran in a separate build folder on 4
+threads, the detailed route on 10.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Run 13
+     - Run 17
+   * - Synthesized cells (without macros)
+     - 66,375
+     - 59,686
+   * - Synthesized area with the macros
+     - 9,582 um²
+     - 8,852 um²
+   * - Tracker, synthesized cells
+     - 20,449
+     - 13,979
+   * - Tracker, placed cells (``make route-cut``, cells)
+     - 21,126
+     - 14,251
+   * - Of these, admission lanes
+     - 10,117
+     - 3,553
+   * - Start utilization in the frozen outline
+     - 52.03%
+     - 48.14%
+   * - Design area after the global route
+     - 11,710 um² (62%, final)
+     - 10,603 um² (57%)
+
+The outline stays as frozen, so the start utilization falls below the
+specification's 52%. The floorplan check now holds the core to the outline
+of RTL freeze, and ``check_utilization.tcl`` reports the miss.
+
+Global route
+============
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              436551        227863           52.20%             0 /  0 /  0
+    M3              498560        205485           41.22%             0 /  0 /  0
+    M4              503953        168681           33.47%             0 /  0 /  0
+    M5              499785         40591            8.12%             0 /  0 /  0
+    M6              350473         87237           24.89%             0 /  0 /  0
+    M7              341507          1236            0.36%             0 /  0 /  0
+    Total          2630829        731093           27.79%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 542691 um
+
+Five extra iterations cleared the first pass's overflow. At the same
+reserves run 15's RTL left 2,338 overflows and 903,929 um of wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut per column (guides)
+     - Run 13 (reserves 0 on M4 and M6)
+     - Run 17
+   * - Peak, all classes
+     - 2,704 at x = 57.5 um (M2 737, M4 1,228, M6 739)
+     - 1,453 at x = 107.5 um (M2 508, M4 631, M6 314)
+   * - Admission lanes, own peak
+     - 1,427 at x = 39.5 um
+     - 224 at x = 49.5 um
+   * - Miss reduction, own peak
+     - 280
+     - 283
+   * - Nets outside the tracker, own peak
+     - 1,217
+     - 1,017
+   * - Free tracks at the peak column (M2, M4, M6)
+     - 3,869
+     - 3,223
+
+The peak has moved east of the tracker and is now set by the nets outside
+it. No tracker class reaches 300 wires in any column.
+
+Timing
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - Detailed placement
+     - +5.58
+     - 0
+     - +17.24 (ideal clocks)
+   * - Clock tree, after hold repair (2,929 hold buffers)
+     - +0.79
+     - 0
+     - +4.79
+   * - Global route, before repair
+     - -125.85
+     - -13,458
+     - -8.79
+   * - Global route, after repair (288 hold buffers)
+     - -8.43
+     - -12.10
+     - +2.09
+
+The tree stage of this run has the clock-tree script of run 13.
+
+Detailed route
+==============
+
+The router ran to its own end (commit ``7d290b3``, no iteration bound) on 10
+threads and converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Markers, run 17
+     - Markers, run 16 (run 13's database)
+   * - 0
+     - 19,003
+     - 52,206
+   * - 1
+     - 2,369
+     - 32,071
+   * - 2
+     - 1,419
+     - 35,577
+   * - 3
+     - 36
+     - 19,949
+   * - 4
+     - 0
+     - stopped
+
+The stage took 53 minutes with a peak of 22.2 GB, against 43 minutes for
+run 16's first iteration alone. On the extracted route:
+
+::
+
+    worst slack max -22.35
+    worst slack min -0.08
+    tns max -47.93
+    u_cpl/bin_q$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1493.73 1516.09  -22.35 (VIOLATED)
+    u_cpl/parity_fault_q$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1498.71 1520.71  -22.00 (VIOLATED)
+    u_tracker/u_queue[7].tail_index_q[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  210.18  210.10   -0.08 (VIOLATED)
+    u_cpl/_2931_/B                        320.00  377.05  -57.05 (VIOLATED)
+
+Setup misses on paths into the completion unit, and slew on long nets in the
+completion unit, the arbiter, two atomizers and the tracker; these are the
+ECO's work.
+
+ECO and final stage
+===================
+
+The ECO stage of commit ``8f03d00`` ran on this route: an incremental global
+route, repair on the extracted parasitics, and the detailed router on the
+changed nets.
+
+::
+
+    eco: 0 router markers before the repair
+    [INFO RSZ-0038] Inserted 33 buffers in 24 nets.
+    [INFO RSZ-0051] Resized 3 instances: 1 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco: 43 cells added, 89 nets changed
+    [INFO DRT-0199]   Number of violations = 669.
+    [INFO DRT-0199]   Number of violations = 28.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router markers after the route
+
+The detailed router took 22 minutes, with a peak of 26.0 GB. The final
+stage (fillers, extraction, both corners in one session) then reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Detailed route
+     - After the ECO (final stage)
+   * - Router markers
+     - 0
+     - 0
+   * - Setup WNS at SS
+     - -22.35 ps
+     - -2.55 ps (one endpoint, ``u_cpl/bin_q``)
+   * - Setup TNS
+     - -47.93 ps
+     - -2.55 ps
+   * - Hold WNS
+     - -0.08 ps
+     - +2.57 ps
+   * - Shift mode, hold
+     - not reported
+     - +3.61 ps
+   * - Slew over 320 ps (stage report)
+     - 100 and more listed
+     - not reported by the final stage
+   * - SLVT instances
+     - 0
+     - 0 (database and netlist)
+
+These are the flow's own figures, with both corners loaded in one session.
+Sign-off, which times one corner at a time on its own extraction, has not
+run on this database, and neither have DRC, LVS, the IR analysis and the
+own checks. The one remaining setup miss is on the completion unit's bin
+register, whose path the ECO shortened from -22.35 ps but not to zero.

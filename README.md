@@ -11,59 +11,73 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc after the ECO's route, M2 to M7](runs/routed.png)
+![daly_dmc after the ECO's route of run 17, M2 to M7](runs/routed.png)
 
-The design is **not signed off**. The whole flow runs from a clean checkout
-to GDS and through the full sign-off (run 13), but the detailed router does
-not converge on this floorplan: the route in the picture still holds
-32,437 markers after two iterations, so routing, timing, DRC and LVS
-fail on it. `signoff/pending` lists each failing check with its figure.
+The design is **not signed off**. The last full sign-off (run 13) failed on
+a route that did not converge. Since then the tracker's
+admission has been rebuilt as one lane into its entries (run 17, the
+picture), which halved the route demand across the strip: the detailed
+router now ends with 0 markers after five iterations, and after the ECO the
+flow's own timing misses setup by 2.55 ps on one endpoint. No full sign-off has run on the new RTL
+yet, so `signoff/pending` still lists run 13's failures, each with its
+figure.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit `59a1fd1`. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. One has
+from a report, a review or a failing test, written in its commit. Three have
 been made since: a clock gate on every SRAM clock pin (`eb4f502`, for the IR
-drop at the context macros). The outline follows from 52% utilization at the
+drop at the context macros), a bus stage for configuration access in each
+unit (`0b5eee4`, for run 13's setup miss on a register read across the
+strip), and one admission lane into the tracker (`133b87f`, for run 13's
+route, reviewed as LR-1 to LR-10 in the design review). The outline follows from 52% utilization at the
 start of the frozen RTL: the synthesized footprints (8,227 um²) and the ten
 macros (1,519 um²) need a core of 18,743 um², which a 4:1 strip rounded to
 whole row pairs and sites makes 273.348 x 68.580 um (18,746 um², 52.0%).
 With a 2.16 um margin the die is 277.668 x 72.900 um, or 20,242 um². The
-floorplan stage places this outline as it stands, so the clock gates moved
-the start utilization to 52.03%. The derivation is in the specification,
-section Sizes and margins.
+floorplan stage places this outline as it stands. The clock gates moved the
+start utilization to 52.03%, and the admission lane, which took 6,700 cells
+out of the tracker, to 48.14% (run 17). The outline stays as frozen, so the
+utilization target is listed as missed in `signoff/pending`. The derivation is
+in the specification, section Sizes and margins.
 
 ## Targets and results
 
-Layout and sign-off figures come from run 13 (`runs/13_clean_rebuild.rst`):
-`make signoff` in a clean checkout, ending at commit `883d989`, whose sign-off run
-is recorded in `runs/signoff.csv` and excerpted in `runs/signoff_excerpt.txt`.
+Sign-off figures come from run 13 (`runs/13_clean_rebuild.rst`): `make
+signoff` in a clean checkout, ending at commit `883d989`, whose sign-off run is
+recorded in `runs/signoff.csv` and excerpted in `runs/signoff_excerpt.txt`.
+Figures of the current RTL come from run 17 (`runs/17_admission_lane.rst`), a
+flow run of the files of commit `4add922` through the detailed route, which
+has not been signed off.
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
 with hold at SS and FF. Bench, coverage and mutant figures come from the same
 sign-off run and from CI.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | -39.3 ps at SS on 16 of 17,002 endpoints (the worst a configuration read into the tracker), not met; +1.84 ps at global route | run 13, sign-off `slack` |
+| Core clock, setup | 800 MHz (1.25 ns) | -39.3 ps at SS on 16 of 17,002 endpoints (the worst a configuration read into the tracker), not met | run 13, sign-off `slack` |
+| Core clock, setup, current RTL | 800 MHz (1.25 ns) | -2.55 ps at SS on one endpoint (`u_cpl/bin_q`) after the ECO, by the flow's own timing with both corners loaded; -22.35 ps before it; not signed off | run 17, final stage |
 | APB clock | 100 MHz, asynchronous | not reported apart from the core clock; the five worst setup misses listed end on `clk` registers | run 13, sign-off `slack` |
-| Hold at SS and FF | met | -12.0 ps at SS, -9.7 ps at TT, -13.9 ps at FF (125 endpoints at FF, the worst on scan inputs in the tracker), not met; +1.13 ps at global route | run 13, sign-off `slack` |
+| Hold at SS and FF | met | -12.0 ps at SS, -9.7 ps at TT, -13.9 ps at FF (125 endpoints at FF, the worst on scan inputs in the tracker), not met | run 13, sign-off `slack` |
+| Hold, current RTL | met | +2.57 ps after the ECO by the flow's own timing (-0.08 ps before it); not signed off | run 17, final stage |
 | Shift mode | 100 MHz | setup +5,344 ps at SS; hold as in the functional mode, not met | run 13, sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 13 |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 13 and CI |
-| Throttle latency | at most 5 cycles | 4 | `test=throttle`, `test=deadline`, run 13 and CI |
+| Throttle latency | at most 5 cycles | 3 (4 before the admission lane) | `test=throttle`, commit `133b87f` |
 | SLVT instances | 0 at every stage, routed netlist and GDS | 0 in the synthesized netlist, every stage's database, the routed netlists and the GDS | run 13, `count_slvt.py` in the own checks |
-| Utilization at start | 52% | 52.03% of the frozen outline from the synthesized netlist, 52.10% with taps (62.5% placed, 76,080 cells) | run 13, `check_utilization.tcl` and sign-off `placement` |
+| Utilization at start | 52% | 48.14% of the frozen outline from the synthesized netlist of the current RTL, missed and listed (52.03% at RTL freeze, run 13) | run 17, `check_floorplan.tcl` |
 | Die area | at most 20,242 um² (the outline of RTL freeze) | 277.668 x 72.900 um = 20,242.0 um²; the limit was added after run 13, so sign-off's `goals` has not judged it yet | run 13 floorplan |
 | Static IR drop | 2.5% per rail | 0.67% (4.72 mV) at 28.4 mW of steady workload power, met | run 13, sign-off `power` and `ir` |
-| Routing | M1 to M7, M8 and M9 for power | 0 global-route overflow; 32,437 router markers and 7,869 shorts after the ECO's route, not met | run 13, sign-off `routing` |
+| Routing | M1 to M7, M8 and M9 for power | 32,437 router markers and 7,869 shorts after the ECO's route, not met | run 13, sign-off `routing` |
+| Routing, current RTL | M1 to M7, reserves of at least 0.25 | 0 global-route overflow, 542,691 um; 0 router markers after five detailed-route iterations, and 0 after the ECO's incremental route | run 17 |
 | DRC and LVS | no class of error beyond a stock block's | 2,269 DRC markers beyond the stock cells' own 39,900; LVS finds 515 shorts, not met | run 13, sign-off `drc`, `lvs` |
 | Clock-pin slew | at most 60 ps at TT | 65.9 ps on 2 of 8,153 pins, not met | run 13, sign-off `clocks` |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 767 pins over 320 ps at SS on long tracker nets, not met; every port has its buffer | run 13, sign-off `electrical` |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist, from three random starts and all ones) | run 13, sign-off `gatesim` |
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 13 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 13 and CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | run 13 and CI |
-| Placed cells | about 50,000 (estimate) | 66,375 synthesized, 76,080 placed | run 13 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 on the current RTL (29 of 30 and 18 of 20 in run 13) | commit `133b87f` and CI |
+| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 64,180 after the global route's repair (66,375 and 76,080 in run 13) | run 17 |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
 window with an all-bank refresh, 400 for mixed reads and writes, 250 for
@@ -73,7 +87,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`5d4f418` ended `9 passed, 0 failed` in about 13 minutes):
+`4add922`, the last commit before landing that changes what CI runs, ended
+`9 passed, 0 failed` in about 13 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all twelve bench
   runs pass, coverage and the mutant draw pass their bars.
@@ -101,34 +116,52 @@ port fault. The hand-off views (`make views`) were built from the same
 database. The Murphi models passed `make model` when they last changed, and
 were not run again for run 13.
 
-Commits after run 13 that no full run has used yet: `1e189ca` keeps each
-scan port on its own net (the `structure` failure; structure and equiv pass
-on a clock-tree database built with it), and `c5dd6b1` sets the M5 and M6
-straps to 10.8 um (run 14, judged at global route only).
+Since run 13 (no full run has used these yet):
+
+- `0b5eee4` registers the configuration strobe, address and write data in
+  each unit, for run 13's setup miss on a register read across the strip.
+- `133b87f` puts one admission lane into the tracker. The change was
+  reviewed first (LR-1 to LR-10 in the design review), the bench gained
+  directed tests for it, and run 17 took it through the detailed route:
+  0 global-route overflow at reserves of at least 0.25 on every signal layer
+  (2,338 with the old tracker, run 15) and 0 router markers after five
+  iterations (19,003, 2,369, 1,419, 36, 0). Run 13's database, routed without
+  the two-iteration bound, still held 19,949 markers after four iterations
+  when it was stopped (run 16).
+- `017fac7` ends every scan chain on a flop that resets and depends on no
+  data input, and stitches the flops of one clock gate together: the
+  four-state check and the scan shift simulation pass on a clock-tree
+  netlist, and hold buffers on scan inputs fell from 2,659 to 492 there.
+- `5bab2a1` taps the SRAM clocks by their hold, gives far port registers
+  leaves of their own and adds the own check `port-skew`; judged at the
+  clock-tree stage on run 13's RTL (hold buffers 4,455 to 4,031, clock-pin
+  slew at TT 50.2 ps on tree estimates), not yet routed.
+- `6f137a3` removes the synthesis buffers before global placement, and
+  `7d290b3` lets the detailed router run to its own end.
+- The ECO stage now repairs and reroutes only the changed nets
+  (incremental global and detailed route) instead of routing the whole
+  design again.
 
 Open:
 
-- Detailed routing does not converge: 52,206 markers after the first
-  iteration and 32,071 after the second in the detailed-route stage, and
-  32,437 by sign-off's checker after the ECO's own two-iteration route. Nine
-  in ten lie over the tracker (x = 20 to 100 um, y = 10 to 40 um), mostly
-  end-of-line, short and spacing markers on M2 to M4 (runs 13 and 14). A
-  fence at the middle of the strip made the horizontal cut worse (run 12),
-  and a sparser grid frees horizontal tracks but has not been routed in
-  detail yet (run 14). Routing, DRC, LVS, setup (-39.3 ps), hold (-13.9 ps),
-  slew and clock-pin slew fail on that route, as `signoff/pending` lists.
-- `structure` fails in run 13 on the scan-in port nets (fixed since, not yet
-  in a routed run).
-- Mutant survivors: 24 (no input reaches it since the tRFCab fix), 103
-  (differs only at a T_WRPRE of 0, below the specification's value) and 98
-  (a bank's tRP count bit stuck at 1), which the longer wait in
-  `test=cmdgen` no longer catches. It needs a better test.
-- A chain can end on a flop without reset, so `scan_out` can stay unknown
-  in the functional mode: on a clock-tree database with the scan port fix,
-  `scan_out[7]` stayed unknown from clk cycle 1160 and the four-state check
-  failed on the netlist (the RTL passes). The scan shift simulation passed
-  8 of 8 chains there. Both failed on run 13's routed netlist through the
-  scan-in port fault.
+- No full sign-off on the current RTL. The next work is `make signoff` from
+  a clean checkout, which will replace run 13's rows in `signoff/pending`.
+- Run 17's detailed route missed setup by 22.35 ps at SS (into the
+  completion unit) with slew misses on long nets; after the ECO the flow's
+  own timing reads -2.55 ps on `u_cpl/bin_q` and +2.57 ps of hold, with 0
+  router markers. Sign-off has not judged that database.
+- Start utilization is 48.14% against 52%, because the outline stays as
+  frozen while the admission lane removed 6,700 cells (listed).
+- Client-input hold still takes about 1,250 buffers at the tree stage. The
+  cause is the 5% OCV window against a 15 ps pin path, which the tree cannot
+  remove within the port-skew bound.
+- Mutant survivors: 22 (a time-base bit in client 7's queue-tail compare,
+  new with the lane; a better test is being written), 24 (no input reaches
+  it since the tRFCab fix) and 103 (differs only at a T_WRPRE of 0, below
+  the specification's value). Mutant 98 is killed by an exact tRP check in
+  `test=cmdgen`.
+- The time-base wrap test runs only with `+wrap` (about 30 s) and is in no
+  configured bench run.
 - Known limitation: a stray completion that names an address-error request
   can free its slot twice (DR-18).
 - The placed cell count is above the estimate of about 50,000 even at the
@@ -186,6 +219,8 @@ database, the SLVT count and the floorplan check, and ends with a line
     make picture picture-routed
     make model            # Murphi models (outside CI)
 
-Run 13 used `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_CORES=6`. The
+Run 13 used `make signoff NUM_CORES=8 ROUTE_CORES=14 SIGNOFF_CORES=6`, and
+run 17 `NUM_CORES=4 ROUTE_CORES=10` through `make gds` (detailed route 53
+minutes at 22 GB, the ECO's route 22 minutes at 26 GB). The
 thread counts are pinned because the placer and router repeat exactly only
 at a fixed count, and a detailed route needs about 28 GB of memory.
