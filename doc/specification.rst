@@ -849,7 +849,9 @@ and a scheduling write after the enable bit, as the block does.
        completed reopens it, and a clear while it is outstanding does not.
        Every bound from 0 to 17, 32767 and 65535 on an idle port with the
        exact miss edge, and rounds in which all eight ports accept at once so
-       that records wait for the lane while their deadlines pass. The wrap of
+       that records wait for the lane while their deadlines pass, among them
+       each client's second record in its queue's tail, with the miss at time
+       base values that set and clear every low bit. The wrap of
        the time base runs only with ``+wrap`` (about 30 s).
    * - ``test=deadline``
      - Completions at the deadline and one cycle after it, alone and for

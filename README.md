@@ -76,7 +76,7 @@ sign-off run and from CI.
 | Gate-level simulation | bench passes on both netlists | 24 of 24 (12 runs on the synthesized and the final netlist, from three random starts and all ones) | run 13, sign-off `gatesim` |
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 13 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 13 and CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 on the current RTL (29 of 30 and 18 of 20 in run 13) | commit `133b87f` and CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 on the current RTL and bench (29 of 30 and 18 of 20 in run 13) | the bench of this landing, and CI |
 | Placed cells | about 50,000 (estimate) | 59,686 synthesized, 64,180 after the global route's repair (66,375 and 76,080 in run 13) | run 17 |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
@@ -155,11 +155,12 @@ Open:
 - Client-input hold still takes about 1,250 buffers at the tree stage. The
   cause is the 5% OCV window against a 15 ps pin path, which the tree cannot
   remove within the port-skew bound.
-- Mutant survivors: 22 (a time-base bit in client 7's queue-tail compare,
-  new with the lane; a better test is being written), 24 (no input reaches
-  it since the tRFCab fix) and 103 (differs only at a T_WRPRE of 0, below
-  the specification's value). Mutant 98 is killed by an exact tRP check in
-  `test=cmdgen`.
+- Mutant survivors: 24 (no input reaches it since the tRFCab fix) and 103
+  (differs only at a T_WRPRE of 0, below the specification's value). Mutant
+  98 is killed by an exact tRP check in `test=cmdgen`, and mutant 22 (a
+  time-base bit in client 7's queue-tail compare, new with the lane) by
+  rounds in `test=throttle` that make every client's tail record late with
+  both values of that bit.
 - The time-base wrap test runs only with `+wrap` (about 30 s) and is in no
   configured bench run.
 - Known limitation: a stray completion that names an address-error request
