@@ -217,7 +217,29 @@ stage (fillers, extraction, both corners in one session) then reads:
      - 0 (database and netlist)
 
 These are the flow's own figures, with both corners loaded in one session.
-Sign-off, which times one corner at a time on its own extraction, has not
-run on this database, and neither have DRC, LVS, the IR analysis and the
-own checks. The one remaining setup miss is on the completion unit's bin
-register, whose path the ECO shortened from -22.35 ps but not to zero.
+
+Sign-off on the final database
+==============================
+
+``signoff run signoff/daly_dmc.toml --only routing,antenna,slack -j 4`` on
+this build folder (not the full run, and not from a clean checkout):
+
+::
+
+    N/A   antenna      the kit has no antenna rules
+    OPEN  slack        41 of 42 items passed, 500 s
+            fail setup/func/SS: -0.002549 ns (at least 0), u_cpl/ctx_client_q[1]$_DFFE_PP_/QN to u_cpl/bin_q$_SDFF_PN0_/D; 1 of 17855 endpoints miss, by 0.002549 ns in all
+    FAIL  routing      6 of 7 items passed, 650 s
+            fail pending/*: nothing fails under the pending row daly_dmc:routing: remove the row
+    figures: wire_length_um=4.2872e+05 period_ns=1.25 setup_slack_ns=-0.002549 hold_slack_ns=0.002573
+
+The routing check finds 0 opens, 0 violations and 0 shorts on 64,749 signal
+nets, and nothing above M7; it fails only on the stale pending row of run
+13, which is now removed. Hold passes at SS, TT and FF in both modes, with
++2.57 ps at FF as the worst, and setup passes at TT and FF and in the shift
+mode. The one setup miss at SS is the completion unit's bin register, whose
+path the ECO shortened from -22.35 ps but not to zero, and sign-off agrees
+with the flow's figure to the picosecond.
+
+Not run on this database: DRC, LVS, the power and IR analysis, clocks,
+electrical, the logic and bench checks on its netlist, and the own checks.

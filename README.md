@@ -18,7 +18,8 @@ a route that did not converge. Since then the tracker's
 admission has been rebuilt as one lane into its entries (run 17, the
 picture), which halved the route demand across the strip: the detailed
 router now ends with 0 markers after five iterations, and after the ECO the
-flow's own timing misses setup by 2.55 ps on one endpoint. No full sign-off has run on the new RTL
+sign-off's routing check passes on it; setup misses by 2.55 ps on one
+endpoint. No full sign-off has run on the new RTL
 yet, so `signoff/pending` still lists run 13's failures, each with its
 figure.
 
@@ -56,10 +57,10 @@ sign-off run and from CI.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 800 MHz (1.25 ns) | -39.3 ps at SS on 16 of 17,002 endpoints (the worst a configuration read into the tracker), not met | run 13, sign-off `slack` |
-| Core clock, setup, current RTL | 800 MHz (1.25 ns) | -2.55 ps at SS on one endpoint (`u_cpl/bin_q`) after the ECO, by the flow's own timing with both corners loaded; -22.35 ps before it; not signed off | run 17, final stage |
+| Core clock, setup, current RTL | 800 MHz (1.25 ns) | -2.55 ps at SS on 1 of 17,855 endpoints (`u_cpl/bin_q`) after the ECO, met at TT and FF and in shift; -22.35 ps before the ECO | run 17, sign-off `slack` (routing and slack only) |
 | APB clock | 100 MHz, asynchronous | not reported apart from the core clock; the five worst setup misses listed end on `clk` registers | run 13, sign-off `slack` |
 | Hold at SS and FF | met | -12.0 ps at SS, -9.7 ps at TT, -13.9 ps at FF (125 endpoints at FF, the worst on scan inputs in the tracker), not met | run 13, sign-off `slack` |
-| Hold, current RTL | met | +2.57 ps after the ECO by the flow's own timing (-0.08 ps before it); not signed off | run 17, final stage |
+| Hold, current RTL | met | met at SS, TT and FF in both modes, worst +2.57 ps at FF (-0.08 ps before the ECO) | run 17, sign-off `slack` (routing and slack only) |
 | Shift mode | 100 MHz | setup +5,344 ps at SS; hold as in the functional mode, not met | run 13, sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 13 |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 13 and CI |
@@ -69,7 +70,7 @@ sign-off run and from CI.
 | Die area | at most 20,242 um² (the outline of RTL freeze) | 277.668 x 72.900 um = 20,242.0 um²; the limit was added after run 13, so sign-off's `goals` has not judged it yet | run 13 floorplan |
 | Static IR drop | 2.5% per rail | 0.67% (4.72 mV) at 28.4 mW of steady workload power, met | run 13, sign-off `power` and `ir` |
 | Routing | M1 to M7, M8 and M9 for power | 32,437 router markers and 7,869 shorts after the ECO's route, not met | run 13, sign-off `routing` |
-| Routing, current RTL | M1 to M7, reserves of at least 0.25 | 0 global-route overflow, 542,691 um; 0 router markers after five detailed-route iterations, and 0 after the ECO's incremental route | run 17 |
+| Routing, current RTL | M1 to M7, reserves of at least 0.25 | 0 global-route overflow, 542,691 um; 0 router markers after five detailed-route iterations and after the ECO's incremental route; sign-off finds 0 opens, violations and shorts on 64,749 nets | run 17, sign-off `routing` (routing and slack only) |
 | DRC and LVS | no class of error beyond a stock block's | 2,269 DRC markers beyond the stock cells' own 39,900; LVS finds 515 shorts, not met | run 13, sign-off `drc`, `lvs` |
 | Clock-pin slew | at most 60 ps at TT | 65.9 ps on 2 of 8,153 pins, not met | run 13, sign-off `clocks` |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 767 pins over 320 ps at SS on long tracker nets, not met; every port has its buffer | run 13, sign-off `electrical` |
@@ -146,10 +147,10 @@ Open:
 
 - No full sign-off on the current RTL. The next work is `make signoff` from
   a clean checkout, which will replace run 13's rows in `signoff/pending`.
-- Run 17's detailed route missed setup by 22.35 ps at SS (into the
-  completion unit) with slew misses on long nets; after the ECO the flow's
-  own timing reads -2.55 ps on `u_cpl/bin_q` and +2.57 ps of hold, with 0
-  router markers. Sign-off has not judged that database.
+- Run 17 after the ECO: sign-off's `routing` passes (0 opens, violations
+  and shorts) and `slack` misses setup by 2.55 ps on one endpoint at SS
+  (`u_cpl/bin_q`), with hold met everywhere. DRC, LVS, IR, clocks,
+  electrical and the netlist checks have not run on it.
 - Start utilization is 48.14% against 52%, because the outline stays as
   frozen while the admission lane removed 6,700 cells (listed).
 - Client-input hold still takes about 1,250 buffers at the tree stage. The
