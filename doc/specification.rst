@@ -132,9 +132,11 @@ context, returns ``{status, id}`` to the client and bins the latency.
 steps of 16, and nothing else scales. It is 48. The first synthesis, at the
 planned 64 entries, gave 70,244 cells, of which the tracker costs about 290 per
 entry, so even the smallest depth stays above the estimate of 50,000 placed
-cells and 48 is the allowed depth nearest to it. At 48, synthesis gives 65,054
-cells and placement 66,853. A client can hold at most 32 outstanding requests
-(its context depth), and all clients together at most ``TRACKER_DEPTH``.
+cells and 48 is the allowed depth nearest to it. At 48, synthesis gave 65,054
+cells and placement 66,853 with the eight admission lanes, and gives 59,686
+cells with the single lane, of which the tracker takes 13,979 (20,640 with
+the eight lanes). A client can hold at most 32 outstanding requests (its
+context depth), and all clients together at most ``TRACKER_DEPTH``.
 
 
 Request word and context
