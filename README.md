@@ -88,8 +88,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`4add922`, the last commit before landing that changes what CI runs, ended
-`9 passed, 0 failed` in about 13 minutes):
+`62bd246`, the last commit before landing that changes what CI runs, ended
+`9 passed, 0 failed` in about 14 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all twelve bench
   runs pass, coverage and the mutant draw pass their bars.
