@@ -70,7 +70,11 @@ estimate_parasitics -placement
 read_spef -corner slow $build/6_2_detail_route.spef
 read_spef -corner fast $build/6_2_detail_route.spef
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The changed nets are timed from placement here and routed afterwards:
+# in run 17 the one path that the repair brought to +0.43 ps on this estimate
+# read -2.55 ps at sign-off once routed (u_cpl/bin_q), so setup is
+# repaired to a 10 ps margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 3
 
 # Cells that the repair left alone are locked while the new and resized
