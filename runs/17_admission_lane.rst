@@ -241,5 +241,49 @@ mode. The one setup miss at SS is the completion unit's bin register, whose
 path the ECO shortened from -22.35 ps but not to zero, and sign-off agrees
 with the flow's figure to the picosecond.
 
-Not run on this database: DRC, LVS, the power and IR analysis, clocks,
-electrical, the logic and bench checks on its netlist, and the own checks.
+A second partial run on the same database, with the configuration and
+pending list of commit ``909ffed``, took the layout, logic, power and
+timing checks that the first left out (``--only drc,lvs,electrical,clocks,
+structure,power,ir,equiv,rtl,placement,macros,grid,crossings,gatesim -j 5``,
+42 minutes):
+
+::
+
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  crossings    8 of 8 items passed, 147 s
+    PASS  equiv        6 of 6 items passed, 297 s
+    PASS  macros       11 of 11 items passed, 339 s
+    PASS  power        4 of 4 items passed, 1417 s
+    PASS  ir           2 of 2 items passed, 1910 s
+    PASS  gatesim      24 of 24 items passed, 2496 s
+    FAIL  structure    7 of 8 items passed, 56 s
+            fail pending/*: nothing fails under the pending row daly_dmc:structure: remove the row
+    FAIL  lvs          7 of 8 items passed, 439 s
+            fail pending/*: nothing fails under the pending row daly_dmc:lvs: remove the row
+    FAIL  electrical   13 of 14 items passed, 547 s
+            fail pending/*: nothing fails under the pending row daly_dmc:electrical: remove the row
+    FAIL  clocks       16 of 17 items passed, 1995 s
+            fail pending/*: nothing fails under the pending row daly_dmc:clocks: remove the row
+    FAIL  drc          3 of 4 items passed, 2555 s
+            fail pending/*: nothing fails under the pending row daly_dmc:drc: remove the row
+    figures: die_area_um2=20242 core_area_um2=18746 cell_area_um2=8995.1 power_mw=28.24
+
+The ``rtl`` check passed too (46 of 26,868 compare points on 20,000 random
+cycles rather than by proof). Every failure is a stale row of run 13: the
+checks under them pass on this database. Its figures: 0 DRC markers
+outside the 19 rules that stock blocks break too (20,677 markers there, on
+45 of the die's 224 windows), clock-pin slew 45.6 ps, clock skew 89.8 ps,
+mean insertion 298.6 ps at SS and 174.2 ps at FF, port skew 36.9 ps, and
+1.80% (12.6 mV) of static drop at 28.2 mW. The rows were removed before
+the next full run.
+
+The project's ``port_skew.tcl``, run alone on this database, fails two of
+its 40 group and corner pairs at FF: the inputs of client 0 spread 35.5 ps
+and those of client 2 28.6 ps against the 27.1 ps window, between word and
+valid flops on different leaves. This run's tree predates the leaf change of
+commit ``5bab2a1``.
+
+Not run on this database: the own checks' scan shift simulation and
+four-state check, the function group (bench, coverage, mutants, which CI
+runs on the same RTL), and the project checks.
