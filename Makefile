@@ -160,14 +160,85 @@ $(BUILD)/6_final.odb: $(BUILD)/6_3_eco.odb $(BUILD)/hash/final
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@ $(BUILD)/6_final.v
 
-# hand-off views: GDS, abstract LEF, timing models, netlist, SPEF and SDC
-.PHONY: views picture-routed
-views: $(BUILD)/6_final.gds $(BUILD)/daly_dmc_SS.lib $(BUILD)/daly_dmc_FF.lib
-	@mkdir -p $(BUILD)/views
-	cp $(BUILD)/6_final.gds $(BUILD)/daly_dmc.lef $(BUILD)/daly_dmc_SS.lib $(BUILD)/daly_dmc_FF.lib \
-	    $(BUILD)/6_final.v $(BUILD)/6_final.spef constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
-$(BUILD)/daly_dmc_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+# hand-off views: GDS, abstract LEF, timing models, netlists, SPEF and SDC
+# Each corner's models come from a session of their own, which at SS also
+# writes the LEF. The read-back holds the LEF and each corner's models in a
+# wrapper against the flat block at that corner, and fails on a port that
+# differs by more than 5 ps. The kit has one set of extraction rules, so
+# one SPEF serves both corners.
+.PHONY: views readback-bad-arc picture-routed
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS FF
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner).lib)
+VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner)_min.lib)
+READBACK := $(BUILD)/readback
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).txt)
+
+views: $(BUILD)/6_final.gds $(BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) \
+       $(foreach corner,$(VIEW_CORNERS),$(READBACK)/readback_$(corner).txt)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/daly_dmc.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/daly_dmc.v
+	cp $(BUILD)/6_final_physical.v $(VIEWS)/daly_dmc_physical.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/daly_dmc.spef
+	cp $(BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(READBACK)/readback_$(corner).txt) $(VIEWS)/
+	printf '%s\n' \
+	    "daly_dmc hand-off views, from $(abspath $(BUILD))/6_final.odb" \
+	    "" \
+	    "daly_dmc.gds         routed block" \
+	    "daly_dmc.lef         abstract: signal pins, VDD and VSS on the M9 straps, M1 to M7 and the M8 straps obstructed" \
+	    "daly_dmc_SS.lib      timing model at SS, 0.63 V, 100 C, late (read_liberty -max)" \
+	    "daly_dmc_SS_min.lib  timing model at SS, early (read_liberty -min)" \
+	    "daly_dmc_FF.lib      timing model at FF, 0.77 V, 0 C, late" \
+	    "daly_dmc_FF_min.lib  timing model at FF, early" \
+	    "daly_dmc.v           netlist without taps and fill" \
+	    "daly_dmc_physical.v  netlist with taps, fill and supply pins" \
+	    "daly_dmc.spef        parasitics for SS and FF alike: the kit has one set of extraction rules (rcx_patterns.rules)" \
+	    "func.sdc, shift.sdc  functional and scan shift mode as signed off, both sourcing the sign-off tool's sdc.tcl" \
+	    "daly_dmc_MODE_CORNER.sdc  the same with the port budgets resolved at SS or FF (write_sdc)" \
+	    "readback_*.txt       LEF and models against the flat block, per port, at SS and FF" \
+	    > $(VIEWS)/README
+
+$(VIEW_LIBS): $(BUILD)/daly_dmc_%.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
 	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(mode)_$(corner).sdc))
+$(VIEW_SDCS): $(BUILD)/daly_dmc_%.sdc: $(BUILD)/6_final.odb flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
+	$(STAGE_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/views_sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_MIN_LIBS): $(BUILD)/daly_dmc_%_min.lib: $(BUILD)/daly_dmc_%.lib
+	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
+$(BUILD)/daly_dmc.lef: $(BUILD)/daly_dmc_SS.lib
+	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
+
+$(READBACK)/flat_%.txt: $(BUILD)/6_final.odb scripts/view_readback.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(STAGE_ENV) VIEW_CORNER=$* READBACK_SIDE=flat $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/flat_$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+# A failed read-back leaves its table in the log only, so make runs it again.
+$(READBACK)/readback_%.txt: $(READBACK)/flat_%.txt $(BUILD)/daly_dmc_%.lib $(BUILD)/daly_dmc_%_min.lib $(BUILD)/daly_dmc.lef
+	$(STAGE_ENV) VIEW_CORNER=$* READBACK_SIDE=model $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/readback_$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+
+# The read-back must fail on a model with one setup value changed, on that
+# port alone.
+BAD_ARC := $(READBACK)/bad_arc_SS
+readback-bad-arc: $(READBACK)/flat_SS.txt $(BUILD)/daly_dmc_SS.lib $(BUILD)/daly_dmc_SS_min.lib $(BUILD)/daly_dmc.lef
+	sed -f tests/cases/slow_setup_arc.sed $(BUILD)/daly_dmc_SS.lib > $(BAD_ARC).lib
+	! cmp -s $(BUILD)/daly_dmc_SS.lib $(BAD_ARC).lib
+	if $(STAGE_ENV) VIEW_CORNER=SS READBACK_SIDE=model READBACK_LIB=$(abspath $(BAD_ARC).lib) \
+	    READBACK_TABLE=$(abspath $(BAD_ARC).txt) $(OPENROAD) scripts/view_readback.tcl > $(BAD_ARC).log 2>&1; then \
+	    echo "readback-bad-arc: the read-back passed the changed model"; false; fi
+	grep -B1 -A3 '^readback SS:' $(BAD_ARC).txt
+	grep -q '^readback: cpl_valid: setup differs$$' $(BAD_ARC).txt
+	test $$(grep -c '^readback: ' $(BAD_ARC).txt) -eq 1
+	grep -q '^READBACK FAIL$$' $(BAD_ARC).txt
+
+# pin table of the integration notes, from the placed database
+.PHONY: pin-table
+pin-table: $(BUILD)/4_1_global_place.odb scripts/pin_table.tcl
+	PIN_ODB=$(abspath $<) PIN_TABLE=$(abspath doc/pin_table.rst) $(OPENROAD) scripts/pin_table.tcl
 
 # layout picture of the routed block for the README
 picture-routed: runs/routed.png
