@@ -171,6 +171,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS FF
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner).lib)
 VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner)_min.lib)
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(mode)_$(corner).sdc))
 READBACK := $(BUILD)/readback
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).txt)
 
@@ -203,7 +204,6 @@ views: $(BUILD)/6_final.gds $(BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) 
 
 $(VIEW_LIBS): $(BUILD)/daly_dmc_%.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
 	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
-VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(mode)_$(corner).sdc))
 $(VIEW_SDCS): $(BUILD)/daly_dmc_%.sdc: $(BUILD)/6_final.odb flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
 	$(STAGE_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/views_sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
