@@ -1,4 +1,4 @@
-// Deliberate bad input for scripts/count_slvt.py: one SLVT cell, which must be reported
+// Deliberate bad input for scripts/count_slvt.py and scripts/make_kit.sh: one SLVT cell, which must be reported
 module slvt_one (
     input a,
     output y
