@@ -167,8 +167,10 @@ Plan review and later findings
        after two iterations, nine in ten of them over the tracker between
        x = 20 and 100 um (run *Rebuild from a clean checkout and sign-off
        run*). Fencing the tracker at the middle of the strip made the cut
-       worse (run *Tracker fence at the middle of the strip*). Open at the
-       routing stage
+       worse (run *Tracker fence at the middle of the strip*). With one
+       admission lane into the tracker (CF-2) the detailed route ends at 0
+       markers, and sign-off's ``routing``, ``drc`` and ``lvs`` pass (run
+       *Release build and sign-off*)
    * - DR-12
      - With ``TRACKER_DEPTH``/8 entries reserved per client, depth 64
        reserves all 64 entries and leaves no pool, so every client is held
@@ -508,3 +510,95 @@ before the RTL followed it. Results are from the bench on the changed RTL.
      - Rewritten.
      - Text only
      - n/a
+
+
+Findings from the routed runs
+=============================
+
+Runs 10 to 14 and the sign-off of run 13 were read as a whole once the first
+full pass had failed. Ten findings came out of that reading. Each was taken
+to its cause, fixed there where the cause was ours, and shown by the run or
+test in the last column. Run 18 is the release build, ``make signoff`` from
+a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 32 24 12
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+     - Result
+   * - CF-1
+     - The global route had no room: its zero overflow came from reserves
+       of 0 on M4 and M6, while the peak horizontal cut reached the usable
+       tracks.
+     - Reserves of at least 0.25 on every signal layer (M2 0.30, M3 0.40),
+       shared by the global route and the ECO. ``make route-cut`` records
+       the cut per 1 um column by net class.
+     - Run 15 (peak 2,704 wires, 1,390 of them admission lanes), run 17
+       (peak 1,453), run 18
+     - 0 overflow at the reserves, 538,055 um (run 18)
+   * - CF-2
+     - The tracker's broadcast of eight admission records to 48 entries
+       was the cause of the demand.
+     - One round-robin admission lane with a two-record queue per client,
+       reviewed first (LR-1 to LR-10).
+     - Run 15 cut and cell classes, the bench's directed lane tests, run 17
+     - 59,696 cells synthesized (66,312 before), tracker 13,979 (20,640)
+   * - CF-3
+     - A register read crossed the strip in one cycle.
+     - Strobe, address and write data registered in each unit.
+     - The bench's register walk, run 18 sign-off ``slack``
+     - Setup met at every corner (run 18)
+   * - CF-4
+     - Hold was repaired rather than designed, with 4,182 buffers after the
+       tree of run 13.
+     - Scan order by clock gate, SRAM clock taps by hold, far port
+       registers on leaves of their own.
+     - Clock-tree stage of runs 17 and 18
+     - Scan-input buffers 2,659 to 492, SRAM-pin buffers 657 to 93. Run 18
+       inserted 2,565 at the tree, 215 at the global route and 20 in the
+       ECO (2,929, 288 and 9 in run 17). Client-input hold still takes
+       about 1,250 buffers, set by the 5% OCV window against a short pin
+       path (open)
+   * - CF-5
+     - Skew and insertion at the port registers were not measured.
+     - ``scripts/port_skew.tcl`` in ``make own-checks`` and ``make
+       signoff``, seen to fail on run 13's database and on
+       ``tests/cases/late_port_leaf.tcl``.
+     - Own checks of run 18
+     - Open: sign-off's measure passes (38.0 ps against 62.5 ps), the
+       project's stricter bound fails 2 of 40 pairs (clients 0 and 6 at FF,
+       31.3 and 33.7 ps against a 27.7 ps window, run 18)
+   * - CF-6
+     - The ECO stage removed every signal wire and routed again.
+     - Incremental global and detailed route of the changed nets only,
+       with setup repaired to a 10 ps margin.
+     - Run 18 ECO
+     - 0 markers before, 64 cells on 178 nets, 837, 46, 32, 1, 1, 0
+       markers, setup -32.94 to +1.82 ps, hold -0.36 to +2.65 ps
+   * - CF-7
+     - Detailed routing was stopped after two iterations.
+     - No iteration bound in the flow that ``make signoff`` runs.
+     - Runs 16, 17 and 18
+     - 18,424, 2,327, 1,456, 46, 7, 7, 0 markers in 54.6 minutes (run 18)
+   * - CF-8
+     - ``scan_out`` was unknown after reset on the routed netlist, and the
+       scan ports were badly driven.
+     - Every chain ends on a flop with a reset that depends on no data
+       input, and each scan port keeps its own net.
+     - Run 18 sign-off ``structure``, own checks ``scan-sim`` and ``xcheck``
+     - ``structure`` passes, 8 of 8 chains shift, ``scan_out`` known from
+       cycle 1,160 of reset (run 18)
+   * - CF-9
+     - Mutant 98 (a tRP count bit stuck at 1) survived.
+     - An exact tRP check in ``test=cmdgen``.
+     - Mutant draw in CI
+     - Killed
+   * - CF-10
+     - Clock-pin slew of 65.9 ps at TT on a port register.
+     - Port registers far from their leaf get a leaf buffer of their own.
+     - Run 18 sign-off ``clocks``
+     - 44.0 ps at TT against 60 ps (run 18)

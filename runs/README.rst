@@ -207,10 +207,28 @@ core.
      - not run
      - 10,607 (57%)
      - 64,233
+   * - `Release build and sign-off <18_release_build.rst>`_, detailed route
+     - Detailed route, 0 markers after seven iterations
+     - -32.94
+     - -147.5
+     - -0.36
+     - 0
+     - no GDS
+     - as below
+     - as below
+   * - `Release build and sign-off <18_release_build.rst>`_, after the ECO
+     - Final database, ``SIGNOFF PASS``
+     - +1.82
+     - 0
+     - +2.65
+     - 0
+     - 0
+     - 10,487 (56%)
+     - 63,824
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run --record`` from ``make signoff`` (run 13), and
-``signoff_excerpt.txt`` that run's summary lines.
+``signoff run --record`` from ``make signoff`` (run 18), and
+``signoff_excerpt.txt`` that run's summary lines and own checks.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its
