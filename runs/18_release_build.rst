@@ -181,6 +181,16 @@ budget to lie within one OCV window of each other. The leaf change of
 commit ``5bab2a1`` was the one attempt on this so far: it moved the worst
 group from client 0 at 35.5 ps (run 17) to client 6 at 33.7 ps.
 
+In both failing groups the earliest register is a skid-buffer word flop,
+behind its skid gate. The latest is ``class_q[0]`` in client 6, which sits
+behind the arrival-stamp gate whose other registers lie by the tracker and
+which the tree stage now feeds from a buffer of its own, and ``valid_in_q``
+in client 0, which has no clock gate. Two fixes follow from that and have
+not been tried: feed each split port buffer from the point of its gate's
+subtree whose arrival is nearest the group's mean, and move the ungated port
+registers to a tree tap at that mean, as the SRAM clock taps are already
+chosen.
+
 Views
 =====
 
@@ -224,6 +234,25 @@ with ``signoff.csv``:
 
 The pending list's two rows are the project's own checks, which the
 sign-off tool does not judge.
+
+At the release commit
+=====================
+
+The same clone, moved on to the release commit ``182b533`` (records and
+documents only), ran ``make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_CORES=10`` once more. No stage ran again. The sign-off took 38
+minutes and ended with the same figures, so ``signoff.csv`` did not change:
+
+::
+
+    SIGNOFF PASS daly_dmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own_checks: OPEN utilization, listed in signoff/pending
+    own_checks: PASS floorplan
+    own_checks: OPEN port-skew, listed in signoff/pending
+    own_checks: PASS slvt
+    own_checks: PASS scan-sim
+    own_checks: PASS xcheck
+    own_checks: 0 failed
 
 Not run
 =======

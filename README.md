@@ -28,8 +28,12 @@ the same build ended `SIGNOFF PASS daly_dmc: 29 passed`, its figures within
 Release 1.0 is the routed block of run 18. Its flow stages ran from a clean
 clone of commit `760eda9`, and its sign-off, own checks and views from the
 same clone moved on to `6003662` and `3fd79dd`, which change no input of any
-stage (the stage hashes stayed equal and no stage ran again). Every figure
-below comes from run 18 unless its row names another run.
+stage (the stage hashes stayed equal and no stage ran again). The release
+commit is `182b533`. The same clone, moved on to it, ran `make signoff` once
+more: no stage ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28
+passed` with the same figures (`runs/signoff.csv` unchanged), and the own
+checks gave the same results. Every figure below comes from run 18 unless its
+row names another run.
 
 Closed in this release:
 
@@ -127,7 +131,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`3fd79dd` ended `9 passed, 0 failed` in about 15 minutes):
+`4ff6346`, the last commit that changes what CI runs, ended `10 passed, 0
+failed` in about 15 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
