@@ -82,21 +82,26 @@ proc fast_arrival {pin_name} {
 # ungated clock nets
 # Every buffer output between the clk port and the first clock gate, with
 # its driver's place and arrival, is a tap that a sink can be moved to.
-set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-        set output [[$inst findITerm Y] getNet]
-        if {$output eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        lappend taps [list $output $inst $x $y [fast_arrival [$inst getName]/Y]]
-        lappend nets $output
+# The buffer outputs below a net, as taps: {net driver x y arrival}.
+proc buffered_taps {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend found [list $output $inst $x $y [fast_arrival [$inst getName]/Y]]
+            lappend nets $output
+        }
     }
+    return $found
 }
+set taps [buffered_taps [[$block findBTerm clk] getNet]]
 puts "cts: [llength $taps] ungated tree nets"
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
@@ -255,6 +260,18 @@ proc gated {register} {
     }
 }
 
+# the mean place of some instances, in database units
+proc centroid {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
 set port_leaves {}
 foreach pin [get_fanout -from [get_ports {cli_req_valid* cli_req_data*}] -endpoints_only -flat] {
     set register [sta::sta_to_db_inst [$pin instance]]
@@ -263,15 +280,7 @@ foreach pin [get_fanout -from [get_ports {cli_req_valid* cli_req_data*}] -endpoi
 }
 set split 0
 dict for {leaf registers} $port_leaves {
-    set x 0
-    set y 0
-    foreach register $registers {
-        lassign [$register getLocation] register_x register_y
-        incr x $register_x
-        incr y $register_y
-    }
-    set x [expr {$x / [llength $registers]}]
-    set y [expr {$y / [llength $registers]}]
+    lassign [centroid $registers] x y
     set driver "NULL"
     set far 0
     foreach iterm [$leaf getITerms] {
@@ -301,6 +310,272 @@ dict for {leaf registers} $port_leaves {
     $buffer setPlacementStatus PLACED
     puts "cts: [llength $registers] port registers of [sta_name [$leaf getName]] on $name"
 }
+
+# client input groups balanced at their median arrival
+# The budgets of one client's inputs count from one mean arrival, so the
+# registers behind them must lie within one OCV window of each other (about
+# 27 ps at FF). The word flops sit on the skid gates' leaves, but the valid
+# flop hangs on an ungated register leaf, and the class bits sit behind the
+# arrival-stamp gate, whose subtree the balancer delays for the stamp
+# registers by the tracker: in run 18 they came 25 and 45 ps after the
+# words at SS. At FF, the 20 ps band that holds most of a group's registers
+# is kept, and each register outside it gets a buffer beside it, fed from
+# the net of its own clock domain that brings it nearest the band's centre:
+# an ungated tree net for an ungated register, a buffered net of its gate's
+# subtree for a gated one. Where no net of the gate's subtree comes within
+# 5 ps, the gate itself takes its clock from a buffer on the ungated tap
+# that does, and the gate's other registers move with it, unless other
+# registers of the group share the gate. A second round corrects each
+# buffer's tap on the wires of the first.
+set port_band 10.0
+set port_tolerance 5.0
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# the clock gate above a register, through buffers, or NULL if none
+proc gate_of {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return "NULL"
+        }
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return $driver
+        }
+        if {![regexp {^BUF} $master]} {
+            return "NULL"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# the buffered nets of a gate's subtree as taps; the gate's own output is
+# left out, since an ICGx1 slows by a far load
+proc gate_taps {gate} {
+    return [buffered_taps [[$gate findITerm GCLK] getNet]]
+}
+
+# the tap nearest a target arrival at a point, skipping the nets in exclude,
+# as {net driver x y arrival error}
+proc best_tap {candidates x y target exclude} {
+    set best ""
+    foreach tap $candidates {
+        lassign $tap net inst tap_x tap_y arrival
+        if {$net in $exclude} continue
+        set length [distance $x $y $tap_x $tap_y]
+        if {$length > 150} continue
+        set error [expr {abs($arrival + [wire_delay $length] - $target)}]
+        if {$best eq "" || $error < [lindex $best 5]} {
+            set best [list $net $inst $tap_x $tap_y $arrival $error]
+        }
+    }
+    return $best
+}
+
+# a buffer whose output drives nothing, and the chain above it, removed;
+# nets are named, since a removal can take the next one on the list
+proc remove_unloaded {names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loaded 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set loaded 1
+                }
+            }
+            set driver [driver_inst $net]
+            if {$loaded || $driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            set input [[$driver findITerm A] getNet]
+            puts "cts: [sta_name [$driver getName]] drives nothing now and is removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $input
+        }
+    }
+}
+
+proc mean_arrival {registers} {
+    set sum 0.0
+    foreach register $registers {
+        set sum [expr {$sum + [fast_arrival [$register getName]/CLK]}]
+    }
+    return [expr {$sum / [llength $registers]}]
+}
+
+proc new_clock_buffer {name x y input} {
+    set buffer [odb::dbInst_create $::block $::clock_buffer $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $net]
+}
+
+estimate_parasitics -placement
+set ungated_taps {}
+foreach tap $taps {
+    lassign $tap net inst x y
+    if {[$block findInst [$inst getName]] eq "NULL"} continue
+    lappend ungated_taps [list $net $inst $x $y [fast_arrival [$inst getName]/Y]]
+}
+set balanced {}
+set balance_count 0
+set unloaded {}
+for {set client 0} {$client < 8} {incr client} {
+    set ports [list "cli_req_valid\[$client\]"]
+    for {set bit [expr {64 * $client}]} {$bit < 64 * $client + 64} {incr bit} {
+        lappend ports "cli_req_data\[$bit\]"
+    }
+    set registers {}
+    foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+        set register [sta::sta_to_db_inst [$pin instance]]
+        if {[$register findITerm CLK] eq "NULL" || $register in $registers} continue
+        lappend registers $register
+    }
+    set times {}
+    foreach register $registers {
+        lappend times [fast_arrival [$register getName]/CLK]
+    }
+    # the band of 2 x port_band ps that holds the most registers, and of
+    # those the one whose centre is nearest the median
+    set sorted [lsort -real $times]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set best_count 0
+    set last 0
+    for {set first 0} {$first < [llength $sorted]} {incr first} {
+        while {$last + 1 < [llength $sorted] &&
+               [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + 2 * $port_band} {
+            incr last
+        }
+        set count [expr {$last - $first + 1}]
+        set centre [expr {([lindex $sorted $first] + [lindex $sorted $last]) / 2}]
+        if {$count > $best_count || ($count == $best_count && abs($centre - $median) < abs($target - $median))} {
+            set best_count $count
+            set target $centre
+        }
+    }
+    set clusters {}
+    foreach register $registers time $times {
+        if {abs($time - $target) > $port_band} {
+            dict lappend clusters [[$register findITerm CLK] getNet] $register
+        }
+    }
+    puts [format "cts: client %d inputs: %d registers from %.1f to %.1f ps at FF, band centre %.1f ps, %d outside it" \
+              $client [llength $registers] [lindex $sorted 0] [lindex $sorted end] $target \
+              [llength [concat {*}[dict values $clusters]]]]
+    dict for {leaf members} $clusters {
+        lassign [centroid $members] x y
+        set arrival [mean_arrival $members]
+        set gate [gate_of [lindex $members 0]]
+        set candidates [expr {$gate eq "NULL" ? $ungated_taps : [gate_taps $gate]}]
+        # the delay of a new buffer taken as that of the registers' leaf
+        # buffer, from its input to them
+        set driver [driver_inst $leaf]
+        set buffer_delay 12.0
+        if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            set buffer_delay [expr {$arrival - [fast_arrival [$driver getName]/A]}]
+        }
+        set best [best_tap $candidates $x $y [expr {$target - $buffer_delay}] {}]
+        set name "clkbuf_port_balance_[incr balance_count]"
+        if {$best ne "" && ([lindex $best 5] <= $port_tolerance || $gate eq "NULL")} {
+            # a buffer of its own beside the registers
+            lassign [new_clock_buffer $name $x $y [lindex $best 0]] buffer net
+            foreach register $members {
+                set clock [$register findITerm CLK]
+                $clock disconnect
+                $clock connect $net
+            }
+            lappend unloaded [$leaf getName]
+            lappend balanced [list $buffer $members $target $candidates]
+            puts [format "cts: %d registers of client %d at %.1f ps onto %s, fed from the net of %s at %.1f ps" \
+                      [llength $members] $client $arrival $name [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+        } elseif {$gate ne "NULL"} {
+            # The gate moves, and its clock comes that much earlier or later,
+            # unless other registers of the group share it.
+            set shared 0
+            foreach register $registers {
+                if {$register ni $members && [gate_of $register] eq $gate} {
+                    set shared 1
+                }
+            }
+            set gate_clock [$gate findITerm CLK]
+            set gate_arrival [fast_arrival [$gate getName]/CLK]
+            lassign [$gate getLocation] gate_x gate_y
+            set goal [expr {$gate_arrival - ($arrival - $target) - $buffer_delay}]
+            set best [best_tap $ungated_taps $gate_x $gate_y $goal {}]
+            if {$shared || $best eq ""} {
+                puts [format "cts: %d registers of client %d at %.1f ps left on %s: %s" [llength $members] $client \
+                          $arrival [sta_name [$leaf getName]] [expr {$shared ? "their gate serves other registers of the group" : "no tap"}]]
+                continue
+            }
+            set old [$gate_clock getNet]
+            lassign [new_clock_buffer $name $gate_x $gate_y [lindex $best 0]] buffer net
+            $gate_clock disconnect
+            $gate_clock connect $net
+            lappend unloaded [$old getName]
+            lappend balanced [list $buffer $members $target $ungated_taps]
+            puts [format "cts: %s of client %d, %d port registers at %.1f ps, clock %.1f ps: onto %s, fed from the net of %s at %.1f ps" \
+                      [sta_name [$gate getName]] $client [llength $members] $arrival $gate_arrival $name \
+                      [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+        }
+    }
+}
+
+# second round, on the wires of the first: a buffer more than 5 ps off
+# takes the tap that the error asks for, and goes back to its first tap if
+# that comes out further off, since the wire estimate of a far tap is rough
+estimate_parasitics -placement
+set retapped {}
+foreach entry $balanced {
+    lassign $entry buffer members target candidates
+    set arrival [mean_arrival $members]
+    set error [expr {$arrival - $target}]
+    if {abs($error) <= $port_tolerance} continue
+    set input [$buffer findITerm A]
+    set goal [expr {[fast_arrival [$input getName]] - $error}]
+    lassign [$buffer getLocation] x y
+    set exclude [list [[$buffer findITerm Y] getNet]]
+    set best [best_tap $candidates $x $y $goal $exclude]
+    if {$best eq "" || [lindex $best 0] eq [$input getNet]} continue
+    lappend retapped [list $buffer $members $target [$input getNet] $error]
+    $input disconnect
+    $input connect [lindex $best 0]
+    puts [format "cts: %s at %.1f ps against %.1f, now fed from the net of %s at %.1f ps" \
+              [sta_name [$buffer getName]] $arrival $target [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+}
+estimate_parasitics -placement
+foreach entry $retapped {
+    lassign $entry buffer members target first_net first_error
+    set error [expr {[mean_arrival $members] - $target}]
+    if {abs($error) <= abs($first_error)} continue
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $first_net
+    puts [format "cts: %s back on its first tap (%+.1f ps there, %+.1f ps on the second)" \
+              [sta_name [$buffer getName]] $first_error $error]
+}
+estimate_parasitics -placement
+foreach entry $balanced {
+    lassign $entry buffer members target
+    puts [format "cts: %s: registers at %.1f ps against the band centre %.1f ps" \
+              [sta_name [$buffer getName]] [mean_arrival $members] $target]
+}
+remove_unloaded $unloaded
 
 # SRAM clocks ahead of the flops that feed them
 # A clock-gate leaf is not always early enough: a macro needs 50 ps of hold
