@@ -115,7 +115,39 @@ set iterations {}
 if {$::env(ECO_DROUTE_END_ITER) ne ""} {
     set iterations [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
 }
-detailed_route -output_drc $build/6_3_route_drc.rpt {*}$iterations -verbose 1
+# The router can stop with DRT-1231, a pin without an access point, on a
+# net that the repair did not touch, when a legalized cell now stands where
+# the net's old wire reached the pin (run 19: the SI pin of a flop in
+# u_arbiter). The wires of every net on that pin's cell are then removed as
+# well and the route runs again, at most five times.
+set rerouted 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/6_3_route_drc.rpt {*}$iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr rerouted] > 5} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name for DRT-1231"
+        }
+        set nets 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr nets
+        }
+        puts "eco: DRT-1231 on $pin: the wires of the $nets nets of its cell removed, routed again"
+    }
+}
 puts "eco: [count_markers $build/6_3_route_drc.rpt] router markers after the route"
 check_antennas -report_file $build/6_3_antenna.rpt
 global_connect
