@@ -148,14 +148,20 @@ $(BUILD)/6_2_detail_route.odb: $(BUILD)/6_1_global_route.odb $(BUILD)/hash/detai
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 
-eco: $(BUILD)/6_3_eco.odb
+# The ECO runs in two rounds, the second from the first one's route and
+# extraction.
+eco: $(BUILD)/6_4_eco.odb
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_detail_route.odb $(BUILD)/hash/eco
-	$(STAGE_ENV) $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log; \
+	$(STAGE_ENV) ECO_ROUND=1 $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+	$(PYTHON) scripts/count_slvt.py $@
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb $(BUILD)/hash/eco
+	$(STAGE_ENV) ECO_ROUND=2 $(ROUTE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_4_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 
 final: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: $(BUILD)/6_3_eco.odb $(BUILD)/hash/final
+$(BUILD)/6_final.odb: $(BUILD)/6_4_eco.odb $(BUILD)/hash/final
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@ $(BUILD)/6_final.v

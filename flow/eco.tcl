@@ -1,9 +1,23 @@
-# ECO on the routed database: repair the last setup, hold and slew misses and route the changed nets
+# ECO on the routed database: repair the last setup, hold and slew misses, route the changed nets, extract
+# usage: ECO_ROUND=1 reads the detailed route and writes 6_3_eco, ECO_ROUND=2 reads that and writes 6_4_eco
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
 
-read_db $build/6_2_detail_route.odb
+# Two rounds: the repair times the nets that it changes from their
+# placement, which read 3, 11 and 20 ps better than routed in runs 17 to 19
+# (run 19's ECO left -9.15 ps on u_cpl/ret_data_q[10]). The second round
+# starts from the first one's route and extraction, so it sees what the
+# first one's wires really did.
+set round $::env(ECO_ROUND)
+if {$round ni {1 2}} {
+    error "eco: ECO_ROUND must be 1 or 2, not '$round'"
+}
+set input [lindex {6_2_detail_route 6_3_eco} [expr {$round - 1}]]
+set input_markers [lindex {6_2_route_drc 6_3_route_drc} [expr {$round - 1}]]
+set step [lindex {6_3 6_4} [expr {$round - 1}]]
+
+read_db $build/$input.odb
 set block [ord::get_db_block]
 set_project_rc
 set_dont_use $dont_use_cells
@@ -12,11 +26,11 @@ set_dont_use $dont_use_cells
 # The constraints set the port loads, so the parasitics are read again
 # after them.
 set ::clock_tree_built 1
-read_spef -corner slow $build/6_2_detail_route.spef
-read_spef -corner fast $build/6_2_detail_route.spef
+read_spef -corner slow $build/$input.spef
+read_spef -corner fast $build/$input.spef
 read_sdc $project/constraints/func.sdc
-read_spef -corner slow $build/6_2_detail_route.spef
-read_spef -corner fast $build/6_2_detail_route.spef
+read_spef -corner slow $build/$input.spef
+read_spef -corner fast $build/$input.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -56,7 +70,7 @@ proc count_markers {report} {
     close $file
     return $markers
 }
-puts "eco: [count_markers $build/6_2_route_drc.rpt] router markers before the repair"
+puts "eco: [count_markers $build/$input_markers.rpt] router markers before the repair"
 
 # The global router takes the detailed wires as its starting state, so
 # that only the nets that the repair changes are routed again.
@@ -67,8 +81,8 @@ global_route -start_incremental
 # The repair estimates the nets it changes from their placement, and the
 # timer keeps the extracted parasitics of the others.
 estimate_parasitics -placement
-read_spef -corner slow $build/6_2_detail_route.spef
-read_spef -corner fast $build/6_2_detail_route.spef
+read_spef -corner slow $build/$input.spef
+read_spef -corner fast $build/$input.spef
 repair_design
 # The changed nets are timed from placement here and routed afterwards:
 # in run 17 the one path that the repair brought to +0.43 ps on this estimate
@@ -110,7 +124,9 @@ dict for {name items} $pins_after {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added, $changed nets changed"
 
 # route the changed nets
-global_route -end_incremental -congestion_report_file $build/6_3_congestion.rpt
+# A round that changes no net routes nothing, and its markers are those of
+# its input.
+global_route -end_incremental -congestion_report_file $build/${step}_congestion.rpt
 set iterations {}
 if {$::env(ECO_DROUTE_END_ITER) ne ""} {
     set iterations [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
@@ -121,9 +137,9 @@ if {$::env(ECO_DROUTE_END_ITER) ne ""} {
 # u_arbiter). The wires of every net on that pin's cell are then removed as
 # well and the route runs again, at most five times.
 set rerouted 0
-while {1} {
+while {$changed} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/6_3_route_drc.rpt {*}$iterations -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build/${step}_route_drc.rpt {*}$iterations -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
@@ -148,8 +164,29 @@ while {1} {
         puts "eco: DRT-1231 on $pin: the wires of the $nets nets of its cell removed, routed again"
     }
 }
-puts "eco: [count_markers $build/6_3_route_drc.rpt] router markers after the route"
-check_antennas -report_file $build/6_3_antenna.rpt
+if {!$changed} {
+    file copy -force $build/$input_markers.rpt $build/${step}_route_drc.rpt
+}
+puts "eco: [count_markers $build/${step}_route_drc.rpt] router markers after the route"
+check_antennas -report_file $build/${step}_antenna.rpt
 global_connect
 
-write_db $build/6_3_eco.odb
+# The extraction below drops the router's patches, so the database is
+# written first.
+write_db $build/${step}_eco.odb
+
+# extracted timing at both corners, for the next round and the record
+set_project_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/${step}_eco.spef
+read_spef -corner slow $build/${step}_eco.spef
+read_spef -corner fast $build/${step}_eco.spef
+read_sdc $project/constraints/func.sdc
+read_spef -corner slow $build/${step}_eco.spef
+read_spef -corner fast $build/${step}_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end -corner slow

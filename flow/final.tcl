@@ -3,7 +3,7 @@
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
 
-read_db $build/6_3_eco.odb
+read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
 
 # filler cells
