@@ -50,6 +50,7 @@ $(BUILD)/hash/place: flow/place.tcl flow/scan_swap.tcl flow/common.tcl constrain
 	$(content_hash)
 $(BUILD)/hash/scan: flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
+$(BUILD)/hash/cts: HASH_EXTRA = $(PORT_BALANCE)
 $(BUILD)/hash/cts: flow/cts.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/global-route: flow/global_route.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
@@ -96,10 +97,14 @@ $(BUILD)/1_synth.v: $(KIT)/config.mk $(BUILD)/hash/rtl $(BUILD)/hash/synth
 DROUTE_END_ITER ?=
 ECO_DROUTE_END_ITER ?=
 ROUTE_CORES ?= $(NUM_CORES)
+# The clock tree balances the client input groups at FF (fast) or at FF
+# and SS (both).
+PORT_BALANCE ?=
+
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 STAGE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT)) \
              DONT_USE="$(DONT_USE)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
-             ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+             ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) PORT_BALANCE=$(PORT_BALANCE)
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan

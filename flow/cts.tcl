@@ -60,9 +60,9 @@ proc sta_name {name} {
     return [string map {\\ {}} $name]
 }
 
-# clock arrival at the fast corner, midway between early and late as the
-# port budgets' mean takes it, in ps
-proc fast_arrival {pin_name} {
+# clock arrival at a corner (fast or slow), midway between early and late as
+# the port budgets' mean takes it, in ps
+proc corner_arrival {pin_name corner} {
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins [sta_name $pin_name]] vertices] 0]
     set times {}
@@ -70,7 +70,7 @@ proc fast_arrival {pin_name} {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ fast \S+ clk \^ \(clock prop\)} [$path tag]]} {
+            if {[regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]]} {
                 lappend times [expr {[$path arrival] * 1e12}]
             }
         }
@@ -78,11 +78,15 @@ proc fast_arrival {pin_name} {
     }
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
+proc fast_arrival {pin_name} {
+    return [corner_arrival $pin_name fast]
+}
 
 # ungated clock nets
 # Every buffer output between the clk port and the first clock gate, with
 # its driver's place and arrival, is a tap that a sink can be moved to.
-# The buffer outputs below a net, as taps: {net driver x y arrival}.
+# The buffer outputs below a net, as taps: {net driver x y arrival at FF
+# and at SS}.
 proc buffered_taps {root} {
     set found {}
     set nets [list $root]
@@ -95,7 +99,8 @@ proc buffered_taps {root} {
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             lassign [$inst getLocation] x y
-            lappend found [list $output $inst $x $y [fast_arrival [$inst getName]/Y]]
+            lappend found [list $output $inst $x $y [fast_arrival [$inst getName]/Y] \
+                               [corner_arrival [$inst getName]/Y slow]]
             lappend nets $output
         }
     }
@@ -311,24 +316,37 @@ dict for {leaf registers} $port_leaves {
     puts "cts: [llength $registers] port registers of [sta_name [$leaf getName]] on $name"
 }
 
-# client input groups balanced at their median arrival
+# client input groups balanced
 # The budgets of one client's inputs count from one mean arrival, so the
 # registers behind them must lie within one OCV window of each other (about
-# 27 ps at FF). The word flops sit on the skid gates' leaves, but the valid
-# flop hangs on an ungated register leaf, and the class bits sit behind the
-# arrival-stamp gate, whose subtree the balancer delays for the stamp
-# registers by the tracker: in run 18 they came 25 and 45 ps after the
-# words at SS. At FF, the 20 ps band that holds most of a group's registers
-# is kept, and each register outside it gets a buffer beside it, fed from
-# the net of its own clock domain that brings it nearest the band's centre:
-# an ungated tree net for an ungated register, a buffered net of its gate's
-# subtree for a gated one. Where no net of the gate's subtree comes within
-# 5 ps, the gate itself takes its clock from a buffer on the ungated tap
-# that does, and the gate's other registers move with it, unless other
-# registers of the group share the gate. A second round corrects each
-# buffer's tap on the wires of the first.
+# 27 ps at FF and 52 ps at SS). The word flops sit on the skid gates'
+# leaves, but the valid flop hangs on an ungated register leaf, and the
+# class bits sit behind the arrival-stamp gate, whose subtree the balancer
+# delays for the stamp registers by the tracker: in run 18 they came 25 and
+# 45 ps after the words at SS. The band of 20 ps at FF that holds most of a
+# group's registers is kept, and each register outside it gets a buffer
+# beside it, fed from the net of its own clock domain that brings it
+# nearest the band's centre: an ungated tree net for an ungated register, a
+# buffered net of its gate's subtree for a gated one. Where no net of the
+# gate's subtree comes within 5 ps, the gate itself takes its clock from a
+# buffer on the ungated tap that does, and the gate's other registers move
+# with it, unless other registers of the group share the gate. A second
+# round corrects each buffer's tap on the wires of the first.
+#
+# PORT_BALANCE = fast (the default) judges arrivals at FF alone. In run 19
+# that left client 2's valid flop, balanced at FF from a tap 60 um away,
+# 62 ps before the latest word flop at SS once routed. PORT_BALANCE = both
+# also keeps a band of 38 ps at SS (the same share of its window), and
+# weighs an error at SS by the ratio of the windows, 0.53.
 set port_band 10.0
 set port_tolerance 5.0
+set port_balance [expr {[info exists ::env(PORT_BALANCE)] && $::env(PORT_BALANCE) ne "" ? $::env(PORT_BALANCE) : "fast"}]
+if {$port_balance ni {fast both}} {
+    error "cts: PORT_BALANCE must be fast or both, not '$port_balance'"
+}
+set slow_weight [expr {$port_balance eq "both" ? 27.6 / 52.5 : 0.0}]
+# A wire's delay at SS, taken as that of the tree: 1.8 times that at FF.
+set slow_wire 1.8
 
 proc driver_inst {net} {
     foreach iterm [$net getITerms] {
@@ -367,18 +385,33 @@ proc gate_taps {gate} {
     return [buffered_taps [[$gate findITerm GCLK] getNet]]
 }
 
-# the tap nearest a target arrival at a point, skipping the nets in exclude,
-# as {net driver x y arrival error}
+# arrivals as {FF SS} pairs, and the cost of an error pair
+proc pair_arrival {pin_name} {
+    return [list [corner_arrival $pin_name fast] [corner_arrival $pin_name slow]]
+}
+proc pair_sub {a b} {
+    return [list [expr {[lindex $a 0] - [lindex $b 0]}] [expr {[lindex $a 1] - [lindex $b 1]}]]
+}
+proc pair_add {a b} {
+    return [list [expr {[lindex $a 0] + [lindex $b 0]}] [expr {[lindex $a 1] + [lindex $b 1]}]]
+}
+proc pair_cost {error} {
+    return [expr {max(abs([lindex $error 0]), $::slow_weight * abs([lindex $error 1]))}]
+}
+
+# the tap nearest a target pair at a point, skipping the nets in exclude,
+# as {net driver x y FF-arrival cost SS-arrival}
 proc best_tap {candidates x y target exclude} {
     set best ""
     foreach tap $candidates {
-        lassign $tap net inst tap_x tap_y arrival
+        lassign $tap net inst tap_x tap_y fast slow
         if {$net in $exclude} continue
         set length [distance $x $y $tap_x $tap_y]
         if {$length > 150} continue
-        set error [expr {abs($arrival + [wire_delay $length] - $target)}]
-        if {$best eq "" || $error < [lindex $best 5]} {
-            set best [list $net $inst $tap_x $tap_y $arrival $error]
+        set wire [wire_delay $length]
+        set cost [pair_cost [pair_sub [list [expr {$fast + $wire}] [expr {$slow + $::slow_wire * $wire}]] $target]]
+        if {$best eq "" || $cost < [lindex $best 5]} {
+            set best [list $net $inst $tap_x $tap_y $fast $cost $slow]
         }
     }
     return $best
@@ -408,11 +441,11 @@ proc remove_unloaded {names} {
 }
 
 proc mean_arrival {registers} {
-    set sum 0.0
+    set sum {0.0 0.0}
     foreach register $registers {
-        set sum [expr {$sum + [fast_arrival [$register getName]/CLK]}]
+        set sum [pair_add $sum [pair_arrival [$register getName]/CLK]]
     }
-    return [expr {$sum / [llength $registers]}]
+    return [list [expr {[lindex $sum 0] / [llength $registers]}] [expr {[lindex $sum 1] / [llength $registers]}]]
 }
 
 proc new_clock_buffer {name x y input} {
@@ -426,13 +459,40 @@ proc new_clock_buffer {name x y input} {
     return [list $buffer $net]
 }
 
+# the centre of the band of 2 x half ps that holds the most of the times,
+# and of those the one whose centre is nearest their median
+proc band_centre {times half} {
+    set sorted [lsort -real $times]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set best_count 0
+    set last 0
+    for {set first 0} {$first < [llength $sorted]} {incr first} {
+        while {$last + 1 < [llength $sorted] &&
+               [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + 2 * $half} {
+            incr last
+        }
+        set count [expr {$last - $first + 1}]
+        set centre [expr {([lindex $sorted $first] + [lindex $sorted $last]) / 2}]
+        if {$count > $best_count || ($count == $best_count && abs($centre - $median) < abs($target - $median))} {
+            set best_count $count
+            set target $centre
+        }
+    }
+    return $target
+}
+
+proc pair_text {pair} {
+    return [format "%.1f/%.1f" {*}$pair]
+}
+
 estimate_parasitics -placement
 set ungated_taps {}
 foreach tap $taps {
     lassign $tap net inst x y
     if {[$block findInst [$inst getName]] eq "NULL"} continue
-    lappend ungated_taps [list $net $inst $x $y [fast_arrival [$inst getName]/Y]]
+    lappend ungated_taps [list $net $inst $x $y {*}[pair_arrival [$inst getName]/Y]]
 }
+puts "cts: client input groups balanced at [expr {$port_balance eq "both" ? "FF and SS" : "FF"}]; times below are FF/SS in ps"
 set balanced {}
 set balance_count 0
 set unloaded {}
@@ -449,34 +509,25 @@ for {set client 0} {$client < 8} {incr client} {
     }
     set times {}
     foreach register $registers {
-        lappend times [fast_arrival [$register getName]/CLK]
+        lappend times [pair_arrival [$register getName]/CLK]
     }
-    # the band of 2 x port_band ps that holds the most registers, and of
-    # those the one whose centre is nearest the median
-    set sorted [lsort -real $times]
-    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-    set best_count 0
-    set last 0
-    for {set first 0} {$first < [llength $sorted]} {incr first} {
-        while {$last + 1 < [llength $sorted] &&
-               [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + 2 * $port_band} {
-            incr last
-        }
-        set count [expr {$last - $first + 1}]
-        set centre [expr {([lindex $sorted $first] + [lindex $sorted $last]) / 2}]
-        if {$count > $best_count || ($count == $best_count && abs($centre - $median) < abs($target - $median))} {
-            set best_count $count
-            set target $centre
-        }
+    set fast_times {}
+    set slow_times {}
+    foreach time $times {
+        lappend fast_times [lindex $time 0]
+        lappend slow_times [lindex $time 1]
     }
+    set target [list [band_centre $fast_times $port_band] \
+                    [band_centre $slow_times [expr {$slow_weight > 0 ? $port_band / $slow_weight : 1e9}]]]
     set clusters {}
     foreach register $registers time $times {
-        if {abs($time - $target) > $port_band} {
+        if {[pair_cost [pair_sub $time $target]] > $port_band} {
             dict lappend clusters [[$register findITerm CLK] getNet] $register
         }
     }
-    puts [format "cts: client %d inputs: %d registers from %.1f to %.1f ps at FF, band centre %.1f ps, %d outside it" \
-              $client [llength $registers] [lindex $sorted 0] [lindex $sorted end] $target \
+    puts [format "cts: client %d inputs: %d registers from %.1f to %.1f ps at FF and %.1f to %.1f at SS, band centre %s, %d outside it" \
+              $client [llength $registers] [tcl::mathfunc::min {*}$fast_times] [tcl::mathfunc::max {*}$fast_times] \
+              [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times] [pair_text $target] \
               [llength [concat {*}[dict values $clusters]]]]
     dict for {leaf members} $clusters {
         lassign [centroid $members] x y
@@ -486,11 +537,11 @@ for {set client 0} {$client < 8} {incr client} {
         # the delay of a new buffer taken as that of the registers' leaf
         # buffer, from its input to them
         set driver [driver_inst $leaf]
-        set buffer_delay 12.0
+        set buffer_delay {12.0 21.6}
         if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-            set buffer_delay [expr {$arrival - [fast_arrival [$driver getName]/A]}]
+            set buffer_delay [pair_sub $arrival [pair_arrival [$driver getName]/A]]
         }
-        set best [best_tap $candidates $x $y [expr {$target - $buffer_delay}] {}]
+        set best [best_tap $candidates $x $y [pair_sub $target $buffer_delay] {}]
         set name "clkbuf_port_balance_[incr balance_count]"
         if {$best ne "" && ([lindex $best 5] <= $port_tolerance || $gate eq "NULL")} {
             # a buffer of its own beside the registers
@@ -502,8 +553,9 @@ for {set client 0} {$client < 8} {incr client} {
             }
             lappend unloaded [$leaf getName]
             lappend balanced [list $buffer $members $target $candidates]
-            puts [format "cts: %d registers of client %d at %.1f ps onto %s, fed from the net of %s at %.1f ps" \
-                      [llength $members] $client $arrival $name [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+            puts [format "cts: %d registers of client %d at %s onto %s, fed from the net of %s at %s" \
+                      [llength $members] $client [pair_text $arrival] $name [sta_name [[lindex $best 1] getName]] \
+                      [pair_text [list [lindex $best 4] [lindex $best 6]]]]
         } elseif {$gate ne "NULL"} {
             # The gate moves, and its clock comes that much earlier or later,
             # unless other registers of the group share it.
@@ -514,13 +566,14 @@ for {set client 0} {$client < 8} {incr client} {
                 }
             }
             set gate_clock [$gate findITerm CLK]
-            set gate_arrival [fast_arrival [$gate getName]/CLK]
+            set gate_arrival [pair_arrival [$gate getName]/CLK]
             lassign [$gate getLocation] gate_x gate_y
-            set goal [expr {$gate_arrival - ($arrival - $target) - $buffer_delay}]
+            set goal [pair_sub [pair_sub $gate_arrival [pair_sub $arrival $target]] $buffer_delay]
             set best [best_tap $ungated_taps $gate_x $gate_y $goal {}]
             if {$shared || $best eq ""} {
-                puts [format "cts: %d registers of client %d at %.1f ps left on %s: %s" [llength $members] $client \
-                          $arrival [sta_name [$leaf getName]] [expr {$shared ? "their gate serves other registers of the group" : "no tap"}]]
+                puts [format "cts: %d registers of client %d at %s left on %s: %s" [llength $members] $client \
+                          [pair_text $arrival] [sta_name [$leaf getName]] \
+                          [expr {$shared ? "their gate serves other registers of the group" : "no tap"}]]
                 continue
             }
             set old [$gate_clock getNet]
@@ -529,9 +582,10 @@ for {set client 0} {$client < 8} {incr client} {
             $gate_clock connect $net
             lappend unloaded [$old getName]
             lappend balanced [list $buffer $members $target $ungated_taps]
-            puts [format "cts: %s of client %d, %d port registers at %.1f ps, clock %.1f ps: onto %s, fed from the net of %s at %.1f ps" \
-                      [sta_name [$gate getName]] $client [llength $members] $arrival $gate_arrival $name \
-                      [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+            puts [format "cts: %s of client %d, %d port registers at %s, clock %s: onto %s, fed from the net of %s at %s" \
+                      [sta_name [$gate getName]] $client [llength $members] [pair_text $arrival] \
+                      [pair_text $gate_arrival] $name [sta_name [[lindex $best 1] getName]] \
+                      [pair_text [list [lindex $best 4] [lindex $best 6]]]]
         }
     }
 }
@@ -544,10 +598,10 @@ set retapped {}
 foreach entry $balanced {
     lassign $entry buffer members target candidates
     set arrival [mean_arrival $members]
-    set error [expr {$arrival - $target}]
-    if {abs($error) <= $port_tolerance} continue
+    set error [pair_sub $arrival $target]
+    if {[pair_cost $error] <= $port_tolerance} continue
     set input [$buffer findITerm A]
-    set goal [expr {[fast_arrival [$input getName]] - $error}]
+    set goal [pair_sub [pair_arrival [$input getName]] $error]
     lassign [$buffer getLocation] x y
     set exclude [list [[$buffer findITerm Y] getNet]]
     set best [best_tap $candidates $x $y $goal $exclude]
@@ -555,25 +609,26 @@ foreach entry $balanced {
     lappend retapped [list $buffer $members $target [$input getNet] $error]
     $input disconnect
     $input connect [lindex $best 0]
-    puts [format "cts: %s at %.1f ps against %.1f, now fed from the net of %s at %.1f ps" \
-              [sta_name [$buffer getName]] $arrival $target [sta_name [[lindex $best 1] getName]] [lindex $best 4]]
+    puts [format "cts: %s at %s against %s, now fed from the net of %s at %s" \
+              [sta_name [$buffer getName]] [pair_text $arrival] [pair_text $target] \
+              [sta_name [[lindex $best 1] getName]] [pair_text [list [lindex $best 4] [lindex $best 6]]]]
 }
 estimate_parasitics -placement
 foreach entry $retapped {
     lassign $entry buffer members target first_net first_error
-    set error [expr {[mean_arrival $members] - $target}]
-    if {abs($error) <= abs($first_error)} continue
+    set error [pair_sub [mean_arrival $members] $target]
+    if {[pair_cost $error] <= [pair_cost $first_error]} continue
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $first_net
-    puts [format "cts: %s back on its first tap (%+.1f ps there, %+.1f ps on the second)" \
-              [sta_name [$buffer getName]] $first_error $error]
+    puts [format "cts: %s back on its first tap (%s ps off there, %s ps on the second)" \
+              [sta_name [$buffer getName]] [pair_text $first_error] [pair_text $error]]
 }
 estimate_parasitics -placement
 foreach entry $balanced {
     lassign $entry buffer members target
-    puts [format "cts: %s: registers at %.1f ps against the band centre %.1f ps" \
-              [sta_name [$buffer getName]] [mean_arrival $members] $target]
+    puts [format "cts: %s: registers at %s against the band centre %s" \
+              [sta_name [$buffer getName]] [pair_text [mean_arrival $members]] [pair_text $target]]
 }
 remove_unloaded $unloaded
 
