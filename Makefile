@@ -97,9 +97,9 @@ $(BUILD)/1_synth.v: $(KIT)/config.mk $(BUILD)/hash/rtl $(BUILD)/hash/synth
 DROUTE_END_ITER ?=
 ECO_DROUTE_END_ITER ?=
 ROUTE_CORES ?= $(NUM_CORES)
-# The clock tree balances the client input groups at FF (fast) or at FF
-# and SS (both).
-PORT_BALANCE ?=
+# The clock tree balances the client input groups at FF and SS (both) or
+# at FF alone (fast, as run 19 did, and flow/cts.tcl's own fallback).
+PORT_BALANCE ?= both
 
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 STAGE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT)) \

@@ -83,7 +83,10 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $build/$input.spef
 read_spef -corner fast $build/$input.spef
-repair_design
+# Slews are repaired to 5% under their limits: the nets that the repair
+# changes are estimated from placement, and in run 19 three of them came
+# out up to 6 ps over the 320 ps limit once routed.
+repair_design -slew_margin 5
 # The changed nets are timed from placement here and routed afterwards:
 # in run 17 the one path that the repair brought to +0.43 ps on this estimate
 # read -2.55 ps at sign-off once routed (u_cpl/bin_q), so setup is
