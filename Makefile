@@ -98,7 +98,7 @@ DROUTE_END_ITER ?=
 ECO_DROUTE_END_ITER ?=
 ROUTE_CORES ?= $(NUM_CORES)
 # The clock tree balances the client input groups at FF and SS (both) or
-# at FF alone (fast, as run 19 did, and flow/cts.tcl's own fallback).
+# at FF alone (fast, as run 19 did).
 PORT_BALANCE ?= both
 
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit

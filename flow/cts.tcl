@@ -333,14 +333,15 @@ dict for {leaf registers} $port_leaves {
 # with it, unless other registers of the group share the gate. A second
 # round corrects each buffer's tap on the wires of the first.
 #
-# PORT_BALANCE = fast (the default) judges arrivals at FF alone. In run 19
-# that left client 2's valid flop, balanced at FF from a tap 60 um away,
-# 62 ps before the latest word flop at SS once routed. PORT_BALANCE = both
-# also keeps a band of 38 ps at SS (the same share of its window), and
-# weighs an error at SS by the ratio of the windows, 0.53.
+# PORT_BALANCE = both (the default) also keeps a band of 38 ps at SS (the
+# same share of its window) and weighs an error at SS by the ratio of the
+# windows, 0.53. PORT_BALANCE = fast judges arrivals at FF alone, as run 19
+# did: that left client 2's valid flop, balanced at FF from a tap whose
+# driver stood about 100 um away, 62 ps before its latest word flop at SS
+# once routed.
 set port_band 10.0
 set port_tolerance 5.0
-set port_balance [expr {[info exists ::env(PORT_BALANCE)] && $::env(PORT_BALANCE) ne "" ? $::env(PORT_BALANCE) : "fast"}]
+set port_balance [expr {[info exists ::env(PORT_BALANCE)] && $::env(PORT_BALANCE) ne "" ? $::env(PORT_BALANCE) : "both"}]
 if {$port_balance ni {fast both}} {
     error "cts: PORT_BALANCE must be fast or both, not '$port_balance'"
 }
