@@ -556,29 +556,41 @@ a clean checkout.
      - Hold was repaired rather than designed, with 4,182 buffers after the
        tree of run 13.
      - Scan order by clock gate, SRAM clock taps by hold, far port
-       registers on leaves of their own.
-     - Clock-tree stage of runs 17 and 18
+       registers on leaves of their own, client input groups balanced in
+       the tree.
+     - Clock-tree stage of runs 17 to 20
      - Scan-input buffers 2,659 to 492, SRAM-pin buffers 657 to 93. Run 18
        inserted 2,565 at the tree, 215 at the global route and 20 in the
-       ECO (2,929, 288 and 9 in run 17). Client-input hold still takes
-       about 1,250 buffers, set by the 5% OCV window against a short pin
-       path (open)
+       ECO (2,929, 288 and 9 in run 17); run 20 2,420 at the tree and 132
+       at the global route. Client-input hold still takes about 1,250
+       buffers, set by the 5% OCV window against a short pin path (open)
    * - CF-5
      - Skew and insertion at the port registers were not measured.
      - ``scripts/port_skew.tcl`` in ``make own-checks`` and ``make
        signoff``, seen to fail on run 13's database and on
        ``tests/cases/late_port_leaf.tcl``.
-     - Own checks of run 18
-     - Open: sign-off's measure passes (38.0 ps against 62.5 ps), the
-       project's stricter bound fails 2 of 40 pairs (clients 0 and 6 at FF,
-       31.3 and 33.7 ps against a 27.7 ps window, run 18)
+     - Own checks of run 18, ``port_skew.tcl`` on runs 19 and 20
+     - Open: on the release build (run 18) sign-off's measure passes
+       (38.0 ps against 62.5 ps) and the project's stricter bound fails 2
+       of 40 pairs (clients 0 and 6 at FF, 31.3 and 33.7 ps against a
+       27.7 ps window). Client input groups balanced in the tree at FF
+       (run 19) leave client 2 at 62.2 ps at SS against 52.5 ps; balanced
+       at FF and SS (run 20) all 40 pairs pass on the detailed route's
+       database, whose final database and sign-off have not run
    * - CF-6
      - The ECO stage removed every signal wire and routed again.
      - Incremental global and detailed route of the changed nets only,
-       with setup repaired to a 10 ps margin.
-     - Run 18 ECO
-     - 0 markers before, 64 cells on 178 nets, 837, 46, 32, 1, 1, 0
-       markers, setup -32.94 to +1.82 ps, hold -0.36 to +2.65 ps
+       with setup repaired to a 10 ps margin. Since run 19: two rounds,
+       the second from the first one's route and extraction; a route that
+       stops with DRT-1231 on an untouched pin loses that cell's wires and
+       runs again; slews repaired to 5% under their limits.
+     - ECO of runs 18 and 19
+     - Run 18: 0 markers before, 64 cells on 178 nets, 837, 46, 32, 1, 1,
+       0 markers, setup -32.94 to +1.82 ps, hold -0.36 to +2.65 ps. Run 19:
+       round 1 -23.67 to -9.15 ps (its estimate 20 ps better than routed),
+       round 2 to +3.43 ps, hold +3.37 ps, but three slews up to 6 ps over
+       the limit, which the slew margin of ``6e29b5e`` answers (not yet
+       routed)
    * - CF-7
      - Detailed routing was stopped after two iterations.
      - No iteration bound in the flow that ``make signoff`` runs.

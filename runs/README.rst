@@ -225,9 +225,49 @@ core.
      - 0
      - 10,487 (56%)
      - 63,824
+   * - `Port groups balanced at FF <19_port_balance.rst>`_, detailed route
+     - Detailed route, 0 markers after five iterations
+     - -23.67
+     - -180.1
+     - -0.19
+     - 0
+     - no GDS
+     - as below
+     - as below
+   * - `Port groups balanced at FF <19_port_balance.rst>`_, one ECO round
+     - Final database, 0 markers
+     - -9.15
+     - -21.6
+     - +3.38
+     - 0
+     - not run
+     - as below
+     - as below
+   * - `Port groups balanced at FF <19_port_balance.rst>`_, two ECO rounds
+     - Final database; ``electrical`` fails on 3 slews, ``port-skew`` on 1
+       of 40 pairs
+     - +3.43
+     - 0
+     - +3.37
+     - 0
+     - not run
+     - 10,482 (56%)
+     - 63,734
+   * - `Port groups balanced at FF and SS <20_port_balance_both.rst>`_,
+       detailed route
+     - Detailed route, 0 markers after seven iterations; ``port-skew``
+       passes 40 of 40 pairs there; ECO and sign-off not finished
+     - -21.20
+     - -68.5
+     - +0.52
+     - 0
+     - no GDS
+     - not measured
+     - not measured
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run --record`` from ``make signoff`` (run 18), and
+``signoff run --record`` from ``make signoff`` (run 18; runs 19 and 20 ran
+no full sign-off), and
 ``signoff_excerpt.txt`` that run's summary lines and own checks.
 
 The second run of the list placed the RTL before the arbiter and the command

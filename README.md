@@ -13,15 +13,30 @@ with RVT and LVT cells only (no SLVT).
 
 ![daly_dmc as routed in run 18, the release build, M2 to M7](runs/routed.png)
 
-The design is signed off. `make signoff` from a clean checkout (run 18,
-`runs/18_release_build.rst`) ended `SIGNOFF PASS daly_dmc: 28 passed`, with
-frozen, antenna, rebuilt, levels, faults and record not applicable. Two of
-the project's own checks stay open and are listed in `signoff/pending`: the
-start utilization of the frozen outline (48.14% against 52%) and the
-project's port-skew bound, which two client input groups exceed at FF.
-With the release bars (`signoff run --release`, where nothing may be open)
-the same build ended `SIGNOFF PASS daly_dmc: 29 passed`, its figures within
-2% of `runs/signoff.csv`.
+Release 1.0 (run 18, `runs/18_release_build.rst`) is signed off by the
+machine's `signoff` command: `make signoff` from a clean checkout ended
+`SIGNOFF PASS daly_dmc: 28 passed`, with frozen, antenna, rebuilt, levels,
+faults and record not applicable, and with the release bars (`signoff run
+--release`, where nothing may be open) `SIGNOFF PASS daly_dmc: 29 passed`,
+its figures within 2% of `runs/signoff.csv`. Two of the project's own checks
+stay open on it and are listed in `signoff/pending`: the project's port-skew
+bound, which two client input groups exceed at FF, and the start
+utilization of the frozen outline (48.14% against 52%). The utilization
+target of the specification is missed, and against that target the design
+is not signed off: no attempt on it is open to the project, since the
+outline stays as frozen and no logic is added to fill it.
+
+The flow at the head of the repository has changed since the release, and
+its full sign-off has not run. The clock tree now balances each client's
+input registers at FF and SS (the third attempt on the port-skew bound),
+and the ECO runs in two rounds with slews repaired to 5% under their
+limits. Run 19 (balancing at FF only, `runs/19_port_balance.rst`) left one
+of the 40 port-skew pairs over its bound and three slews over their limit.
+Run 20 (`runs/20_port_balance_both.rst`), built from a clean clone with the
+present clock-tree logic (commit `b3fc2c4`; the file's comments changed
+since), passes all 40 port-skew pairs on its routed database;
+its ECO, sign-off and own checks had not finished when these files were
+written, so it has no sign-off verdict.
 
 ## Release 1.0
 
@@ -59,8 +74,10 @@ Open:
 - The project's `port-skew` check: at FF the inputs of client 0 spread
   31.3 ps and those of client 6 33.7 ps against its 27.7 ps window, between
   word flops and valid or class flops on different leaves. Sign-off's own
-  port-skew measure passes (38.0 ps against 62.5 ps). One attempt has been
-  made on it (commit `5bab2a1`).
+  port-skew measure passes (38.0 ps against 62.5 ps). Three attempts have
+  been made (`5bab2a1`; `09aa01f`, run 19; `b3fc2c4`, run 20), and the
+  third passes on run 20's routed database, which has not yet been through
+  the ECO and sign-off.
 - Client-input hold still takes many of the 2,565 hold buffers of the tree
   stage (about 1,250 when last counted by group, on the clock-tree stage
   before the admission lane). The cause is the 5% OCV window against a short
@@ -104,7 +121,7 @@ files of commit `760eda9`, unless the source names another run.
 | APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | run 18, `slack`, `crossings` |
 | Shift mode | 100 MHz | setup +5,410 ps at SS, hold as above, met | run 18, sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 18 |
-| Port registers' clock arrival | near the mean arrival | 38.0 ps from the mean at SS against 62.5 ps, met; the project's stricter spread bound fails 2 of 40 pairs at FF (listed) | run 18, `clocks` and own check `port-skew` |
+| Port registers' clock arrival | near the mean arrival | 38.0 ps from the mean at SS against 62.5 ps, met; the project's stricter spread bound fails 2 of 40 pairs at FF (listed); with the present clock tree all 40 pairs pass on run 20's routed database (not signed off) | run 18, `clocks` and own check `port-skew`; run 20, `scripts/port_skew.tcl` |
 | Clock-pin slew | at most 60 ps at TT | 44.0 ps, met | run 18, sign-off `clocks` |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 18 |
 | Throttle latency | at most 5 cycles | 3 | `test=throttle`, run 18 |
@@ -131,8 +148,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`4ff6346`, the last commit that changes what CI runs, ended `10 passed, 0
-failed` in about 15 minutes):
+`6e29b5e`, the last commit that changes a file CI reads, ended `10 passed, 0
+failed` in about 17 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -146,8 +163,11 @@ failed` in about 15 minutes):
 The block is one flat level, so there is no timing across a hierarchy to
 check and the whole IR-drop budget of 2.5% is its own.
 
-Run outside CI for this release: `make signoff`, `make views` and `make
-readback-bad-arc` from a clean checkout (run 18). The read-back fails, as it
+Run outside CI for release 1.0: `make signoff`, `make views` and `make
+readback-bad-arc` from a clean checkout (run 18). Since then, runs 19 and 20
+were built from clean clones: run 19 to GDS with a partial sign-off
+(`electrical` failed on three slews, `slack` passed), run 20 through the
+detailed route, with the project's port-skew check on each routed database. The read-back fails, as it
 must, on a copy of the SS model with one setup arc changed. The Murphi
 models passed `make model` when they last changed and were not run again.
 Earlier runs and their records are listed in `runs/README.rst`; run 13 was
@@ -201,6 +221,11 @@ database, the SLVT count and the floorplan check, and ends with a line
     make own-checks       # utilization, floorplan, port skew, SLVT at every stage, scan shift, four-state check
     make picture picture-routed pin-table
     make model            # Murphi models (outside CI)
+
+`make` balances the client input groups in the clock tree at FF and SS
+(`PORT_BALANCE=both`, the default; `PORT_BALANCE=fast` repeats run 19's
+tree), and runs the ECO in two rounds (`6_3_eco`, `6_4_eco`), each of which
+writes its database and its extraction.
 
 Run 18 used `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` on
 15 cores and 47 GB: 136 minutes to the GDS (detailed route 55 minutes at
