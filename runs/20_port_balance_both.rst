@@ -82,6 +82,15 @@ build has not been run.
    * - Extracted setup and hold WNS after the route
      - -23.67, -0.19 ps
      - -21.20, +0.52 ps
+   * - ECO round 1: slew repair, cells added, nets changed
+     - 25 nets, 59 cells, 140 nets
+     - 52 nets (5% margin), 84 cells, 169 nets
+   * - ECO round 1: markers by iteration
+     - 739, 30, 18, 0 (after the DRT-1231 reroute)
+     - 1,111, 51, 28, 0 (no DRT-1231)
+   * - ECO round 1, extracted setup and hold WNS, slews over the limit
+     - -9.15, +3.38 ps, 18
+     - +13.09, +2.80 ps, none
 
 Port skew
 =========
@@ -105,9 +114,14 @@ database lay within 1.4 ps of its figure on the detailed route's database
 (client 2 at SS: 63.6 ps there, 62.2 ps on the final), but the check on run
 20's final database has not run.
 
+The first ECO round, with slews repaired to 5% under their limits, buffered
+52 nets for slew and ended with no slew over its limit on its own
+extraction, setup +13.09 ps and hold +2.80 ps (its repair's estimate read
++14.91 ps of setup, 1.8 ps better than routed).
+
 Not run
 =======
 
-At the time of this record the ECO rounds, the final stage, the GDS, the
-sign-off and the own checks of run 20 had not finished, so no figure of
+At the time of this record the second ECO round, the final stage, the GDS,
+the sign-off and the own checks of run 20 had not finished, so no figure of
 them is given here, and run 20 is not signed off.

@@ -256,10 +256,21 @@ core.
    * - `Port groups balanced at FF and SS <20_port_balance_both.rst>`_,
        detailed route
      - Detailed route, 0 markers after seven iterations; ``port-skew``
-       passes 40 of 40 pairs there; ECO and sign-off not finished
+       passes 40 of 40 pairs there
      - -21.20
      - -68.5
      - +0.52
+     - 0
+     - no GDS
+     - not measured
+     - not measured
+   * - `Port groups balanced at FF and SS <20_port_balance_both.rst>`_,
+       ECO round 1
+     - ECO round 1, 0 markers; no slew over its limit; round 2 and
+       sign-off not finished
+     - +13.09
+     - 0
+     - +2.80
      - 0
      - no GDS
      - not measured

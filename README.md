@@ -34,9 +34,10 @@ limits. Run 19 (balancing at FF only, `runs/19_port_balance.rst`) left one
 of the 40 port-skew pairs over its bound and three slews over their limit.
 Run 20 (`runs/20_port_balance_both.rst`), built from a clean clone with the
 present clock-tree logic (commit `b3fc2c4`; the file's comments changed
-since), passes all 40 port-skew pairs on its routed database;
-its ECO, sign-off and own checks had not finished when these files were
-written, so it has no sign-off verdict.
+since), passes all 40 port-skew pairs on its routed database. Its first ECO
+round ended with setup +13.09 ps, hold +2.80 ps and no slew over its limit
+on its own extraction; the second round, the sign-off and the own checks had
+not finished when these files were written, so it has no sign-off verdict.
 
 ## Release 1.0
 
@@ -148,8 +149,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`6e29b5e`, the last commit that changes a file CI reads, ended `10 passed, 0
-failed` in about 17 minutes):
+`f803afe`, after the last commit that changes a file CI reads, ended `10
+passed, 0 failed` in about 15 minutes):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
