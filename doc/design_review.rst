@@ -558,25 +558,26 @@ a clean checkout.
      - Scan order by clock gate, SRAM clock taps by hold, far port
        registers on leaves of their own, client input groups balanced in
        the tree.
-     - Clock-tree stage of runs 17 to 20
+     - Clock-tree stage of runs 17 to 21
      - Scan-input buffers 2,659 to 492, SRAM-pin buffers 657 to 93. Run 18
        inserted 2,565 at the tree, 215 at the global route and 20 in the
-       ECO (2,929, 288 and 9 in run 17); run 20 2,420 at the tree and 132
-       at the global route. Client-input hold still takes about 1,250
+       ECO (2,929, 288 and 9 in run 17); run 21 2,420 at the tree, 132 at
+       the global route and 8 in the two ECO rounds. Client-input hold still takes about 1,250
        buffers, set by the 5% OCV window against a short pin path (open)
    * - CF-5
      - Skew and insertion at the port registers were not measured.
      - ``scripts/port_skew.tcl`` in ``make own-checks`` and ``make
        signoff``, seen to fail on run 13's database and on
        ``tests/cases/late_port_leaf.tcl``.
-     - Own checks of run 18, ``port_skew.tcl`` on runs 19 and 20
-     - Open: on the release build (run 18) sign-off's measure passes
-       (38.0 ps against 62.5 ps) and the project's stricter bound fails 2
-       of 40 pairs (clients 0 and 6 at FF, 31.3 and 33.7 ps against a
-       27.7 ps window). Client input groups balanced in the tree at FF
-       (run 19) leave client 2 at 62.2 ps at SS against 52.5 ps; balanced
-       at FF and SS (run 20) all 40 pairs pass on the detailed route's
-       database, whose final database and sign-off have not run
+     - Own checks of runs 18 and 21, ``port_skew.tcl`` on runs 19 and 20
+     - Closed by run 21. On the release build (run 18) sign-off's measure
+       passes (38.0 ps against 62.5 ps) and the project's stricter bound
+       fails 2 of 42 pairs (clients 0 and 6 at FF, 31.3 and 33.7 ps against
+       a 27.7 ps window). Client input groups balanced in the tree at FF
+       (run 19) leave client 2 at 62.2 ps at SS against 52.5 ps. Balanced
+       at FF and SS (runs 20 and 21), all 42 pairs pass on run 21's final
+       database in ``make signoff`` (largest client input spreads 35.0 ps
+       at SS, 19.1 ps at FF); sign-off's measure reads 49.0 ps there
    * - CF-6
      - The ECO stage removed every signal wire and routed again.
      - Incremental global and detailed route of the changed nets only,
@@ -584,13 +585,16 @@ a clean checkout.
        the second from the first one's route and extraction; a route that
        stops with DRT-1231 on an untouched pin loses that cell's wires and
        runs again; slews repaired to 5% under their limits.
-     - ECO of runs 18 and 19
+     - ECO of runs 18, 19 and 21
      - Run 18: 0 markers before, 64 cells on 178 nets, 837, 46, 32, 1, 1,
        0 markers, setup -32.94 to +1.82 ps, hold -0.36 to +2.65 ps. Run 19:
        round 1 -23.67 to -9.15 ps (its estimate 20 ps better than routed),
        round 2 to +3.43 ps, hold +3.37 ps, but three slews up to 6 ps over
-       the limit, which the slew margin of ``6e29b5e`` answers (not yet
-       routed)
+       the limit. With the slew margin of ``6e29b5e`` (run 21): round 1
+       -21.20 to +13.09 ps, hold +0.52 to +2.80 ps, 84 cells on 169 nets,
+       1,111, 51, 28, 0 markers; round 2 5 cells on 8 nets, 54, 1, 0
+       markers, +13.09/+3.08 ps and no slew over its limit; sign-off
+       ``electrical`` and ``slack`` pass
    * - CF-7
      - Detailed routing was stopped after two iterations.
      - No iteration bound in the flow that ``make signoff`` runs.
@@ -612,5 +616,6 @@ a clean checkout.
    * - CF-10
      - Clock-pin slew of 65.9 ps at TT on a port register.
      - Port registers far from their leaf get a leaf buffer of their own.
-     - Run 18 sign-off ``clocks``
-     - 44.0 ps at TT against 60 ps (run 18)
+     - Sign-off ``clocks`` of runs 18 and 21
+     - 44.0 ps at TT against 60 ps (run 18); 50.4 ps on a client port
+       register in run 21, whose tree balances the client input groups

@@ -279,7 +279,7 @@ mean insertion 298.6 ps at SS and 174.2 ps at FF, port skew 36.9 ps, and
 the next full run.
 
 The project's ``port_skew.tcl``, run alone on this database, fails two of
-its 40 group and corner pairs at FF: the inputs of client 0 spread 35.5 ps
+its 42 group and corner pairs at FF: the inputs of client 0 spread 35.5 ps
 and those of client 2 28.6 ps against the 27.1 ps window, between word and
 valid flops on different leaves. This run's tree predates the leaf change of
 commit ``5bab2a1``.

@@ -161,7 +161,7 @@ Own checks
    * - ``floorplan``
      - Pass, 30 of 30 (outline, pins, layers, macros, scan chains)
    * - ``port-skew``
-     - Open, listed: 38 of 40 group and corner pairs pass. At FF the inputs
+     - Open, listed: 40 of 42 group and corner pairs pass. At FF the inputs
        of client 0 spread 31.3 ps and those of client 6 33.7 ps against the
        27.7 ps window
    * - ``slvt``

@@ -4,7 +4,7 @@ Run 19: port groups balanced at FF in the tree
 
 Run 19 is the second attempt on the project's own ``port-skew`` check. It
 was built to GDS from a clean clone and then timed by a partial sign-off,
-which failed on three slews. Run 18 had left two of the check's 40 group and
+which failed on three slews. Run 18 had left two of the check's 42 group and
 corner pairs over their bounds: at FF the inputs of client 0 spread 31.3 ps
 and those of client 6 33.7 ps against the 27.7 ps window.
 
@@ -143,7 +143,7 @@ limits in both rounds. Run 19 ran no full sign-off and no other check.
 Port skew
 =========
 
-``port_skew.tcl`` on the routed and extracted final database: 39 of 40 pairs
+``port_skew.tcl`` on the routed and extracted final database: 41 of 42 pairs
 pass. At FF every client input group lies within 24.4 ps (client 0 from
 31.3 to 9.3 ps, client 6 from 33.7 to 18.5 ps), but at SS client 2 spreads
 62.2 ps against the 52.5 ps window:

@@ -96,7 +96,7 @@ Port skew
 =========
 
 ``port_skew.tcl`` on the detailed route's database with its extracted
-parasitics passes every one of the 40 group and corner pairs. The largest
+parasitics passes every one of the 42 group and corner pairs. The largest
 client input spreads are 35.0 ps at SS (client 3, window 52.5 ps) and
 19.2 ps at FF (client 7, window 27.8 ps); client 2 reads 31.2 ps at SS
 (62.2 ps in run 19):
@@ -125,3 +125,7 @@ Not run
 At the time of this record the second ECO round, the final stage, the GDS,
 the sign-off and the own checks of run 20 had not finished, so no figure of
 them is given here, and run 20 is not signed off.
+
+Run 21 (``21_closing_build.rst``) built the same flow again from a clean
+clone of ``c55e061``, gave the same figures up to the end of the first ECO
+round, and ran the second round, the sign-off and the own checks to the end.

@@ -245,7 +245,7 @@ core.
      - as below
    * - `Port groups balanced at FF <19_port_balance.rst>`_, two ECO rounds
      - Final database; ``electrical`` fails on 3 slews, ``port-skew`` on 1
-       of 40 pairs
+       of 42 pairs
      - +3.43
      - 0
      - +3.37
@@ -256,7 +256,7 @@ core.
    * - `Port groups balanced at FF and SS <20_port_balance_both.rst>`_,
        detailed route
      - Detailed route, 0 markers after seven iterations; ``port-skew``
-       passes 40 of 40 pairs there
+       passes 42 of 42 pairs there
      - -21.20
      - -68.5
      - +0.52
@@ -275,11 +275,34 @@ core.
      - no GDS
      - not measured
      - not measured
+   * - `Clean build of the head and sign-off <21_closing_build.rst>`_,
+       detailed route
+     - Detailed route, 0 markers after seven iterations (the same as run
+       20 at every stage up to here)
+     - -21.20
+     - -68.5
+     - +0.52
+     - 0
+     - no GDS
+     - as below
+     - as below
+   * - `Clean build of the head and sign-off <21_closing_build.rst>`_,
+       after two ECO rounds
+     - Final database, ``SIGNOFF PASS``; ``port-skew`` passes 42 of 42
+       pairs, own checks 0 failed (utilization listed)
+     - +13.09
+     - 0
+     - +2.35
+     - 0
+     - 0
+     - 10,477 (56%)
+     - 63,627
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run --record`` from ``make signoff`` (run 18; runs 19 and 20 ran
-no full sign-off), and
+``signoff run --record`` from ``make signoff`` (run 21; run 18 before it,
+and runs 19 and 20 ran no full sign-off), and
 ``signoff_excerpt.txt`` that run's summary lines and own checks.
+``routed.png`` is run 21's routed block, drawn by ``make picture-routed``.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,33 +11,28 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 18, the release build, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 21, the closing build of the present flow, M2 to M7](runs/routed.png)
 
-Release 1.0 (run 18, `runs/18_release_build.rst`) is signed off by the
-machine's `signoff` command: `make signoff` from a clean checkout ended
-`SIGNOFF PASS daly_dmc: 28 passed`, with frozen, antenna, rebuilt, levels,
-faults and record not applicable, and with the release bars (`signoff run
---release`, where nothing may be open) `SIGNOFF PASS daly_dmc: 29 passed`,
-its figures within 2% of `runs/signoff.csv`. Two of the project's own checks
-stay open on it and are listed in `signoff/pending`: the project's port-skew
-bound, which two client input groups exceed at FF, and the start
-utilization of the frozen outline (48.14% against 52%). The utilization
-target of the specification is missed, and against that target the design
-is not signed off: no attempt on it is open to the project, since the
-outline stays as frozen and no logic is added to fill it.
+The present flow is signed off by the machine's `signoff` command: `make
+signoff` in a clean checkout of commit `c55e061` (run 21,
+`runs/21_closing_build.rst`) built every stage from synthesis to GDS and
+ended `SIGNOFF PASS daly_dmc: 28 passed`, with frozen, antenna, rebuilt,
+levels, faults and record not applicable, and `own_checks: 0 failed`. Of
+the project's own checks, `floorplan`, `port-skew`, `slvt`, `scan-sim` and
+`xcheck` pass. One stays open and is listed in `signoff/pending`: the start
+utilization of the frozen outline, 48.14% against the specification's 52%.
+Against that target the design is not signed off. No attempt on it is open
+to the project, since the outline stays as frozen and no logic is added to
+fill it.
 
-The flow at the head of the repository has changed since the release, and
-its full sign-off has not run. The clock tree now balances each client's
-input registers at FF and SS (the third attempt on the port-skew bound),
-and the ECO runs in two rounds with slews repaired to 5% under their
-limits. Run 19 (balancing at FF only, `runs/19_port_balance.rst`) left one
-of the 40 port-skew pairs over its bound and three slews over their limit.
-Run 20 (`runs/20_port_balance_both.rst`), built from a clean clone with the
-present clock-tree logic (commit `b3fc2c4`; the file's comments changed
-since), passes all 40 port-skew pairs on its routed database. Its first ECO
-round ended with setup +13.09 ps, hold +2.80 ps and no slew over its limit
-on its own extraction; the second round, the sign-off and the own checks had
-not finished when these files were written, so it has no sign-off verdict.
+Release 1.0 (run 18, `runs/18_release_build.rst`) is the earlier routed
+block with its hand-off views. It was signed off in the same way (`SIGNOFF
+PASS daly_dmc: 28 passed`, and 29 passed with the release bars of `signoff
+run --release`), but its own `port-skew` check failed on two of 42 pairs
+at FF. Run 21 differs from it in the clock tree, which balances each client
+input group at FF and SS, and in the ECO, which runs in two rounds with
+slews repaired to 5% under their limits. No release has been cut from run
+21.
 
 ## Release 1.0
 
@@ -48,8 +43,8 @@ stage (the stage hashes stayed equal and no stage ran again). The release
 commit is `182b533`. The same clone, moved on to it, ran `make signoff` once
 more: no stage ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28
 passed` with the same figures (`runs/signoff.csv` unchanged), and the own
-checks gave the same results. Every figure below comes from run 18 unless its
-row names another run.
+checks gave the same results. The table of targets below gives run 21's
+figures; run 18's are in its record.
 
 Closed in this release:
 
@@ -67,28 +62,30 @@ Closed in this release:
 - Hand-off views from `make views`, read back within 5 ps at SS and FF, and
   the integration notes (*Daly-DMC integration notes*).
 
-Open:
+Open in release 1.0, with their state at run 21:
 
 - Start utilization 48.14% of the frozen outline against 52% (own check
   `utilization`). The outline was fixed at RTL freeze, and the admission lane
   took 6,700 cells out afterwards.
-- The project's `port-skew` check: at FF the inputs of client 0 spread
-  31.3 ps and those of client 6 33.7 ps against its 27.7 ps window, between
-  word flops and valid or class flops on different leaves. Sign-off's own
-  port-skew measure passes (38.0 ps against 62.5 ps). Three attempts have
-  been made (`5bab2a1`; `09aa01f`, run 19; `b3fc2c4`, run 20), and the
-  third passes on run 20's routed database, which has not yet been through
-  the ECO and sign-off.
-- Client-input hold still takes many of the 2,565 hold buffers of the tree
-  stage (about 1,250 when last counted by group, on the clock-tree stage
-  before the admission lane). The cause is the 5% OCV window against a short
+- The project's `port-skew` check, closed by run 21: in run 18 the inputs
+  of client 0 spread 31.3 ps and those of client 6 33.7 ps at FF against
+  its 27.7 ps window, between word flops and valid or class flops on
+  different leaves. Of three attempts (`5bab2a1`; `09aa01f`, run 19;
+  `b3fc2c4`, runs 20 and 21), the third passes all 42 group and corner
+  pairs on run 21's final database (largest client input spreads 35.0 ps at
+  SS and 19.1 ps at FF).
+- Client-input hold still takes many of the hold buffers of the tree stage
+  (2,565 in run 18, 2,420 in run 21; about 1,250 of them for client inputs
+  when last counted by group, on the clock-tree stage before the admission
+  lane). The cause is the 5% OCV window against a short
   pin path.
 - The timing models are nominal (no OCV) and the views' SPEF serves both
   corners, because the kit has one set of extraction rules.
 - Known limitations: a stray completion that names an address-error request
   can free its slot twice (DR-18), the SRAM macros have typical-only timing
   views, the time-base wrap test runs only with `+wrap`, and the placed cell
-  count (63,824) is above the estimate of about 50,000.
+  count (63,824 in run 18, 63,627 in run 21) is above the estimate of
+  about 50,000.
 
 ## RTL freeze and outline
 
@@ -111,35 +108,35 @@ section Sizes and margins.
 ## Targets and results
 
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
-with hold at SS, TT and FF. All figures are from run 18's sign-off
+with hold at SS, TT and FF. All figures are from run 21's sign-off
 (`runs/signoff.csv`, `runs/signoff_excerpt.txt`) and own checks, on the
-files of commit `760eda9`, unless the source names another run.
+files of commit `c55e061`, unless the source names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +1.82 ps at SS, +244.7 ps at TT, +318.0 ps at FF, on 36,070 timed endpoints, met | run 18, sign-off `slack` |
-| Hold | met at every corner | +8.62 ps at SS, +6.11 ps at TT, +2.65 ps at FF in both modes, met | run 18, sign-off `slack` |
-| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | run 18, `slack`, `crossings` |
-| Shift mode | 100 MHz | setup +5,410 ps at SS, hold as above, met | run 18, sign-off `slack` |
-| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 18 |
-| Port registers' clock arrival | near the mean arrival | 38.0 ps from the mean at SS against 62.5 ps, met; the project's stricter spread bound fails 2 of 40 pairs at FF (listed); with the present clock tree all 40 pairs pass on run 20's routed database (not signed off) | run 18, `clocks` and own check `port-skew`; run 20, `scripts/port_skew.tcl` |
-| Clock-pin slew | at most 60 ps at TT | 44.0 ps, met | run 18, sign-off `clocks` |
-| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 18 |
-| Throttle latency | at most 5 cycles | 3 | `test=throttle`, run 18 |
-| SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, and 0 shapes on the SLVT implant layer | run 18, own check `slvt` |
-| Utilization at start | 52% | 48.14% of the frozen outline, missed and listed | run 18, own checks |
-| Die area | at most 20,242 um² | 277.668 x 72.900 um = 20,242.0 um², met | run 18, sign-off `goals` |
-| Static IR drop | 2.5% per rail | 1.78% on `VDD`, 1.48% on `VSS` at 28.3 mW of steady workload power, met | run 18, sign-off `power` and `ir` |
-| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 on every signal layer | run 18, sign-off `routing` |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers outside the 19 rules that stock blocks break (sampled on 45 of 224 windows); LVS passes | run 18, sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | run 18, sign-off `electrical` |
-| Gate-level simulation | bench passes on both netlists | 24 of 24 | run 18, sign-off `gatesim` |
-| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 18 |
-| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; control outputs known from cycle 48 of reset and scan outputs from cycle 1,160 | run 18, own checks `scan-sim`, `xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 18 and CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | run 18 and CI |
-| Hand-off views | LEF and Liberty read back within 5 ps | 0.68 ps at SS, 0.67 ps at FF, over 811 ports | run 18, `make views` |
-| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,824 placed | run 18 |
+| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, on 36,070 timed endpoints, met | run 21, sign-off `slack` |
+| Hold | met at every corner | +9.02 ps at SS, +5.99 ps at TT, +2.35 ps at FF in both modes, met | run 21, sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | run 21, `slack`, `crossings` |
+| Shift mode | 100 MHz | setup +5,403 ps at SS, hold as above, met | run 21, sign-off `slack` |
+| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 21 |
+| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS against 62.5 ps, met; the project's stricter bound passes all 42 group and corner pairs (largest client input spreads 35.0 ps at SS against 52.5 ps and 19.1 ps at FF against 27.8 ps) | run 21, sign-off `clocks` and own check `port-skew` |
+| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | run 21, sign-off `clocks` |
+| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 21 |
+| Throttle latency | at most 5 cycles | 3 | `test=throttle`, run 21 |
+| SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, and 0 shapes on the SLVT implant layer | run 21, own check `slvt` |
+| Utilization at start | 52% | 48.14% of the frozen outline, missed and listed | run 21, own checks |
+| Die area | at most 20,242 um² | 277.668 x 72.900 um = 20,242.0 um², met | run 21, sign-off `goals` |
+| Static IR drop | 2.5% per rail | 1.80% on `VDD`, 1.48% on `VSS` at 28.3 mW of steady workload power, met | run 21, sign-off `power` and `ir` |
+| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 on every signal layer | run 21, sign-off `routing` |
+| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers outside the 19 rules that stock blocks break (sampled on 45 of 224 windows); LVS passes | run 21, sign-off `drc`, `lvs` |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | run 21, sign-off `electrical` |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 | run 21, sign-off `gatesim` |
+| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 21 |
+| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; control outputs known from cycle 48 of reset and scan outputs from cycle 1,160 | run 21, own checks `scan-sim`, `xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 21 and CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | run 21 and CI |
+| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF, over 811 ports (release 1.0's views, from run 18: 0.68 and 0.67 ps) | run 21, `make views` |
+| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | run 21 |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
 window with an all-bank refresh, 400 for mixed reads and writes, 250 for
@@ -164,16 +161,19 @@ passed, 0 failed` in about 15 minutes):
 The block is one flat level, so there is no timing across a hierarchy to
 check and the whole IR-drop budget of 2.5% is its own.
 
-Run outside CI for release 1.0: `make signoff`, `make views` and `make
-readback-bad-arc` from a clean checkout (run 18). Since then, runs 19 and 20
-were built from clean clones: run 19 to GDS with a partial sign-off
-(`electrical` failed on three slews, `slack` passed), run 20 through the
-detailed route, with the project's port-skew check on each routed database. The read-back fails, as it
-must, on a copy of the SS model with one setup arc changed. The Murphi
+Run outside CI: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10`
+in a clean clone of `c55e061` (run 21), which built every stage and ended
+`SIGNOFF PASS` with `own_checks: 0 failed`, then `make views NUM_CORES=4`
+and `make readback-bad-arc` in the same clone. The views read back within
+0.76 ps at SS and 0.73 ps at FF, and the read-back fails, as it must, on a
+copy of the SS model with one setup arc changed. Release 1.0
+ran `make signoff`, `make views` and `make readback-bad-arc` from a clean
+checkout (run 18). Between the two, run 19 was built to GDS with a partial
+sign-off (`electrical` failed on three slews, `slack` passed) and run 20
+through the first ECO round, each with the project's port-skew check on its
+routed database. `signoff run --release` has not run on run 21. The Murphi
 models passed `make model` when they last changed and were not run again.
-Earlier runs and their records are listed in `runs/README.rst`; run 13 was
-the last full sign-off before this one and ended `SIGNOFF FAIL` on an
-unconverged route.
+Earlier runs and their records are listed in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -228,8 +228,11 @@ database, the SLVT count and the floorplan check, and ends with a line
 tree), and runs the ECO in two rounds (`6_3_eco`, `6_4_eco`), each of which
 writes its database and its extraction.
 
-Run 18 used `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` on
-15 cores and 47 GB: 136 minutes to the GDS (detailed route 55 minutes at
+Run 21 used `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` on
+15 cores and 47 GB: 222 minutes to the GDS (detailed route 85 minutes at
+22.6 GB, the two ECO rounds 48 and 44 minutes at up to 25.2 GB), 50 minutes
+of sign-off and 10 minutes of own checks. The same command took run 18, on a
+faster machine and with one ECO round, 136 minutes to the GDS (detailed route 55 minutes at
 22.3 GB, the ECO 37 minutes at up to 25.3 GB), 38 minutes of sign-off and
 then the own checks, and `make views NUM_CORES=2` about 12 minutes. The
 thread counts are pinned because the placer and router repeat exactly only
