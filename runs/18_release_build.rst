@@ -91,7 +91,11 @@ Sign-off
 ========
 
 The sign-off run ended ``SIGNOFF PASS``. Its summary lines are in
-``signoff_excerpt.txt`` and its figures in ``signoff.csv``.
+``18_signoff_excerpt.txt`` and its figures in ``18_signoff.csv``: these are
+``signoff_excerpt.txt`` and ``signoff.csv`` as they stood until run 21's
+sign-off replaced them (``signoff.csv`` was written by ``signoff run
+--record``). Where this record names ``signoff.csv`` below, it means that
+file as it was then.
 
 ::
 

@@ -215,6 +215,16 @@ The read-back of a copy of the SS model with one setup arc changed failed,
 as it must (``cpl_valid``, 301.21 ps, the only port that differs). These
 views are not a release: release 1.0 stays the block and views of run 18.
 
+At the record's commit
+======================
+
+The clone, moved on to ``9e3d669`` (this record, the README, the documents
+and ``signoff/pending``; no flow input), ran ``make
+build/daly_dmc/6_final.gds NUM_CORES=8 ROUTE_CORES=12``: every stage hash
+was equal and no stage ran. ``make signoff`` was not run again at that
+commit. No check of run 21's sign-off failed, so its verdict rested on no
+pending row.
+
 Not run
 =======
 

@@ -302,6 +302,8 @@ core.
 ``signoff run --record`` from ``make signoff`` (run 21; run 18 before it,
 and runs 19 and 20 ran no full sign-off), and
 ``signoff_excerpt.txt`` that run's summary lines and own checks.
+``18_signoff.csv`` and ``18_signoff_excerpt.txt`` are the same two files of
+run 18, the release build, kept as they stood before run 21 replaced them.
 ``routed.png`` is run 21's routed block, drawn by ``make picture-routed``.
 
 The second run of the list placed the RTL before the arbiter and the command

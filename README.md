@@ -42,7 +42,8 @@ same clone moved on to `6003662` and `3fd79dd`, which change no input of any
 stage (the stage hashes stayed equal and no stage ran again). The release
 commit is `182b533`. The same clone, moved on to it, ran `make signoff` once
 more: no stage ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28
-passed` with the same figures (`runs/signoff.csv` unchanged), and the own
+passed` with the same figures (`runs/18_signoff.csv`, then
+`runs/signoff.csv`, unchanged), and the own
 checks gave the same results. The table of targets below gives run 21's
 figures; run 18's are in its record.
 
@@ -146,8 +147,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`f803afe`, after the last commit that changes a file CI reads, ended `10
-passed, 0 failed` in about 15 minutes):
+`9e3d669`, with an empty HOME, ended `10 passed, 0 failed` in about 15
+minutes; later commits change records and documents only):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -166,7 +167,10 @@ in a clean clone of `c55e061` (run 21), which built every stage and ended
 `SIGNOFF PASS` with `own_checks: 0 failed`, then `make views NUM_CORES=4`
 and `make readback-bad-arc` in the same clone. The views read back within
 0.76 ps at SS and 0.73 ps at FF, and the read-back fails, as it must, on a
-copy of the SS model with one setup arc changed. Release 1.0
+copy of the SS model with one setup arc changed. Moved on to `9e3d669`,
+which changes records, documents and `signoff/pending` only, the same clone
+found every stage up to the GDS up to date (equal stage hashes, no stage
+ran); `make signoff` was not run again there. Release 1.0
 ran `make signoff`, `make views` and `make readback-bad-arc` from a clean
 checkout (run 18). Between the two, run 19 was built to GDS with a partial
 sign-off (`electrical` failed on three slews, `slack` passed) and run 20
