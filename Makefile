@@ -42,6 +42,7 @@ $(BUILD)/hash/rtl: $(RTL) FORCE
 $(BUILD)/hash/synth: HASH_EXTRA = $(DONT_USE)
 $(BUILD)/hash/synth: flow/config.mk constraints/func.sdc FORCE
 	$(content_hash)
+$(BUILD)/hash/floorplan: HASH_EXTRA = $(OUTLINE)
 $(BUILD)/hash/floorplan: flow/floorplan.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/grid: flow/grid.tcl flow/common.tcl FORCE
@@ -100,11 +101,15 @@ ROUTE_CORES ?= $(NUM_CORES)
 # The clock tree balances the client input groups at FF and SS (both) or
 # at FF alone (fast, as run 19 did).
 PORT_BALANCE ?= both
+# The core is sized for 52% of the synthesized netlist (netlist), or is the
+# outline fixed at RTL freeze, which release 1.0 was built on (frozen).
+OUTLINE ?= netlist
 
 ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 STAGE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT)) \
              DONT_USE="$(DONT_USE)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
-             ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) PORT_BALANCE=$(PORT_BALANCE)
+             ECO_DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) PORT_BALANCE=$(PORT_BALANCE) \
+             OUTLINE=$(OUTLINE)
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/hash/floorplan

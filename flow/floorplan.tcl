@@ -32,21 +32,51 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# frozen outline
-# The core was sized at RTL freeze for 52% of the frozen netlist's area, as
-# a 4:1 strip of whole row pairs and sites (specification, section Sizes and
-# margins). Later RTL changes keep it and only move the start utilization.
-set core_width 273.348
-set core_height 68.580
+# outline
+# The core is sized for 52% of the synthesized netlist's footprints and
+# macros, as a 4:1 strip (specification, section Sizes and margins): the
+# height is that of the strip rounded to whole row pairs of 0.54 um, and the
+# width the area over that height, rounded up to whole sites of 0.054 um.
+# Sizes are counted in nm so that the rounding is exact. OUTLINE = frozen
+# builds the outline of RTL freeze (273.348 x 68.580 um) instead.
+set target_utilization 0.52
+set row_pair_nm 540
+set site_nm 54
+set synth_area [expr {$cell_area + $macro_area}]
+set needed_area [expr {$synth_area / $target_utilization}]
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "netlist"}]
+if {$outline eq "netlist"} {
+    set row_pairs [expr {round(sqrt($needed_area / 4.0) * 1000.0 / $row_pair_nm)}]
+    set core_height_nm [expr {$row_pairs * $row_pair_nm}]
+    set sites [expr {int(ceil($needed_area * 1.0e6 / $core_height_nm / $site_nm - 1.0e-9))}]
+    set core_width_nm [expr {$sites * $site_nm}]
+} elseif {$outline eq "frozen"} {
+    set row_pairs 127
+    set core_height_nm [expr {$row_pairs * $row_pair_nm}]
+    set sites 5062
+    set core_width_nm [expr {$sites * $site_nm}]
+} else {
+    error "OUTLINE must be netlist or frozen, not $outline"
+}
+set core_width [expr {$core_width_nm / 1000.0}]
+set core_height [expr {$core_height_nm / 1000.0}]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), %.2f%%" \
-          $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
-          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: outline %s: cells %.1f um2, macros %.1f um2, together %.1f um2, at %.0f%% a core of %.1f um2" \
+          $outline $cell_area $macro_area $synth_area [expr {100 * $target_utilization}] $needed_area]
+puts [format "floorplan: height sqrt(%.1f / 4) = %.2f um -> %d row pairs = %.3f um; width %.1f / %.3f = %.3f um -> %d sites = %.3f um (%.2f:1)" \
+          $needed_area [expr {sqrt($needed_area / 4.0)}] $row_pairs $core_height \
+          $needed_area $core_height [expr {$needed_area / $core_height}] $sites $core_width \
+          [expr {$core_width / $core_height}]]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), %.2f%%; die %.3f x %.3f um (%.1f um2)" \
+          $core_width $core_height [expr {$core_width * $core_height}] \
+          [expr {100.0 * $synth_area / ($core_width * $core_height)}] \
+          $die_width $die_height [expr {$die_width * $die_height}]]
 
 # kept with the database for the floorplan check
-odb::dbDoubleProperty_create $block synth_area [expr {$cell_area + $macro_area}]
+odb::dbDoubleProperty_create $block synth_area $synth_area
+odb::dbStringProperty_create $block outline $outline
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -51,14 +51,25 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 judge placed_utilization [expr {$placed_utilization <= 70.0}] [format "%.1f%% of the core (cells, taps and macros), at most 70%%" $placed_utilization]
 
-# The outline was fixed at RTL freeze, at 52% of the frozen netlist's area,
-# and stays through later RTL changes, so the core is held to it and the
-# start utilization of the current netlist is only reported.
+# The core is held to the outline that the floorplan stage derives from
+# the synthesized netlist at 52% (263.466 x 65.880 um, release 1.1), or, for
+# a database built with OUTLINE = frozen, to that of RTL freeze (273.348 x
+# 68.580 um, release 1.0). The start utilization is reported with it.
 set synth_area [[odb::dbDoubleProperty_find $block synth_area] getValue]
 set start_utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-judge outline [expr {abs($core_width - 273.348) < 0.0005 && abs($core_height - 68.580) < 0.0005}] \
-    [format "core %.3f x %.3f um against the 273.348 x 68.580 um of RTL freeze, start utilization %.2f%% from the synthesized %.1f um2" \
-         $core_width $core_height $start_utilization $synth_area]
+set outline_property [odb::dbStringProperty_find $block outline]
+set outline [expr {$outline_property eq "NULL" ? "none" : [$outline_property getValue]}]
+set outlines {netlist {263.466 65.880} frozen {273.348 68.580}}
+if {[dict exists $outlines $outline]} {
+    lassign [dict get $outlines $outline] expected_width expected_height
+    set on_outline [expr {abs($core_width - $expected_width) < 0.0005 && abs($core_height - $expected_height) < 0.0005}]
+} else {
+    lassign {0 0} expected_width expected_height
+    set on_outline 0
+}
+judge outline $on_outline \
+    [format "core %.3f x %.3f um against the %s outline of %.3f x %.3f um, start utilization %.2f%% from the synthesized %.1f um2" \
+         $core_width $core_height $outline $expected_width $expected_height $start_utilization $synth_area]
 
 # macros
 set context_orient {MY MY MY MY R0 R0 R0 R0}

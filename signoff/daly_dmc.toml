@@ -39,7 +39,9 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Power of the sustained workload. Each rail is fed where the chip grid
-# lands on its M9 straps, at a quarter and three quarters of every strap.
+# lands on its M9 straps: on every fourth strap pair (21.6 um apart), from the
+# second pair from the west, so that the twelve pairs lie centred on the core,
+# at a quarter and three quarters of the strap's length.
 [power]
 workload = "test=workload"
 mode = "func"
@@ -48,34 +50,32 @@ to_ns = "load_end_ns"
 
 [power.sources]
 VDD = [
-    ["M9", 9.96, 19.2], ["M9", 9.96, 53.2],
-    ["M9", 31.56, 19.2], ["M9", 31.56, 53.2],
-    ["M9", 53.16, 19.2], ["M9", 53.16, 53.2],
-    ["M9", 74.76, 19.2], ["M9", 74.76, 53.2],
-    ["M9", 96.36, 19.2], ["M9", 96.36, 53.2],
-    ["M9", 117.96, 19.2], ["M9", 117.96, 53.2],
-    ["M9", 139.56, 19.2], ["M9", 139.56, 53.2],
-    ["M9", 161.16, 19.2], ["M9", 161.16, 53.2],
-    ["M9", 182.76, 19.2], ["M9", 182.76, 53.2],
-    ["M9", 204.36, 19.2], ["M9", 204.36, 53.2],
-    ["M9", 225.96, 19.2], ["M9", 225.96, 53.2],
-    ["M9", 247.56, 19.2], ["M9", 247.56, 53.2],
-    ["M9", 269.16, 19.2], ["M9", 269.16, 53.2],
+    ["M9", 15.36, 18.6], ["M9", 15.36, 51.6],
+    ["M9", 36.96, 18.6], ["M9", 36.96, 51.6],
+    ["M9", 58.56, 18.6], ["M9", 58.56, 51.6],
+    ["M9", 80.16, 18.6], ["M9", 80.16, 51.6],
+    ["M9", 101.76, 18.6], ["M9", 101.76, 51.6],
+    ["M9", 123.36, 18.6], ["M9", 123.36, 51.6],
+    ["M9", 144.96, 18.6], ["M9", 144.96, 51.6],
+    ["M9", 166.56, 18.6], ["M9", 166.56, 51.6],
+    ["M9", 188.16, 18.6], ["M9", 188.16, 51.6],
+    ["M9", 209.76, 18.6], ["M9", 209.76, 51.6],
+    ["M9", 231.36, 18.6], ["M9", 231.36, 51.6],
+    ["M9", 252.96, 18.6], ["M9", 252.96, 51.6],
 ]
 VSS = [
-    ["M9", 7.56, 19.2], ["M9", 7.56, 53.2],
-    ["M9", 29.16, 19.2], ["M9", 29.16, 53.2],
-    ["M9", 50.76, 19.2], ["M9", 50.76, 53.2],
-    ["M9", 72.36, 19.2], ["M9", 72.36, 53.2],
-    ["M9", 93.96, 19.2], ["M9", 93.96, 53.2],
-    ["M9", 115.56, 19.2], ["M9", 115.56, 53.2],
-    ["M9", 137.16, 19.2], ["M9", 137.16, 53.2],
-    ["M9", 158.76, 19.2], ["M9", 158.76, 53.2],
-    ["M9", 180.36, 19.2], ["M9", 180.36, 53.2],
-    ["M9", 201.96, 19.2], ["M9", 201.96, 53.2],
-    ["M9", 223.56, 19.2], ["M9", 223.56, 53.2],
-    ["M9", 245.16, 19.2], ["M9", 245.16, 53.2],
-    ["M9", 266.76, 19.2], ["M9", 266.76, 53.2],
+    ["M9", 12.96, 18.6], ["M9", 12.96, 51.6],
+    ["M9", 34.56, 18.6], ["M9", 34.56, 51.6],
+    ["M9", 56.16, 18.6], ["M9", 56.16, 51.6],
+    ["M9", 77.76, 18.6], ["M9", 77.76, 51.6],
+    ["M9", 99.36, 18.6], ["M9", 99.36, 51.6],
+    ["M9", 120.96, 18.6], ["M9", 120.96, 51.6],
+    ["M9", 142.56, 18.6], ["M9", 142.56, 51.6],
+    ["M9", 164.16, 18.6], ["M9", 164.16, 51.6],
+    ["M9", 185.76, 18.6], ["M9", 185.76, 51.6],
+    ["M9", 207.36, 18.6], ["M9", 207.36, 51.6],
+    ["M9", 228.96, 18.6], ["M9", 228.96, 51.6],
+    ["M9", 250.56, 18.6], ["M9", 250.56, 51.6],
 ]
 
 [[macro]]
