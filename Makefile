@@ -281,6 +281,15 @@ route-cut: $(BUILD)/6_1_global_route.odb
 slvt:
 	$(PYTHON) scripts/count_slvt.py $(wildcard $(BUILD)/1_synth.v $(BUILD)/*.odb $(BUILD)/*.gds)
 
+# Mutant 24 of the sign-off draw is equivalent: a REFab issues only while
+# the refresh count is zero. The proof must pass, and fail on a copy of
+# cmd_gen whose REFab does not wait for the count (exit 1, a counterexample).
+.PHONY: prove-refab
+prove-refab:
+	tests/formal/refab_count.sh $(BUILD)/formal/refab
+	tests/formal/refab_count.sh $(BUILD)/formal/refab_bad tests/cases/refab_without_count.sed; \
+	    status=$$?; test $$status -eq 1 || (echo "prove-refab: the bad input gave $$status, not a counterexample"; false)
+
 # Murphi models, outside CI
 MODELS := $(wildcard murphi/*.m)
 model: $(patsubst murphi/%.m,$(BUILD)/model/%.log,$(MODELS))

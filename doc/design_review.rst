@@ -619,3 +619,66 @@ a clean checkout.
      - Sign-off ``clocks`` of runs 18 and 21
      - 44.0 ps at TT against 60 ps (run 18); 50.4 ps on a client port
        register in run 21, whose tree balances the client input groups
+
+Findings from the review of run 21
+==================================
+
+Run 21's records were read after its sign-off. Two surviving mutants had no
+reason written anywhere, and the block stood at 48% start utilization on the
+outline of RTL freeze. The bench is held unchanged in this round, so a
+mutant that a test could kill waits for the next change of the bench; the
+row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 32 24 12
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+     - Result
+   * - AR-1
+     - Start utilization of 48.14% of the outline of RTL freeze against
+       the specification's 52%, about 1,400 um² of die without function.
+     - The floorplan stage derives the core from the synthesized netlist
+       at 52% (specification, section Present outline): 263.466 x
+       65.880 um, die 267.786 x 70.200 um (18,798.6 um²). The grid, the
+       supply points, the pins and the macros follow the new outline.
+     - Own check ``utilization`` and sign-off ``goals`` on run 22
+     - Floorplan stage 52.06% (run 22); sign-off below
+   * - AR-2
+     - Mutant 24 survives: bit 8 of the refresh load
+       (``T_RFCAB`` - 1) stuck at 1 in the compare ``load > down`` of
+       ``after_long`` in ``cmd_gen``, which would keep a running refresh
+       count only when a load shorter than it arrives.
+     - None needed. REFab issues only with ``rfc_zero`` set, and
+       ``rfc_zero`` is written from the same next value as ``rfc_count``
+       in every cycle and at reset (count 223, flag 0), so at every REFab
+       the running count is 0 and ``down`` is 0. The compare then picks
+       ``load`` in both designs, or 0 against 0 when ``T_RFCAB`` is 0 or 1.
+       The specification's rule that REFab waits for ``refresh_wait`` to be
+       zero (*Daly-DMC command generator*, section Timing registers and
+       bank counters) rules out a load shorter than a running count.
+     - ``make prove-refab`` (in CI): ``tests/formal/refab_count.sh``
+       proves by k-induction (depth 3) on a copy of ``cmd_gen`` that from
+       the second cycle on no REFab issues while ``rfc_count`` is not
+       zero, with the clock gates modelled as open (``rfc_count`` and
+       ``rfc_zero`` are clocked by ``clk`` itself). On a copy whose REFab
+       does not wait for ``rfc_zero`` (``tests/cases/refab_without_count.sed``)
+       it finds a counterexample and fails
+     - Equivalent, by proof, so no test can kill it; sign-off's own
+       equivalence step did not settle it and counts it as a survivor
+   * - AR-3
+     - Mutant 103 survives: the zero test of the write-to-precharge load
+       in ``bank_timer`` stuck at 0, so ``T_WRPRE`` = 0 loads 63 into the
+       bank's precharge counter at WR16.
+     - A test that programs ``T_WRPRE`` to 0 (with ``T_RAS`` and
+       ``T_RDPRE`` small), writes to one bank and checks that its
+       precharge starts when no counter guards it, not 63 cycles after
+       the write. The specification allows 0 (only ``T_RCD`` has a lower
+       bound), so the mutant would be a real defect, and the bench has no
+       test with ``T_WRPRE`` at 0.
+     - Waits for the next change of the bench, which is held unchanged in
+       this round
+     - Open: survives in the draw of runs 18 and 21

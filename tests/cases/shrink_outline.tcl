@@ -1,4 +1,4 @@
-# Deliberate bad input for scripts/check_floorplan.tcl: the core 5.4 um narrower than the outline of RTL freeze
+# Deliberate bad input for scripts/check_floorplan.tcl: the core 5.4 um narrower than the outline it was built on
 # usage: openroad -exit tests/cases/shrink_outline.tcl, with PLACED_ODB and BROKEN_ODB set
 
 read_db $::env(PLACED_ODB)
