@@ -271,6 +271,13 @@ runs/placed.png: $(BUILD)/4_place.odb flow/layout_image.py
 check-floorplan: $(BUILD)/4_1_global_place.odb
 	PLACED_ODB=$(abspath $<) $(OPENROAD) scripts/check_floorplan.tcl
 
+# cells by class and hold buffers by endpoint group, on one stage's database
+CLASS_STAGE ?= 6_final
+.PHONY: cell-classes
+cell-classes: $(BUILD)/$(CLASS_STAGE).odb
+	CLASS_ODB=$(abspath $<) $(OPENROAD) scripts/cell_classes.tcl 2>&1 | tee $(BUILD)/$(CLASS_STAGE)_classes.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # horizontal route demand per 1 um column, by net class, against the tracks
 .PHONY: route-cut
 route-cut: $(BUILD)/6_1_global_route.odb
