@@ -330,8 +330,8 @@ dict for {leaf registers} $port_leaves {
 # buffered net of its gate's subtree for a gated one. Where no net of the
 # gate's subtree comes within 5 ps, the gate itself takes its clock from a
 # buffer on the ungated tap that does, and the gate's other registers move
-# with it, unless other registers of the group share the gate. A second
-# round corrects each buffer's tap on the wires of the first.
+# with it, unless registers of the group inside the band share the gate. A
+# second round corrects each buffer's tap on the wires of the first.
 #
 # PORT_BALANCE = both (the default) also keeps a band of 38 ps at SS (the
 # same share of its window) and weighs an error at SS by the ratio of the
@@ -530,10 +530,17 @@ for {set client 0} {$client < 8} {incr client} {
               $client [llength $registers] [tcl::mathfunc::min {*}$fast_times] [tcl::mathfunc::max {*}$fast_times] \
               [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times] [pair_text $target] \
               [llength [concat {*}[dict values $clusters]]]]
+    set outside [concat {*}[dict values $clusters]]
+    set moved_gates {}
     dict for {leaf members} $clusters {
         lassign [centroid $members] x y
         set arrival [mean_arrival $members]
         set gate [gate_of [lindex $members 0]]
+        if {$gate ne "NULL" && $gate in $moved_gates} {
+            puts [format "cts: %d registers of client %d at %s on %s moved with their gate %s" [llength $members] \
+                      $client [pair_text $arrival] [sta_name [$leaf getName]] [sta_name [$gate getName]]]
+            continue
+        }
         set candidates [expr {$gate eq "NULL" ? $ungated_taps : [gate_taps $gate]}]
         # the delay of a new buffer taken as that of the registers' leaf
         # buffer, from its input to them
@@ -559,22 +566,32 @@ for {set client 0} {$client < 8} {incr client} {
                       [pair_text [list [lindex $best 4] [lindex $best 6]]]]
         } elseif {$gate ne "NULL"} {
             # The gate moves, and its clock comes that much earlier or later,
-            # unless other registers of the group share it.
+            # unless registers of the group inside the band share it. Its
+            # registers of the group outside the band, on all its leaves,
+            # move with it and are judged together (run 22: the 64 skid
+            # registers of client 5 lay 23 ps late on the eight leaves of
+            # one gate, and the gate stayed, since each leaf's registers
+            # counted the others as sharing it).
             set shared 0
+            set gate_members {}
             foreach register $registers {
-                if {$register ni $members && [gate_of $register] eq $gate} {
+                if {[gate_of $register] ne $gate} continue
+                if {$register in $outside} {
+                    lappend gate_members $register
+                } else {
                     set shared 1
                 }
             }
             set gate_clock [$gate findITerm CLK]
             set gate_arrival [pair_arrival [$gate getName]/CLK]
             lassign [$gate getLocation] gate_x gate_y
+            set arrival [mean_arrival $gate_members]
             set goal [pair_sub [pair_sub $gate_arrival [pair_sub $arrival $target]] $buffer_delay]
             set best [best_tap $ungated_taps $gate_x $gate_y $goal {}]
             if {$shared || $best eq ""} {
                 puts [format "cts: %d registers of client %d at %s left on %s: %s" [llength $members] $client \
                           [pair_text $arrival] [sta_name [$leaf getName]] \
-                          [expr {$shared ? "their gate serves other registers of the group" : "no tap"}]]
+                          [expr {$shared ? "their gate serves registers of the group inside the band" : "no tap"}]]
                 continue
             }
             set old [$gate_clock getNet]
@@ -582,9 +599,10 @@ for {set client 0} {$client < 8} {incr client} {
             $gate_clock disconnect
             $gate_clock connect $net
             lappend unloaded [$old getName]
-            lappend balanced [list $buffer $members $target $ungated_taps]
+            lappend balanced [list $buffer $gate_members $target $ungated_taps]
+            lappend moved_gates $gate
             puts [format "cts: %s of client %d, %d port registers at %s, clock %s: onto %s, fed from the net of %s at %s" \
-                      [sta_name [$gate getName]] $client [llength $members] [pair_text $arrival] \
+                      [sta_name [$gate getName]] $client [llength $gate_members] [pair_text $arrival] \
                       [pair_text $gate_arrival] $name [sta_name [[lindex $best 1] getName]] \
                       [pair_text [list [lindex $best 4] [lindex $best 6]]]]
         }
