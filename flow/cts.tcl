@@ -692,6 +692,68 @@ foreach round {1 2} {
                   [sta_name [$buffer getName]] $arrival [sta_name [$inst getName]] $tap_arrival $slack]
     }
 }
+
+# release-stage registers of the completion unit later
+# These registers capture the context read and the address-error drop
+# (ret_data_q, drop_entry_q, parity_fault_q, bin_q). The unit sits near the
+# clock root, so the tree clocks them early: in run 23 u_cpl/ret_data_q[11]
+# took its clock at 279 ps at SS, 40 ps before the atomizer register that
+# launched its worst path, and every setup miss of that run's sign-off lay
+# on these registers. Each leaf group of them gets a buffer of its own,
+# fed from the net of its own clock domain that brings it 25 ps later at
+# SS (14 ps at FF, the ratio of the two corners' insertion delays). Hold
+# into them is repaired below, and setup from them is timed there too.
+set release_skew {14.0 25.0}
+estimate_parasitics -placement
+set release_groups {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_cpl/(ret_data_q|drop_entry_q|parity_fault_q|bin_q)} [$inst getName]] &&
+        [$inst findITerm CLK] ne "NULL"} {
+        dict lappend release_groups [[$inst findITerm CLK] getNet] $inst
+    }
+}
+set release_buffers {}
+set release_count 0
+dict for {leaf members} $release_groups {
+    lassign [centroid $members] x y
+    set arrival [mean_arrival $members]
+    set target [pair_add $arrival $release_skew]
+    set gate [gate_of [lindex $members 0]]
+    set candidates [expr {$gate eq "NULL" ? $ungated_taps : [gate_taps $gate]}]
+    set driver [driver_inst $leaf]
+    set buffer_delay {12.0 21.6}
+    if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set buffer_delay [pair_sub $arrival [pair_arrival [$driver getName]/A]]
+    }
+    set best [best_tap $candidates $x $y [pair_sub $target $buffer_delay] {}]
+    if {$best eq ""} {
+        puts [format "cts: %d release registers at %s on %s: no tap" [llength $members] [pair_text $arrival] \
+                  [sta_name [$leaf getName]]]
+        continue
+    }
+    set name "clkbuf_release_[incr release_count]"
+    lassign [new_clock_buffer $name $x $y [lindex $best 0]] buffer net
+    foreach register $members {
+        set clock [$register findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+    }
+    lappend release_buffers [list $buffer $members $target]
+    puts [format "cts: %d release registers at %s on %s onto %s, fed from the net of %s at %s" \
+              [llength $members] [pair_text $arrival] [sta_name [$leaf getName]] $name \
+              [sta_name [[lindex $best 1] getName]] [pair_text [list [lindex $best 4] [lindex $best 6]]]]
+}
+estimate_parasitics -placement
+foreach entry $release_buffers {
+    lassign $entry buffer members target
+    puts [format "cts: %s: registers at %s against %s" \
+              [sta_name [$buffer getName]] [pair_text [mean_arrival $members]] [pair_text $target]]
+}
+set release_leaves {}
+foreach leaf [dict keys $release_groups] {
+    lappend release_leaves [$leaf getName]
+}
+remove_unloaded $release_leaves
 detailed_placement
 
 # propagated clocks

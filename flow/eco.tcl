@@ -139,32 +139,87 @@ if {$::env(ECO_DROUTE_END_ITER) ne ""} {
 # the net's old wire reached the pin (run 19: the SI pin of a flop in
 # u_arbiter). The wires of every net on that pin's cell are then removed as
 # well and the route runs again, at most five times.
-set rerouted 0
-while {$changed} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/${step}_route_drc.rpt {*}$iterations -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr rerouted] > 5} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "eco: no instance $inst_name for DRT-1231"
+proc route_changed {} {
+    set rerouted 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::build/${::step}_route_drc.rpt {*}$::iterations -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || ![llength $pins] || [incr rerouted] > 5} {
+            error $message
         }
-        set nets 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach {match pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+            set inst [$::block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $inst_name for DRT-1231"
+            }
+            set nets 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr nets
+            }
+            puts "eco: DRT-1231 on $pin: the wires of the $nets nets of its cell removed, routed again"
+        }
+    }
+}
+
+# the signal nets that the router's markers name
+proc marker_nets {report} {
+    set nets {}
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {![string match "srcs:*" [string trim $line]]} continue
+        foreach token [lrange [split [string trim $line]] 1 end] {
+            if {[string match "net:*" $token]} {
+                set name [string range $token 4 end]
+                if {$name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
+if {$changed} {
+    route_changed
+    # The router can end with markers that it no longer reduces: run 23's
+    # first round kept 69 on the nets of its new buffers for 40 iterations.
+    # The wires of every net that a marker names are then removed and those
+    # nets routed again, as long as the count falls, at most three times.
+    set markers [count_markers $build/${step}_route_drc.rpt]
+    for {set cleanup 1} {$markers > 0 && $cleanup <= 3} {incr cleanup} {
+        set names [marker_nets $build/${step}_route_drc.rpt]
+        set removed 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: a router marker names $name, which is not a net"
+            }
+            if {[$net isSpecial]} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            incr nets
+            incr removed
         }
-        puts "eco: DRT-1231 on $pin: the wires of the $nets nets of its cell removed, routed again"
+        if {$removed == 0} break
+        puts "eco: $markers router markers on $removed signal nets: their wires removed, routed again ($cleanup of 3)"
+        file copy -force $build/${step}_route_drc.rpt $build/${step}_route_drc_$cleanup.rpt
+        route_changed
+        set before $markers
+        set markers [count_markers $build/${step}_route_drc.rpt]
+        if {$markers >= $before} break
     }
 }
 if {!$changed} {

@@ -36,10 +36,13 @@ report_worst_slack -min
 report_tns
 
 # repair on routed estimates
-# New and moved cells are routed again incrementally.
+# New and moved cells are routed again incrementally. Setup is repaired to
+# a 20 ps margin, since the extracted detailed route read 21.0, 24.7 and
+# 19.2 ps worse than this stage's estimate in runs 21, 22 and 23, which left
+# the ECO rounds to recover 21 to 43 ps on routed nets.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_1_congestion_repair.rpt
