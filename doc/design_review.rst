@@ -645,8 +645,11 @@ row says so.
        at 52% (specification, section Present outline): 263.466 x
        65.880 um, die 267.786 x 70.200 um (18,798.6 um²). The grid, the
        supply points, the pins and the macros follow the new outline.
-     - Own check ``utilization`` and sign-off ``goals`` on run 22
-     - Floorplan stage 52.06% (run 22); sign-off below
+     - Own check ``utilization`` and sign-off ``goals`` on runs 22 and
+       23; runs 22 to 24 (``runs/22_outline_52.rst`` to
+       ``runs/24_release_stage_skew.rst``)
+     - Open: 52.06% and the goal met (run 23), but run 23 fails setup by
+       26.0 ps at SS, so the outline is not signed off; see AR-4
    * - AR-2
      - Mutant 24 survives: bit 8 of the refresh load
        (``T_RFCAB`` - 1) stuck at 1 in the compare ``load > down`` of
@@ -682,3 +685,22 @@ row says so.
      - Waits for the next change of the bench, which is held unchanged in
        this round
      - Open: survives in the draw of runs 18 and 21
+   * - AR-4
+     - On the smaller outline (61% placed) setup misses on the completion
+       unit's release stage: -43.3 ps after run 22's detailed route, and
+       -26.0 ps at run 23's sign-off after two ECO rounds, each of which
+       met its 10 ps margin on an estimate that read 28 and 38 ps better
+       once routed. The release registers are clocked 40 ps before the
+       register that launches their worst path. Run 22's tree also left
+       client 5's skid registers 23 ps late (31.1 ps of spread at FF
+       against 28.0 ps).
+     - A gate whose group registers all lie outside the band moves as a
+       whole (``c50f129``, run 23). Then (``7195bd6``, run 24) the release
+       registers take their clock 25 ps later at SS, the global-route
+       repair keeps a 20 ps setup margin, and the ECO routes again the
+       nets that leftover router markers name.
+     - Runs 22, 23 and 24; own check ``port-skew``; sign-off ``slack``
+     - Port skew closed by run 23 (client 5 20.2 ps at FF at global route,
+       all pairs pass at its sign-off). Setup open: run 24 reaches
+       +19.82 ps at global route (run 23: -11.70 ps) and is not yet
+       routed to the end

@@ -297,14 +297,49 @@ core.
      - 0
      - 10,477 (56%)
      - 63,627
+   * - `The outline at 52% of the netlist <22_outline_52.rst>`_, stopped
+       at the ECO
+     - Detailed route, 0 markers after seven iterations; client 5's inputs
+       31.1 ps apart at FF (bar 28.0) at global route
+     - -43.26
+     - -133.5
+     - -2.29
+     - 0
+     - no GDS
+     - 10,527 (61%)
+     - 63,304
+   * - `The outline at 52%, with the gate-move fix
+       <23_outline_52_tree.rst>`_
+     - Final database, ``SIGNOFF FAIL`` on ``slack`` alone (setup at SS on
+       the release stage of ``u_cpl``); own checks 0 failed
+     - -25.97
+     - -128.4
+     - +2.97
+     - 0
+     - 0
+     - 10,541 (61%)
+     - 63,437
+   * - `Release-stage skew and a global-route margin
+       <24_release_stage_skew.rst>`_
+     - Global route judged (+19.82 ps, 0 overflow); detailed route
+       started
+     - +19.82
+     - 0
+     - +4.99
+     - 0
+     - no GDS
+     - 10,536 (61%)
+     - not counted
 
-``signoff.csv`` holds the figures of the last full sign-off run, written by
-``signoff run --record`` from ``make signoff`` (run 21; run 18 before it,
-and runs 19 and 20 ran no full sign-off), and
+``signoff.csv`` holds the figures of the last full sign-off run that
+passed, written by ``signoff run --record`` from ``make signoff`` (run 21;
+run 18 before it, and runs 19, 20 and 22 ran no full sign-off), and
 ``signoff_excerpt.txt`` that run's summary lines and own checks.
 ``18_signoff.csv`` and ``18_signoff_excerpt.txt`` are the same two files of
 run 18, the release build, kept as they stood before run 21 replaced them.
 ``routed.png`` is run 21's routed block, drawn by ``make picture-routed``.
+``23_signoff.csv``, ``23_signoff_excerpt.txt`` and ``23_routed.png`` are
+the same three files of run 23, whose sign-off failed ``slack``.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,28 +11,30 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 21, the closing build of the present flow, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 21, the last signed-off build, on the outline of RTL freeze, M2 to M7](runs/routed.png)
 
-The present flow is signed off by the machine's `signoff` command: `make
-signoff` in a clean checkout of commit `c55e061` (run 21,
-`runs/21_closing_build.rst`) built every stage from synthesis to GDS and
-ended `SIGNOFF PASS daly_dmc: 28 passed`, with frozen, antenna, rebuilt,
-levels, faults and record not applicable, and `own_checks: 0 failed`. Of
-the project's own checks, `floorplan`, `port-skew`, `slvt`, `scan-sim` and
-`xcheck` pass. One stays open and is listed in `signoff/pending`: the start
-utilization of the frozen outline, 48.14% against the specification's 52%.
-Against that target the design is not signed off. No attempt on it is open
-to the project, since the outline stays as frozen and no logic is added to
-fill it.
+The flow at the head of this repository builds the block on an outline
+sized for 52% start utilization of the netlist as signed off: a core of
+263.466 x 65.880 um and a die of 267.786 x 70.200 um (18,798.6 um², against
+the locked limit of 18,850 um²), derived in the specification, section
+Present outline. That outline is **not yet signed off**. Its second attempt,
+run 23 (`runs/23_outline_52_tree.rst`, `make signoff` in a clean clone of
+`c50f129`), reached the GDS and ended `SIGNOFF FAIL` on `slack` alone:
+setup is missed by 26.0 ps at SS on the completion unit's release-stage
+registers. The first attempt, run 22 (`runs/22_outline_52.rst`), was
+stopped after its detailed route, because its clock tree left client 5's
+inputs outside the project's port-skew bound. The misses stand in
+`signoff/pending` with their attempts. A third attempt (the release-stage
+registers clocked 25 ps later, the global-route repair to a 20 ps setup
+margin, and a router-marker clean-up in the ECO) is committed and judged
+at global route only; see Status.
 
-Release 1.0 (run 18, `runs/18_release_build.rst`) is the earlier routed
-block with its hand-off views. It was signed off in the same way (`SIGNOFF
-PASS daly_dmc: 28 passed`, and 29 passed with the release bars of `signoff
-run --release`), but its own `port-skew` check failed on two of 42 pairs
-at FF. Run 21 differs from it in the clock tree, which balances each client
-input group at FF and SS, and in the ECO, which runs in two rounds with
-slews repaired to 5% under their limits. No release has been cut from run
-21.
+The last signed-off build is run 21 (`runs/21_closing_build.rst`, commit
+`c55e061`), on the outline of RTL freeze (277.668 x 72.900 um, 20,242 um²):
+`SIGNOFF PASS daly_dmc: 28 passed` and `own_checks: 0 failed` under the
+limits of that time, with start utilization 48.14% listed as open. Against
+the present locked die-area limit it would fail. The released block is
+release 1.0 (run 18), below.
 
 ## Release 1.0
 
@@ -44,8 +46,23 @@ commit is `182b533`. The same clone, moved on to it, ran `make signoff` once
 more: no stage ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28
 passed` with the same figures (`runs/18_signoff.csv`, then
 `runs/signoff.csv`, unchanged), and the own
-checks gave the same results. The table of targets below gives run 21's
-figures; run 18's are in its record.
+checks gave the same results. Run 18's figures are in its record; the
+table of targets below gives run 21's and run 23's.
+
+Release 1.0 is rebuilt from its commit, whose flow and limits are those of
+the release:
+
+    git worktree add ../daly-dmc-1.0 182b533
+    cd ../daly-dmc-1.0
+    make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10
+    make views NUM_CORES=2
+
+The placer and router repeat exactly only at these thread counts. Against
+the present locked limits, which lower the die-area limit to 18,850 um²,
+that commit's own limits file (die area at most 20,242 um²) differs, so its
+sign-off's `lock` check fails there; the block itself is unchanged. At the head,
+`make OUTLINE=frozen` builds the outline of RTL freeze with the present
+flow, which is not release 1.0's flow.
 
 Closed in this release:
 
@@ -96,48 +113,55 @@ been made since: a clock gate on every SRAM clock pin (`eb4f502`, for the IR
 drop at the context macros), a bus stage for configuration access in each
 unit (`0b5eee4`, for run 13's setup miss on a register read across the
 strip), and one admission lane into the tracker (`133b87f`, for run 13's
-route, reviewed as LR-1 to LR-10 in the design review). The outline follows
-from 52% utilization at the start of the frozen RTL: the synthesized
-footprints (8,227 um²) and the ten macros (1,519 um²) need a core of
-18,743 um², which a 4:1 strip rounded to whole row pairs and sites makes
-273.348 x 68.580 um (18,746 um², 52.0%). With a 2.16 um margin the die is
-277.668 x 72.900 um, or 20,242 um². The floorplan stage places this outline
-as it stands. The clock gates moved the start utilization to 52.03%, and
-the admission lane to 48.14%. The derivation is in the specification,
-section Sizes and margins.
+route, reviewed as LR-1 to LR-10 in the design review). The outline of RTL
+freeze followed from 52% utilization at the start of the frozen RTL: the
+synthesized footprints (8,227 um²) and the ten macros (1,519 um²) needed a
+core of 18,743 um², which a 4:1 strip rounded to whole row pairs and sites
+made 273.348 x 68.580 um (18,746 um², 52.0%), and with a 2.16 um margin a
+die of 277.668 x 72.900 um, or 20,242 um². The clock gates moved its start
+utilization to 52.03%, and the admission lane to 48.14%. The floorplan
+stage now applies the same rule to the netlist as signed off (7,505.0 um²
+of footprints and 1,519.4 um² of macros) and prints each step: 122 row
+pairs and 4,879 sites, a core of 263.466 x 65.880 um (51.99%) and a die of
+267.786 x 70.200 um (`OUTLINE=netlist`, the default); `OUTLINE=frozen`
+builds the outline of RTL freeze. Both derivations are in the
+specification, sections Outline and Present outline.
 
 ## Targets and results
 
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
-with hold at SS, TT and FF. All figures are from run 21's sign-off
-(`runs/signoff.csv`, `runs/signoff_excerpt.txt`) and own checks, on the
-files of commit `c55e061`, unless the source names another run.
+with hold at SS, TT and FF. The run 21 column is the last signed-off build
+(commit `c55e061`, `runs/signoff.csv`, `runs/signoff_excerpt.txt`), on the
+outline of RTL freeze; the run 23 column is the present outline (commit
+`c50f129`, `runs/23_signoff.csv`, `runs/23_signoff_excerpt.txt`), whose
+sign-off failed `slack`. Each figure is from that run's sign-off or own
+checks, as the source says.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, on 36,070 timed endpoints, met | run 21, sign-off `slack` |
-| Hold | met at every corner | +9.02 ps at SS, +5.99 ps at TT, +2.35 ps at FF in both modes, met | run 21, sign-off `slack` |
-| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | run 21, `slack`, `crossings` |
-| Shift mode | 100 MHz | setup +5,403 ps at SS, hold as above, met | run 21, sign-off `slack` |
-| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | run 21 |
-| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS against 62.5 ps, met; the project's stricter bound passes all 42 group and corner pairs (largest client input spreads 35.0 ps at SS against 52.5 ps and 19.1 ps at FF against 27.8 ps) | run 21, sign-off `clocks` and own check `port-skew` |
-| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | run 21, sign-off `clocks` |
-| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | `test=workload`, run 21 |
-| Throttle latency | at most 5 cycles | 3 | `test=throttle`, run 21 |
-| SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, and 0 shapes on the SLVT implant layer | run 21, own check `slvt` |
-| Utilization at start | 52% | 48.14% of the frozen outline, missed and listed | run 21, own checks |
-| Die area | at most 20,242 um² | 277.668 x 72.900 um = 20,242.0 um², met | run 21, sign-off `goals` |
-| Static IR drop | 2.5% per rail | 1.80% on `VDD`, 1.48% on `VSS` at 28.3 mW of steady workload power, met | run 21, sign-off `power` and `ir` |
-| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 on every signal layer | run 21, sign-off `routing` |
-| DRC and LVS | no class of error beyond a stock block's | 0 DRC markers outside the 19 rules that stock blocks break (sampled on 45 of 224 windows); LVS passes | run 21, sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | run 21, sign-off `electrical` |
-| Gate-level simulation | bench passes on both netlists | 24 of 24 | run 21, sign-off `gatesim` |
-| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | run 21 |
-| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; control outputs known from cycle 48 of reset and scan outputs from cycle 1,160 | run 21, own checks `scan-sim`, `xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches, four exclusions with reasons | run 21 and CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | run 21 and CI |
-| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF, over 811 ports (release 1.0's views, from run 18: 0.68 and 0.67 ps) | run 21, `make views` |
-| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | run 21 |
+| Target | Specification | Run 21 (outline of RTL freeze) | Run 23 (present outline) | Source |
+|---|---|---|---|---|
+| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, met | -25.97 ps at SS (12 endpoints of the completion unit's release stage, -128.4 ps in all), +270.5 ps at TT, +355.1 ps at FF, **missed** | sign-off `slack` |
+| Hold | met at every corner | +9.02, +5.99, +2.35 ps at SS, TT, FF in both modes, met | +3.65, +2.97, +3.09 ps, met | sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | the same | `slack`, `crossings` |
+| Shift mode | 100 MHz | setup +5,403 ps at SS, met | +5,470 ps, met | sign-off `slack` |
+| Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | the same | sign-off |
+| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS (bar 62.5 ps); own bound passes 42 of 42 pairs (largest client input spreads 35.0 ps at SS, 19.1 ps at FF) | 30.2 ps; 42 of 42 pairs (27.0 ps at SS, 19.0 ps at FF) | sign-off `clocks`, own check `port-skew` |
+| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | 53.2 ps, met | sign-off `clocks` |
+| Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | 500 | `test=workload` |
+| Throttle latency | at most 5 cycles | 3 | 3 | `test=throttle` |
+| SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, 0 shapes on the SLVT implant layer | the same | own check `slvt` |
+| Utilization at start | 52% | 48.14% (48.20% by the own check), missed | 51.99% (52.06% by the own check), met | floorplan stage, own check `utilization` |
+| Die area | at most 18,850 um² (locked now; 20,242 um² when run 21 ran) | 277.668 x 72.900 um = 20,242.0 um², over the present limit | 267.786 x 70.200 um = 18,798.6 um², met | sign-off `goals` |
+| Static IR drop | 2.5% per rail | 1.80% `VDD`, 1.48% `VSS` at 28.3 mW | 1.13% `VDD`, 1.27% `VSS` at 28.3 mW, met | sign-off `power`, `ir` |
+| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 | the same | sign-off `routing` |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers outside the 19 rules that stock blocks break (45 of 224 windows); LVS passes | 0 (44 of 216 windows); LVS passes | sign-off `drc`, `lvs` |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | the same | sign-off `electrical` |
+| Gate-level simulation | bench passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | the same | sign-off |
+| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; scan outputs known from cycle 1,160 of reset | the same checks pass | own checks `scan-sim`, `xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | sign-off and CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (the survivors are explained in the design review, AR-2 and AR-3) | the same | sign-off and CI |
+| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF over 811 ports (release 1.0's, from run 18: 0.68 and 0.67 ps) | not written | `make views` |
+| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | 59,686, 63,437 | sign-off |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
 window with an all-bank refresh, 400 for mixed reads and writes, 250 for
@@ -147,8 +171,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`9e3d669`, with an empty HOME, ended `10 passed, 0 failed` in about 15
-minutes; later commits change records and documents only):
+`3deab79`, with an empty HOME, ended `11 passed, 0 failed`; the run of the
+landed commit is named in the closing record of this work):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -156,28 +180,28 @@ minutes; later commits change records and documents only):
   setting equal to their generators' output, the SLVT count failing on a
   netlist with one SLVT cell, and the restricted-kit builder failing on a
   platform that still holds one.
+- `make prove-refab`: the proof that no REFab issues while the refresh
+  count runs (mutant 24 equivalent), and its counterexample on a copy of
+  the command generator whose REFab does not wait.
 - The flow through global placement, `signoff run --early` on the placed
-  database, the SLVT count and the floorplan check.
+  database, the SLVT count and the floorplan check, which holds the core to
+  the present outline.
 
 The block is one flat level, so there is no timing across a hierarchy to
 check and the whole IR-drop budget of 2.5% is its own.
 
-Run outside CI: `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10`
-in a clean clone of `c55e061` (run 21), which built every stage and ended
-`SIGNOFF PASS` with `own_checks: 0 failed`, then `make views NUM_CORES=4`
-and `make readback-bad-arc` in the same clone. The views read back within
-0.76 ps at SS and 0.73 ps at FF, and the read-back fails, as it must, on a
-copy of the SS model with one setup arc changed. Moved on to `9e3d669`,
-which changes records, documents and `signoff/pending` only, the same clone
-found every stage up to the GDS up to date (equal stage hashes, no stage
-ran); `make signoff` was not run again there. Release 1.0
-ran `make signoff`, `make views` and `make readback-bad-arc` from a clean
-checkout (run 18). Between the two, run 19 was built to GDS with a partial
-sign-off (`electrical` failed on three slews, `slack` passed) and run 20
-through the first ECO round, each with the project's port-skew check on its
-routed database. `signoff run --release` has not run on run 21. The Murphi
-models passed `make model` when they last changed and were not run again.
-Earlier runs and their records are listed in `runs/README.rst`.
+Run outside CI on the present outline: run 22 (`make signoff` in a clean
+clone of `785521f`, stopped after its detailed route), run 23 (`make
+signoff` in a clean clone of `c50f129`, stages to scan stitching copied
+from run 22's by equal hashes): `SIGNOFF FAIL` on `slack` alone, own checks
+0 failed. Run 24 (commit `7195bd6`, the third attempt) passed its global
+route at +19.82 ps and was in its detailed route when this was written; its
+record gives how far it got. No build of the present outline has been
+signed off, so `signoff run --release`, `make views` and a release 1.1 have
+not run. The last signed-off build is run 21 (`c55e061`) and the last
+release is 1.0 (run 18, `182b533`). The Murphi models passed `make model`
+when they last changed and were not run again. Earlier runs and their
+records are listed in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -189,9 +213,10 @@ Earlier runs and their records are listed in `runs/README.rst`.
 | `murphi/` | Murphi models of the bank command protocol and the command generator pipeline |
 | `tests/cases/` | Vectors, register settings and bad inputs written by this project (each names its generator or use) |
 | `tests/scan/`, `tests/xcheck/` | Scan shift simulation and four-state reset check |
+| `tests/formal/` | Proof that no REFab issues while the refresh count runs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis configuration and the project's own OpenROAD and KLayout stages |
-| `scripts/` | Restricted-kit builder, SLVT counter, floorplan and utilization checks, own-check runner, LPDDR5 pattern generator |
+| `scripts/` | Restricted-kit builder, SLVT counter, floorplan and utilization checks, port-skew check, route cut, cells by class, own-check runner, LPDDR5 pattern generator |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, command generator, interface, integration notes, design review |
 | `runs/` | Run table, run records, sign-off record and the layout pictures |
@@ -200,7 +225,8 @@ Earlier runs and their records are listed in `runs/README.rst`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 together with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator,
-Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of ORFS. `make model`
+Icarus Verilog, KLayout, SymbiYosys (`sby`) with Yices, Python 3 and the
+ASAP7 platform of ORFS. `make model`
 also needs `rumur` (Debian package), which it installs when missing.
 
 ## Test command
@@ -208,8 +234,9 @@ also needs `rumur` (Debian package), which it installs when missing.
     bash .ci/run
 
 This runs `signoff run signoff/daly_dmc.toml --only lock,design,bench,coverage,mutants`,
-the model self-test and the generated-file checks, the SLVT count's bad-input
-check, the flow through global placement, `signoff run --early` on the placed
+the model self-test and the generated-file checks, the SLVT count's and the
+kit builder's bad-input checks, `make prove-refab`, the flow through global
+placement, `signoff run --early` on the placed
 database, the SLVT count and the floorplan check, and ends with a line
 `N passed, M failed`.
 
@@ -225,9 +252,14 @@ database, the SLVT count and the floorplan check, and ends with a line
     make signoff          # the flow, then the full sign-off run (--record) and the own checks
     make own-checks       # utilization, floorplan, port skew, SLVT at every stage, scan shift, four-state check
     make picture picture-routed pin-table
+    make route-cut        # horizontal route demand per column and net class, on the global route
+    make cell-classes     # cells by class and hold buffers by endpoint group (CLASS_STAGE=6_final)
+    make prove-refab      # the refresh-count proof and its failing case
     make model            # Murphi models (outside CI)
 
-`make` balances the client input groups in the clock tree at FF and SS
+`make` sizes the core for 52% of the synthesized netlist (`OUTLINE=netlist`,
+the default; `OUTLINE=frozen` builds the outline of RTL freeze). It
+balances the client input groups in the clock tree at FF and SS
 (`PORT_BALANCE=both`, the default; `PORT_BALANCE=fast` repeats run 19's
 tree), and runs the ECO in two rounds (`6_3_eco`, `6_4_eco`), each of which
 writes its database and its extraction.
@@ -240,5 +272,9 @@ faster machine and with one ECO round, 136 minutes to the GDS (detailed route 55
 22.3 GB, the ECO 37 minutes at up to 25.3 GB), 38 minutes of sign-off and
 then the own checks, and `make views NUM_CORES=2` about 12 minutes. The
 thread counts are pinned because the placer and router repeat exactly only
-at a fixed count. *Daly-DMC integration notes*, section Rebuilding the
-views, gives the time of every stage.
+at a fixed count. On the present outline, run 23 took 16 minutes for the
+clock tree, 9 for the global route, 50 for the detailed route (44 minutes of
+router time at 21.9 GB), 59 and 33 for the two ECO rounds and 7 for the
+final stage and GDS, then 35 minutes of sign-off and about 7 of own checks.
+*Daly-DMC integration notes*, section Rebuilding the views, gives the time
+of every stage of the release build.
