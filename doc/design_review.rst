@@ -702,5 +702,6 @@ row says so.
      - Runs 22, 23 and 24; own check ``port-skew``; sign-off ``slack``
      - Port skew closed by run 23 (client 5 20.2 ps at FF at global route,
        all pairs pass at its sign-off). Setup open: run 24 reaches
-       +19.82 ps at global route (run 23: -11.70 ps) and is not yet
-       routed to the end
+       +19.82 ps at global route (run 23: -11.70 ps) and -24.36 ps after
+       its detailed route (-30.92 ps), the release stage -10.4 ps; its
+       ECO rounds have not run

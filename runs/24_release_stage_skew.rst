@@ -61,8 +61,38 @@ endpoint, ``u_cpl/bin_q``), with the other release-stage endpoints at
 With setup met by 19.8 ps and no overflow at the reserves of at least 0.25,
 the detailed route started at 01:19.
 
-Detailed route and later stages
-===============================
 
-To be completed from the rest of the build, which was still running when
-this record was written.
+Detailed route
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 23
+     - Run 24
+   * - Detailed route: markers by iteration
+     - 18,860, 2,332, 1,527, 38, 4, 4, 0
+     - 19,021, 2,301, 1,502, 37, 1, 1, 0
+   * - Detailed route: router time, peak memory, wire length
+     - 44.1 min, 21.9 GB, 417,784 um
+     - 42.9 min (machine shared with a CI run), 22.0 GB, 417,554 um
+   * - Extracted setup WNS and TNS, hold WNS
+     - -30.92 ps (TNS -59.1 ps), +0.28 ps
+     - -24.36 ps (TNS -54.5 ps), +1.16 ps
+   * - Worst extracted endpoints
+     - ``u_cpl/parity_fault_q`` -30.9, ``u_cpl/ret_data_q[14]`` -12.4,
+       ``[15]`` -10.3, ``u_tracker/lane_index_q[3]`` -5.5 ps
+     - ``u_tracker/lane_index_q[3]`` -24.4, ``u_cpl/parity_fault_q``
+       -10.4, ``u_cpl/ret_data_q[15]`` -10.0, ``[14]`` -9.7 ps
+
+The later clock took the release stage from -30.9 to -10.4 ps after the
+detailed route, but the route lost 44 ps against the global route's
+estimate, against 19 to 25 ps in runs 21 to 23: the margin that the
+global-route repair bought was spent on nets that it had timed from their
+estimate. The worst endpoint is now ``u_tracker/lane_index_q[3]``, whose
+path in run 22 ran through an ``AO21x1`` driving 25 fF at 395 ps of slew,
+over the 320 ps limit, which the ECO's slew repair buffers first. Its first
+ECO round had started when the session's time ran out; that round, the
+second, the final stage and the sign-off of run 24 have not run, and the
+rest of the build stands in its build folder only.

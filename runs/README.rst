@@ -321,11 +321,11 @@ core.
      - 63,437
    * - `Release-stage skew and a global-route margin
        <24_release_stage_skew.rst>`_
-     - Global route judged (+19.82 ps, 0 overflow); detailed route
-       started
-     - +19.82
-     - 0
-     - +4.99
+     - Detailed route, 0 markers after seven iterations (+19.82 ps at
+       the global route); its ECO not run to the end
+     - -24.36
+     - -54.5
+     - +1.16
      - 0
      - no GDS
      - 10,536 (61%)

@@ -26,8 +26,8 @@ stopped after its detailed route, because its clock tree left client 5's
 inputs outside the project's port-skew bound. The misses stand in
 `signoff/pending` with their attempts. A third attempt (the release-stage
 registers clocked 25 ps later, the global-route repair to a 20 ps setup
-margin, and a router-marker clean-up in the ECO) is committed and judged
-at global route only; see Status.
+margin, and a router-marker clean-up in the ECO) is committed and was
+built through its detailed route only; see Status.
 
 The last signed-off build is run 21 (`runs/21_closing_build.rst`, commit
 `c55e061`), on the outline of RTL freeze (277.668 x 72.900 um, 20,242 um²):
@@ -171,8 +171,8 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`3deab79`, with an empty HOME, ended `11 passed, 0 failed`; the run of the
-landed commit is named in the closing record of this work):
+`5d85b89`, with an empty HOME, ended `11 passed, 0 failed` in about 17
+minutes; later commits change records and documents only):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -195,8 +195,9 @@ clone of `785521f`, stopped after its detailed route), run 23 (`make
 signoff` in a clean clone of `c50f129`, stages to scan stitching copied
 from run 22's by equal hashes): `SIGNOFF FAIL` on `slack` alone, own checks
 0 failed. Run 24 (commit `7195bd6`, the third attempt) passed its global
-route at +19.82 ps and was in its detailed route when this was written; its
-record gives how far it got. No build of the present outline has been
+route at +19.82 ps and read -24.36 ps after its detailed route (release
+stage -10.4 ps, against -30.9 ps in run 23); its ECO rounds, final stage
+and sign-off have not run. No build of the present outline has been
 signed off, so `signoff run --release`, `make views` and a release 1.1 have
 not run. The last signed-off build is run 21 (`c55e061`) and the last
 release is 1.0 (run 18, `182b533`). The Murphi models passed `make model`
