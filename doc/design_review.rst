@@ -648,8 +648,8 @@ row says so.
      - Own check ``utilization`` and sign-off ``goals`` on runs 22 and
        23; runs 22 to 24 (``runs/22_outline_52.rst`` to
        ``runs/24_release_stage_skew.rst``)
-     - Open: 52.06% and the goal met (run 23), but run 23 fails setup by
-       26.0 ps at SS, so the outline is not signed off; see AR-4
+     - Closed by run 24 (release 1.1): 52.06%, die 18,798.6 um² against
+       18,850, ``SIGNOFF PASS`` and own checks 0 failed
    * - AR-2
      - Mutant 24 survives: bit 8 of the refresh load
        (``T_RFCAB`` - 1) stuck at 1 in the compare ``load > down`` of
@@ -684,7 +684,7 @@ row says so.
        test with ``T_WRPRE`` at 0.
      - Waits for the next change of the bench, which is held unchanged in
        this round
-     - Open: survives in the draw of runs 18 and 21
+     - Open: survives in the draw of runs 18, 21 and 24
    * - AR-4
      - On the smaller outline (61% placed) setup misses on the completion
        unit's release stage: -43.3 ps after run 22's detailed route, and
@@ -701,7 +701,23 @@ row says so.
        nets that leftover router markers name.
      - Runs 22, 23 and 24; own check ``port-skew``; sign-off ``slack``
      - Port skew closed by run 23 (client 5 20.2 ps at FF at global route,
-       all pairs pass at its sign-off). Setup open: run 24 reaches
-       +19.82 ps at global route (run 23: -11.70 ps) and -24.36 ps after
-       its detailed route (-30.92 ps), the release stage -10.4 ps; its
-       ECO rounds have not run
+       all pairs pass at its sign-off). Setup closed by run 24: +19.82 ps
+       at global route (run 23: -11.70 ps), -24.36 ps after its detailed
+       route, where 53 nets exceeded the slew limit; the first ECO round's
+       slew repair and setup repair brought it to +13.76 ps extracted, and
+       sign-off reads +13.76 ps at SS
+   * - AR-5
+     - The ECO's router-marker clean-up (``7195bd6``) did not reduce run
+       24's first-round markers: with the wires of the 53 named nets
+       removed, the router, in the same session and on the same guides,
+       left the same 39 markers, and only the second round's route, in a
+       new session from the written database, removed them (as in run 23).
+       A round that ends on markers with no later round would reach
+       sign-off with them.
+     - None in this release. A clean-up that also routes the named nets
+       globally again, or starts the router in a new session, is not
+       written.
+     - Run 24's ECO log and record (section ECO rounds); sign-off
+       ``routing`` on the second round's database
+     - Open as a weakness of the flow; release 1.1 routes clean (0
+       markers, ``routing`` passes)

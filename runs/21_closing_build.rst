@@ -67,9 +67,11 @@ Sign-off
 ========
 
 The sign-off run ended ``SIGNOFF PASS``, with every check passed or not
-applicable. Its summary lines are in ``signoff_excerpt.txt`` and its
-recorded figures in ``signoff.csv`` (written by ``--record``); the other
-figures below are from the run's ``report.json``.
+applicable. Its summary lines are in ``21_signoff_excerpt.txt`` and its
+recorded figures in ``21_signoff.csv`` (written by ``--record``): these are
+``signoff_excerpt.txt`` and ``signoff.csv`` as they stood until run 24's
+sign-off replaced them, and ``21_routed.png`` is the ``routed.png`` of that
+time. The other figures below are from the run's ``report.json``.
 
 ::
 

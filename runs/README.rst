@@ -321,25 +321,29 @@ core.
      - 63,437
    * - `Release-stage skew and a global-route margin
        <24_release_stage_skew.rst>`_
-     - Detailed route, 0 markers after seven iterations (+19.82 ps at
-       the global route); its ECO not run to the end
-     - -24.36
-     - -54.5
-     - +1.16
+     - Final database, ``SIGNOFF PASS`` after two ECO rounds (-24.36 ps
+       after the detailed route); own checks 0 failed; release 1.1
+     - +13.76
      - 0
-     - no GDS
-     - 10,536 (61%)
-     - not counted
+     - +3.20
+     - 0
+     - 0
+     - 10,546 (61%)
+     - 63,482
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
-passed, written by ``signoff run --record`` from ``make signoff`` (run 21;
-run 18 before it, and runs 19, 20 and 22 ran no full sign-off), and
-``signoff_excerpt.txt`` that run's summary lines and own checks.
-``18_signoff.csv`` and ``18_signoff_excerpt.txt`` are the same two files of
-run 18, the release build, kept as they stood before run 21 replaced them.
-``routed.png`` is run 21's routed block, drawn by ``make picture-routed``.
-``23_signoff.csv``, ``23_signoff_excerpt.txt`` and ``23_routed.png`` are
-the same three files of run 23, whose sign-off failed ``slack``.
+passed, written by ``signoff run --record`` from ``make signoff`` (run 24,
+release 1.1), and ``signoff_excerpt.txt`` that run's summary lines and own
+checks; ``routed.png`` is run 24's routed block, drawn by
+``flow/routed_image.py`` (``make picture-routed``). ``21_signoff.csv``,
+``21_signoff_excerpt.txt`` and ``21_routed.png`` are the same three files
+of run 21, and ``18_signoff.csv`` and ``18_signoff_excerpt.txt`` those of
+run 18 (release 1.0), each kept as it stood before the next passing run
+replaced it. ``23_signoff.csv``, ``23_signoff_excerpt.txt`` and
+``23_routed.png`` are the same three files of run 23, whose sign-off failed
+``slack``. Runs 19, 20 and 22 ran no full sign-off.
+``24_release_excerpt.txt`` holds the summary lines of release 1.1's
+release run, views' read-back and failing read-back, on run 24's build.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,30 +11,81 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 21, the last signed-off build, on the outline of RTL freeze, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 24, the build of release 1.1, M2 to M7](runs/routed.png)
 
-The flow at the head of this repository builds the block on an outline
-sized for 52% start utilization of the netlist as signed off: a core of
-263.466 x 65.880 um and a die of 267.786 x 70.200 um (18,798.6 um², against
-the locked limit of 18,850 um²), derived in the specification, section
-Present outline. That outline is **not yet signed off**. Its second attempt,
-run 23 (`runs/23_outline_52_tree.rst`, `make signoff` in a clean clone of
-`c50f129`), reached the GDS and ended `SIGNOFF FAIL` on `slack` alone:
-setup is missed by 26.0 ps at SS on the completion unit's release-stage
-registers. The first attempt, run 22 (`runs/22_outline_52.rst`), was
-stopped after its detailed route, because its clock tree left client 5's
-inputs outside the project's port-skew bound. The misses stand in
-`signoff/pending` with their attempts. A third attempt (the release-stage
-registers clocked 25 ps later, the global-route repair to a 20 ps setup
-margin, and a router-marker clean-up in the ECO) is committed and was
-built through its detailed route only; see Status.
+The block is built on an outline sized for 52% start utilization of the
+netlist as signed off: a core of 263.466 x 65.880 um and a die of 267.786 x
+70.200 um (18,798.6 um², against the limit of 18,850 um²), derived in the
+specification, section Present outline. Run 24 (`runs/24_release_stage_skew.rst`,
+`make signoff` in a clean clone of `7195bd6`, moved on to `8d4a83c` before
+its sign-off) is signed off on it: `SIGNOFF PASS daly_dmc: 28 passed` and
+`own_checks: 0 failed`, with setup +13.76 ps at SS, start utilization
+52.06% and `signoff/pending` empty. Its routed block is release 1.1, below.
+Release 1.0 (run 18) and run 21, on the larger outline of RTL freeze, stay
+buildable from their commits.
 
-The last signed-off build is run 21 (`runs/21_closing_build.rst`, commit
-`c55e061`), on the outline of RTL freeze (277.668 x 72.900 um, 20,242 um²):
-`SIGNOFF PASS daly_dmc: 28 passed` and `own_checks: 0 failed` under the
-limits of that time, with start utilization 48.14% listed as open. Against
-the present locked die-area limit it would fail. The released block is
-release 1.0 (run 18), below.
+## Release 1.1
+
+Release 1.1 is the routed block of run 24, the third attempt on the
+present outline. Its flow stages ran in a clean clone of `7195bd6`: the
+stages up to scan stitching came from runs 22 and 23 (clean clones of
+`785521f` and `c50f129`, equal stage hashes), and the clock tree, routes,
+ECO rounds, final database and GDS ran in run 24. The clone moved on to
+`8d4a83c` (the pending list emptied, no stage input) for the sign-off, the
+release run and the views. The release commit is the commit that adds `runs/24_release_excerpt.txt`
+(`git log --diff-filter=A --format=%h -- runs/24_release_excerpt.txt`).
+
+    make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10   # SIGNOFF PASS, own_checks: 0 failed
+    signoff run signoff/daly_dmc.toml -D build=build/daly_dmc -j 8 --release --out ...
+    make views NUM_CORES=2                                     # read-back 0.95 ps at SS, 0.93 ps at FF
+    make readback-bad-arc NUM_CORES=2                          # fails, as it must, on cpl_valid alone
+
+The release run ended `SIGNOFF PASS daly_dmc: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (36 minutes, `record` 25 of 25
+against `runs/signoff.csv`), and the views' read-back passed 811 of 811
+ports at SS and FF (`runs/24_release_excerpt.txt`). The views themselves
+are build output, rebuilt by `make views`, and are not committed.
+
+Release 1.1 is rebuilt from its release commit with the same commands, in
+a worktree of its own (`git worktree add ../daly-dmc-1.1` and that commit);
+the thread counts are pinned because the placer and router repeat exactly
+only at a fixed count, and the whole build takes about four hours
+(*Daly-DMC integration notes*, section Rebuilding the views).
+
+Closed in this release:
+
+- Area: the outline at 52% of the netlist, 1,443 um² (7.1%) less die than
+  release 1.0's, with the macros, zones and pins derived again for the
+  shorter strip (*Daly-DMC integration notes*, sections Pins and Power).
+  Start utilization 52.06% by the own check, the die-area goal met.
+- Timing on the fuller placement (60.8% against 56.4%): the release-stage
+  registers of the completion unit clocked 25 ps later, the global-route
+  repair to a 20 ps setup margin, and two ECO rounds, whose slew repair
+  mended the 53 nets that the detailed route had left over the limit.
+  Setup +13.76 ps at SS, hold +3.20 ps at FF.
+- Clock tree: a gate whose client input group lies outside the band moves
+  as a whole, so every client input group stays within the project's
+  port-skew bound (largest spreads 29.2 ps at SS and 19.8 ps at FF); port
+  skew at sign-off 35.0 ps, clock-pin slew 49.4 ps at TT.
+- Power: 24 supply points a rail, centred on the core; static drop 1.13%
+  `VDD` and 1.25% `VSS`.
+- Mutant 24 shown equivalent by proof (`make prove-refab`); mutant 103's
+  test is written down in the design review (AR-3) and waits for the next
+  change of the bench.
+
+Open in release 1.1 (*Daly-DMC integration notes*, section Open items):
+
+- Client-input hold takes 1,687 of the 2,476 hold buffers (the 5% OCV
+  window against a short pin path).
+- The timing models are nominal (no OCV) and the views' SPEF serves both
+  corners, because the kit has one set of extraction rules.
+- Known limitations: a stray completion that names an address-error request
+  can free its slot twice (DR-18), the SRAM macros have typical-only timing
+  views, the time-base wrap test runs only with `+wrap`, mutant 103
+  survives (AR-3), and the placed cell count (63,482) is above the estimate
+  of about 50,000.
+- The ECO's router-marker clean-up did not reduce run 24's first-round
+  markers; the second round's route removed them (run record, ECO rounds).
 
 ## Release 1.0
 
@@ -44,10 +95,9 @@ same clone moved on to `6003662` and `3fd79dd`, which change no input of any
 stage (the stage hashes stayed equal and no stage ran again). The release
 commit is `182b533`. The same clone, moved on to it, ran `make signoff` once
 more: no stage ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28
-passed` with the same figures (`runs/18_signoff.csv`, then
-`runs/signoff.csv`, unchanged), and the own
+passed` with the same figures (`runs/18_signoff.csv`, unchanged), and the own
 checks gave the same results. Run 18's figures are in its record; the
-table of targets below gives run 21's and run 23's.
+table of targets below gives run 21's and run 24's.
 
 Release 1.0 is rebuilt from its commit, whose flow and limits are those of
 the release:
@@ -130,28 +180,29 @@ specification, sections Outline and Present outline.
 ## Targets and results
 
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
-with hold at SS, TT and FF. The run 21 column is the last signed-off build
-(commit `c55e061`, `runs/signoff.csv`, `runs/signoff_excerpt.txt`), on the
-outline of RTL freeze; the run 23 column is the present outline (commit
-`c50f129`, `runs/23_signoff.csv`, `runs/23_signoff_excerpt.txt`), whose
-sign-off failed `slack`. Each figure is from that run's sign-off or own
-checks, as the source says.
+with hold at SS, TT and FF. The run 24 column is release 1.1 (flow commit
+`7195bd6`, sign-off at `8d4a83c`; `runs/signoff.csv`,
+`runs/signoff_excerpt.txt`) on the present outline; the run 21 column is
+the last build on the outline of RTL freeze (commit `c55e061`,
+`runs/21_signoff.csv`, `runs/21_signoff_excerpt.txt`), the before column of
+the area recovery. Each figure is from that run's sign-off, own checks or
+`make views`, as the source says.
 
-| Target | Specification | Run 21 (outline of RTL freeze) | Run 23 (present outline) | Source |
+| Target | Specification | Run 21 (outline of RTL freeze, `c55e061`) | Run 24, release 1.1 (`7195bd6`) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, met | -25.97 ps at SS (12 endpoints of the completion unit's release stage, -128.4 ps in all), +270.5 ps at TT, +355.1 ps at FF, **missed** | sign-off `slack` |
-| Hold | met at every corner | +9.02, +5.99, +2.35 ps at SS, TT, FF in both modes, met | +3.65, +2.97, +3.09 ps, met | sign-off `slack` |
+| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, met | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | sign-off `slack` |
+| Hold | met at every corner | +9.02, +5.99, +2.35 ps at SS, TT, FF in both modes, met | +9.24, +6.60, +3.20 ps, met | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | the same | `slack`, `crossings` |
-| Shift mode | 100 MHz | setup +5,403 ps at SS, met | +5,470 ps, met | sign-off `slack` |
+| Shift mode | 100 MHz | setup +5,403 ps at SS, met | +5,472 ps, met | sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | the same | sign-off |
-| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS (bar 62.5 ps); own bound passes 42 of 42 pairs (largest client input spreads 35.0 ps at SS, 19.1 ps at FF) | 30.2 ps; 42 of 42 pairs (27.0 ps at SS, 19.0 ps at FF) | sign-off `clocks`, own check `port-skew` |
-| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | 53.2 ps, met | sign-off `clocks` |
+| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS (bar 62.5 ps); own bound passes 42 of 42 pairs (largest client input spreads 35.0 ps at SS, 19.1 ps at FF) | 35.0 ps; 42 of 42 pairs (29.2 ps at SS, 19.8 ps at FF) | sign-off `clocks`, own check `port-skew` |
+| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | 49.4 ps, met | sign-off `clocks` |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | 500 | `test=workload` |
 | Throttle latency | at most 5 cycles | 3 | 3 | `test=throttle` |
 | SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, 0 shapes on the SLVT implant layer | the same | own check `slvt` |
 | Utilization at start | 52% | 48.14% (48.20% by the own check), missed | 51.99% (52.06% by the own check), met | floorplan stage, own check `utilization` |
-| Die area | at most 18,850 um² (locked now; 20,242 um² when run 21 ran) | 277.668 x 72.900 um = 20,242.0 um², over the present limit | 267.786 x 70.200 um = 18,798.6 um², met | sign-off `goals` |
-| Static IR drop | 2.5% per rail | 1.80% `VDD`, 1.48% `VSS` at 28.3 mW | 1.13% `VDD`, 1.27% `VSS` at 28.3 mW, met | sign-off `power`, `ir` |
+| Die area | at most 18,850 um² (20,242 um² when run 21 ran) | 277.668 x 72.900 um = 20,242.0 um², over the present limit | 267.786 x 70.200 um = 18,798.6 um², met | sign-off `goals` |
+| Static IR drop | 2.5% per rail | 1.80% `VDD`, 1.48% `VSS` at 28.3 mW | 1.13% `VDD`, 1.25% `VSS` at 28.3 mW, met | sign-off `power`, `ir` |
 | Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 | the same | sign-off `routing` |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers outside the 19 rules that stock blocks break (45 of 224 windows); LVS passes | 0 (44 of 216 windows); LVS passes | sign-off `drc`, `lvs` |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | the same | sign-off `electrical` |
@@ -160,8 +211,8 @@ checks, as the source says.
 | Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; scan outputs known from cycle 1,160 of reset | the same checks pass | own checks `scan-sim`, `xcheck` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | sign-off and CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (the survivors are explained in the design review, AR-2 and AR-3) | the same | sign-off and CI |
-| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF over 811 ports (release 1.0's, from run 18: 0.68 and 0.67 ps) | not written | `make views` |
-| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | 59,686, 63,437 | sign-off |
+| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF over 811 ports (release 1.0's, from run 18: 0.68 and 0.67 ps) | 0.95 ps at SS, 0.93 ps at FF over 811 ports | `make views` |
+| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | 59,686, 63,482 | sign-off |
 
 Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
 window with an all-bank refresh, 400 for mixed reads and writes, 250 for
@@ -172,7 +223,8 @@ two other clients fight over one bank pair.
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
 `5d85b89`, with an empty HOME, ended `11 passed, 0 failed` in about 17
-minutes; later commits change records and documents only):
+minutes; the commits after it change records, documents and the pending
+list only):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -194,15 +246,12 @@ Run outside CI on the present outline: run 22 (`make signoff` in a clean
 clone of `785521f`, stopped after its detailed route), run 23 (`make
 signoff` in a clean clone of `c50f129`, stages to scan stitching copied
 from run 22's by equal hashes): `SIGNOFF FAIL` on `slack` alone, own checks
-0 failed. Run 24 (commit `7195bd6`, the third attempt) passed its global
-route at +19.82 ps and read -24.36 ps after its detailed route (release
-stage -10.4 ps, against -30.9 ps in run 23); its ECO rounds, final stage
-and sign-off have not run. No build of the present outline has been
-signed off, so `signoff run --release`, `make views` and a release 1.1 have
-not run. The last signed-off build is run 21 (`c55e061`) and the last
-release is 1.0 (run 18, `182b533`). The Murphi models passed `make model`
-when they last changed and were not run again. Earlier runs and their
-records are listed in `runs/README.rst`.
+0 failed. Run 24 (clean clone of `7195bd6`, stages to scan stitching copied
+from run 23's by equal hashes, sign-off at `8d4a83c`): `SIGNOFF PASS`, own
+checks 0 failed, then `signoff run --release`, `make views` and `make
+readback-bad-arc` for release 1.1 (section Release 1.1). The Murphi models
+passed `make model` when they last changed and were not run again. Earlier
+runs and their records are listed in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -273,9 +322,12 @@ faster machine and with one ECO round, 136 minutes to the GDS (detailed route 55
 22.3 GB, the ECO 37 minutes at up to 25.3 GB), 38 minutes of sign-off and
 then the own checks, and `make views NUM_CORES=2` about 12 minutes. The
 thread counts are pinned because the placer and router repeat exactly only
-at a fixed count. On the present outline, run 23 took 16 minutes for the
-clock tree, 9 for the global route, 50 for the detailed route (44 minutes of
-router time at 21.9 GB), 59 and 33 for the two ECO rounds and 7 for the
-final stage and GDS, then 35 minutes of sign-off and about 7 of own checks.
+at a fixed count. On the present outline, release 1.1's stages took about
+8 minutes from the kit to scan stitching (run 22), then in run 24 8 for the
+clock tree, 6 for the global route, 51 for the detailed route and its
+extraction (43 minutes of router time at 22.0 GB), 78 and 32 for the two
+ECO rounds (up to 24.8 GB) and 6 for the final stage and GDS, about 190
+minutes to the GDS, then 32 minutes of sign-off, about 5 of own checks and
+8 for `make views NUM_CORES=2`.
 *Daly-DMC integration notes*, section Rebuilding the views, gives the time
 of every stage of the release build.
