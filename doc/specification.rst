@@ -715,8 +715,9 @@ The block is a strip with a core of 263.466 um by 65.880 um, between the SoC
 interconnect on the north and the channel's PHY and data path on the south. The
 outline is computed from the synthesized area of the netlist as signed off
 (see `Sizes and margins`_). A margin of 2.16 um separates the core from the
-die edge. Release 1.0 was built on the larger outline fixed at RTL freeze,
-273.348 um by 68.580 um, which the flow still builds on request.
+die edge. Release 1.1 is built on this outline. Release 1.0 was built on the
+larger outline fixed at RTL freeze, 273.348 um by 68.580 um, which the flow
+still builds on request.
 
 - **East zone.** The eastern 40 um hold no client logic. Both ``hist_ram``
   macros sit there flush with the south core edge, 8 um clear of the east

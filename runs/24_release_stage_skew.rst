@@ -278,6 +278,13 @@ Release 1.1 was cut from this build in the same clone at ``8d4a83c``, after
   with ``cpl_valid``'s setup value raised (250.3 ps apart, one port failed,
   ``READBACK FAIL``), as it must, and so passed.
 
+The same clone, moved on to the release commit ``580f96f`` (records and
+documents only), ran ``make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_CORES=10`` once more. No stage ran again. The sign-off took 40
+minutes, on a machine shared with a CI run, and ended ``SIGNOFF PASS
+daly_dmc: 28 passed`` with the same figures, so ``signoff.csv`` did not
+change, and the own checks ended ``own_checks: 0 failed``.
+
 Stage times
 ===========
 

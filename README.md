@@ -32,8 +32,10 @@ stages up to scan stitching came from runs 22 and 23 (clean clones of
 `785521f` and `c50f129`, equal stage hashes), and the clock tree, routes,
 ECO rounds, final database and GDS ran in run 24. The clone moved on to
 `8d4a83c` (the pending list emptied, no stage input) for the sign-off, the
-release run and the views. The release commit is the commit that adds `runs/24_release_excerpt.txt`
-(`git log --diff-filter=A --format=%h -- runs/24_release_excerpt.txt`).
+release run and the views. The release commit is `580f96f`, which records
+them. The same clone, moved on to it, ran `make signoff` once more: no stage
+ran again, the sign-off ended `SIGNOFF PASS daly_dmc: 28 passed` with the
+same figures (`runs/signoff.csv` unchanged) and the own checks `0 failed`.
 
     make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10   # SIGNOFF PASS, own_checks: 0 failed
     signoff run signoff/daly_dmc.toml -D build=build/daly_dmc -j 8 --release --out ...
@@ -47,7 +49,7 @@ ports at SS and FF (`runs/24_release_excerpt.txt`). The views themselves
 are build output, rebuilt by `make views`, and are not committed.
 
 Release 1.1 is rebuilt from its release commit with the same commands, in
-a worktree of its own (`git worktree add ../daly-dmc-1.1` and that commit);
+a worktree of its own (`git worktree add ../daly-dmc-1.1 580f96f`);
 the thread counts are pinned because the placer and router repeat exactly
 only at a fixed count, and the whole build takes about four hours
 (*Daly-DMC integration notes*, section Rebuilding the views).
@@ -221,10 +223,9 @@ two other clients fight over one bank pair.
 
 ## Status
 
-Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`5d85b89`, with an empty HOME, ended `11 passed, 0 failed` in about 17
-minutes; the commits after it change records, documents and the pending
-list only):
+Checked on every landing (CI, `bash .ci/run`; a clean-clone run of the
+release commit `580f96f`, with an empty HOME, ended `11 passed, 0 failed` in
+14 minutes; later commits change records and documents only):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
