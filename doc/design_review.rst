@@ -248,12 +248,14 @@ Plan review and later findings
        request has taken the slot in between, the slot is offered once more
        while in use, and two requests share it.
      - Medium
-     - No fix. Telling the case apart needs the address-error flag at
-       admission, which the address check comes too late for. It needs a
-       data path fault, and the interface states the limitation under tags
-       that match outstanding requests.
-     - No test, documented limitation
-     - Not covered
+     - First left as a limitation. Release 1.2 takes a last completion only
+       after the column command of the request's last atom, which an
+       address-error request never issues (CR-1 to CR-7 below).
+     - ``test=errors``, DR-18's sequence, on the RTL of release 1.1 and on
+       the fixed RTL
+     - Open. The fix is the RTL patch of the functional ECO on release
+       1.1's routed block, which has not been built yet. The new bench fails
+       on release 1.1's RTL at the stray completion, as it must
    * - DR-19
      - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
        ceiling of 250. The run queue is served in order, so a run whose bank
@@ -721,3 +723,99 @@ row says so.
        ``routing`` on the second round's database
      - Open as a weakness of the flow; release 1.1 routes clean (0
        markers, ``routing`` passes)
+
+Review of the completion rule
+=============================
+
+The fix of DR-18 was reviewed twice before its RTL was accepted, each time
+from the requirements, the changed sections of the specification and the
+interface, and the RTL patch. The first version armed an entry at the
+arbiter's grant of the request's last run, with the qualifier inside the
+match. The second arms it at the column command of the last atom and keeps
+the match as it was. Both reviews worked the cases by hand and with a small
+directed testbench of the tracker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Shown by
+   * - CR-1
+     - In the first version ``(armed | ~last)`` sat inside every entry's
+       match, so ``cpl_tag[8]`` reached the hit vector and every release
+       term, and its load roughly doubled (49 to 58 sinks plus a 40-sink
+       inverter). In the unplaced synthesis its path to ``valid_q`` went from
+       469 to 248 ps of slack, next to the worst pin path.
+     - Medium
+     - The match is left as in release 1.1. The arm bit joins only the
+       release term, and the hit vector is qualified one cycle after the
+       capture.
+     - Synthesis of both versions timed at SS without wires: pins to the
+       entries' ``valid_q`` +232.1 ps in release 1.1 and +227.1 ps with the
+       fix, to ``hit_q`` +302.1 and +283.2 ps
+   * - CR-2
+     - With the arm at the last-run grant, a last completion between the
+       grant and the run's first column command (at least 11 cycles at
+       ``T_RCD`` = 8) was taken. The slot was then freed while the run still
+       waited in the run queue with it, so a new request and the queued run
+       held one slot.
+     - Medium
+     - Arm at the column command of the last atom: ``dfi_atom_valid`` and
+       ``dfi_atom_tag`` are registered into the tracker and compared with
+       each valid entry's ``{client, slot}``.
+     - ``test=errors``, an early last completion on a two-run request
+   * - CR-3
+     - The interface said the fault of a duplicated last completion comes
+       with the early-completed request's own last completion. A chain of
+       early completions on one slot can carry it further.
+     - Low
+     - The interface row now says the fault comes with the first last
+       completion on that slot that finds no armed request.
+     - Text
+   * - CR-4
+     - The design review row of DR-18 and the bench still described the
+       defect as a limitation.
+     - Low
+     - DR-18 updated, the completion table tested in ``test=errors``.
+     - ``test=errors``
+   * - CR-5
+     - The new release term changes the gate mapping of ``valid_q``'s cone,
+       so the pin path is not identical at gate level. One entry synthesized
+       alone lost 13.3 ps from the pins to ``valid_q`` without wires, within
+       the mapping noise but close to the release margin of +13.76 ps.
+     - Low
+     - None in the RTL. The changed paths are timed at SS with extraction
+       on the patched block before release.
+     - The ECO's timing report after its route
+   * - CR-6
+     - A scratch stub of the clock gate that ignored its enable made every
+       entry reload its key from the idle lane, which voided a first
+       directed run.
+     - Low
+     - Directed runs use the clock-gate model of the scan simulation.
+     - Scratch bench only, no project file
+   * - CR-7
+     - The specification (section Latency tracker and deadline misses) and
+       the interface (section Completions) judged a request in time by the
+       cycle in which its last completion is presented. An early last
+       completion that is refused and a later one that is taken would then
+       disagree.
+     - Low
+     - Both now say taken.
+     - Text
+
+No fault was found in these cases, each worked by the second review:
+the entry is written by stamp + 19 and the first column command comes at
+stamp + 11 + ``T_RCD`` or later, so the arm compare always finds the entry
+(with ``T_RCD`` at least 8, which the command generator requires); a released
+entry with a stale key cannot be armed, because the arm needs the entry
+valid; a stray last completion before or in the same cycle as the
+address-error release is refused; a ``clk`` reset at any point of the arm
+pipeline clears it; a refused completion leaves the entry's error bit, the
+release record, the counts and the valid count as they were. The existing
+bench passes on the fixed RTL, and the four-state check passes with
+``cpl_tag`` unknown.

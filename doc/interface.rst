@@ -319,8 +319,8 @@ apply, the first in the table wins.
      - OK
      - Completed in time
 
-A request is in time when its last completion is presented (``cpl_valid`` high)
-in a cycle *k* in which the time base is at most its deadline, compared modulo
+A request is in time when its last completion is taken (see the completion
+table under `DFI command and completion`_) in a cycle *k* in which the time base is at most its deadline, compared modulo
 2^20. Its latency is the time base in cycle *k* minus the stamp. The client sees
 the completion in cycle *k* + 5. An ADDRESS ERROR completion reaches the client
 five cycles after the transfer at the earliest. Latencies of ADDRESS ERROR
@@ -362,16 +362,43 @@ and the tracker's admission on the lower one. A completion whose tag matches
 no outstanding request is dropped and sets the unknown-tag fault, except during reset and the
 drain time, when every completion is dropped without a fault.
 
-A completion whose tag matches an outstanding request is taken as that
-request's own once the tracker has written the request's entry, whether or not
-the atom was issued, so a duplicate is detected only when it matches nothing.
-Before the entry is written, up to 19 cycles after acceptance, the tag counts
-as unknown. This includes a request with an address error before its error
-completion. A stray tag that names such a request releases its entry and frees
-its slot, and the error completion frees the slot again later. If a new
-request has taken the slot in between, two requests share it.
-The block cannot tell this case apart, because the address check comes after
-admission, so the data path must never present a tag that it was not given.
+A completion is taken as the request's own when its tag matches an
+outstanding request whose entry the tracker has written. With ``last`` set,
+the request's last atom must also have been issued: the completion is taken
+from the cycle after that atom's column command on DFI, the earliest that the
+data path may answer. Every other completion is
+dropped, touches no request and sets the unknown-tag fault. The table gives the
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Completion
+     - Outcome
+   * - Tag of an outstanding request, without ``last``
+     - Taken, whether or not the atom was issued. Only the request's error
+       bit can change.
+   * - Tag of an outstanding request, with ``last``, from the cycle after
+       the column command of its last atom
+     - Taken, and the request completes.
+   * - ``last`` in or before the cycle of the last atom's column command (an
+       early tag)
+     - Refused, unknown-tag fault. The request keeps its slot.
+   * - Any tag that names a request with an address error
+     - Refused when it carries ``last``, unknown-tag fault. The request
+       completes once, with ADDRESS ERROR. Without ``last`` it is taken and
+       changes nothing that the client sees.
+   * - Tag before the tracker has written the entry, up to 19 cycles after
+       acceptance
+     - Refused, unknown-tag fault.
+   * - ``last`` of a request that has already completed
+     - Refused, unknown-tag fault, unless a later request of the same client
+       holds the same slot and has issued its last atom. That request is then
+       completed early, and its own last completion can complete the next
+       holder of the slot in the same way. The fault comes with the first
+       last completion on that slot that finds no armed request. The block
+       cannot tell these apart, because the tag carries no sequence number.
 
 
 APB

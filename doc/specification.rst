@@ -279,8 +279,8 @@ deadline, a sticky late bit and the error bit of its atoms. The time base
   and ``(now_j - deadline) mod 2^20`` lies in 1 to 2^19 - 1. The client's miss
   register is set at the end of cycle *j*, and the request's late bit stays
   set until its entry is released.
-- A completion presented with ``cpl_valid`` high in cycle *k* releases its entry
-  at the end of cycle *k*. The request is in time if ``now_k <= deadline``,
+- A last completion that the entry takes (section Completion path) in cycle
+  *k* releases its entry at the end of cycle *k*. The request is in time if ``now_k <= deadline``,
   that is if the entry is not late in cycle *k*, and its latency is
   ``now_k - stamp`` modulo 2^20.
 
@@ -419,9 +419,37 @@ completion with ``cpl_error`` sets the error bit of its entry whether or not it
 carries ``last``, and the bit is cleared when the lane writes the entry. The error
 pin is registered first and sets the bit one cycle after the capture, and the
 reduction for the release adds the registered pin itself, so an error on the
-atom just before the last is never missed. A completion whose tag matches no
-valid entry (a duplicate, or one issued before a reset) is dropped and sets the
-unknown-tag fault.
+atom just before the last is never missed.
+
+An entry takes a completion when it is valid and its ``{client, slot}`` equals
+the tag's. A completion that carries ``last`` needs one more thing: the
+request's last atom must already have been on DFI. The column command of that
+atom arms the entry. ``dfi_atom_valid`` and ``dfi_atom_tag`` are registered
+into the tracker, each entry compares the registered tag with its own
+``{client, slot}``, and a match sets the entry's arm bit and also counts in the
+same cycle, so a last completion in the cycle after the column command, the
+earliest that the interface allows, is taken. The arm bit is cleared when the
+entry is next handed to a port. Every other completion is refused. A refused
+completion is dropped without touching any entry and sets the unknown-tag
+fault, as one that matches no valid entry does (a duplicate, or one issued
+before a reset).
+
+The rule keeps a context slot with its request until the request has issued
+every atom. An address-error request issues none, so a stray tag that names it
+is refused, and the request completes once, with ADDRESS ERROR, from the
+completion unit. A last completion that comes before the last atom's column
+command is refused for the same reason, so the slot is never freed while the
+request still has atoms to issue with it. Completions without ``last`` are
+taken by a valid entry whether it is armed or not, because those of a
+request's earlier atoms come back before its last atom is issued.
+
+The arm compare and the refusal are kept off the path from the completion
+pins, which ends at the entries and sets the block's worst slack. The match
+of the pins against each entry is unchanged. The arm term, computed from
+flops alone, joins only the release term, and the hit vector is qualified in
+the cycle after the capture: a last completion that an entry refused leaves the entry valid, so a
+hit whose entry is still valid one cycle later is dropped from the release
+record, the late and error reductions and the entry's error bit.
 
 A last completion presented in cycle *k* is reduced to hit, late and error
 inside the tracker in cycle *k* + 1. The completion unit gets the release

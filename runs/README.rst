@@ -330,6 +330,17 @@ core.
      - 0
      - 10,546 (61%)
      - 63,482
+   * - `Release 1.1 rebuilt from nothing <25_rebuild_1_1.rst>`_
+     - Final database from an empty build folder at ``580f96f``,
+       ``SIGNOFF PASS``, ``runs/signoff.csv`` unchanged by ``--record``;
+       own checks 0 failed
+     - +13.76
+     - 0
+     - +3.20
+     - 0
+     - 0
+     - 10,546 (61%)
+     - 63,482
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,

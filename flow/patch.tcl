@@ -1,0 +1,249 @@
+# Functional ECO on the routed database: the netlist patch, placed among locked cells, repaired and globally routed
+
+set both_corners 1
+source $::env(PROJECT_DIR)/flow/common.tcl
+source $project/flow/patch_common.tcl
+set patch $::env(PATCH_DIR)
+file delete $patch/7_timing.txt
+
+read_db $build/6_final.odb
+set block [ord::get_db_block]
+set_project_rc
+set_dont_use $dont_use_cells
+
+# extracted parasitics of the routed database
+# The constraints set the port loads, so the parasitics are read again
+# after them.
+proc read_start_parasitics {} {
+    read_spef -corner slow $::build/6_final.spef
+    read_spef -corner fast $::build/6_final.spef
+}
+set ::clock_tree_built 1
+read_start_parasitics
+read_sdc $project/constraints/func.sdc
+read_start_parasitics
+puts "patch: start database"
+report_worst_slack -max
+report_worst_slack -min
+
+# start state: every cell's master, place and status, every net's pins
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+                                              [$inst getOrient] [$inst getPlacementStatus]]
+}
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set items {}
+        foreach iterm [$net getITerms] {
+            lappend items "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend items [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $items]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+
+# Fill goes, so that the new cells find free sites, and comes back after
+# the route with its start names wherever it lands as before.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set removed_fill 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fillers} {
+        odb::dbInst_destroy $inst
+        incr removed_fill
+    }
+}
+puts "patch: $removed_fill fill cells removed"
+
+source $project/flow/routing_layers.tcl
+global_route -start_incremental
+
+# the netlist patch
+set plan [open $patch/patch_plan.txt r]
+set counts [dict create]
+set patch_cells {}
+while {[gets $plan line] >= 0} {
+    set fields [split $line "\t"]
+    set action [lindex $fields 0]
+    dict incr counts $action
+    switch -- $action {
+        disconnect {
+            lassign $fields - inst_name pin
+            [[$block findInst $inst_name] findITerm $pin] disconnect
+        }
+        net {
+            if {[odb::dbNet_create $block [lindex $fields 1]] eq "NULL"} {
+                error "patch: net [lindex $fields 1] cannot be created"
+            }
+        }
+        inst {
+            lassign $fields - inst_name master_name x y
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "patch: no master $master_name"
+            }
+            set inst [odb::dbInst_create $block $master $inst_name]
+            if {$inst eq "NULL"} {
+                error "patch: instance $inst_name cannot be created"
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend patch_cells $inst
+        }
+        connect {
+            lassign $fields - inst_name pin net_name
+            set inst [$block findInst $inst_name]
+            set net [$block findNet $net_name]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                error "patch: cannot connect $inst_name/$pin to $net_name"
+            }
+            [$inst findITerm $pin] connect $net
+        }
+        remove {
+            odb::dbInst_destroy [$block findInst [lindex $fields 1]]
+        }
+        removenet {
+            set net [$block findNet [lindex $fields 1]]
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        default {
+            error "patch: plan line not understood: $line"
+        }
+    }
+}
+close $plan
+puts "patch: plan applied: [dict get $counts inst] cells and [dict get $counts net] nets added,\
+      [dict get $counts remove] cells removed, [dict get $counts connect] pins connected"
+
+# placement among locked start cells
+proc lock_start_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc unlock_start_cells {} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_cells $name]} {
+            $inst setPlacementStatus [lindex [dict get $::start_cells $name] 4]
+        }
+    }
+}
+lock_start_cells
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+read_start_parasitics
+patch_timing "after placement"
+
+# repair of what the patch broke
+# Every net whose pins did not change, and every start cell with no pin on
+# a changed net, is held, so that the repair sizes and buffers only the new
+# cells and their nets. The cells on changed nets stay free, since the
+# resizer cannot buffer a net in front of a held load.
+set pins_patched [net_pins]
+set held_nets {}
+set free_cells [dict create]
+dict for {name items} $pins_patched {
+    set net [$block findNet $name]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    } else {
+        foreach iterm [$net getITerms] {
+            dict set free_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![dict exists $free_cells $name] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+puts "patch: [llength $held_cells] start cells and [llength $held_nets] unchanged nets held during the repair"
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+unlock_start_cells
+
+# no start cell may have moved or changed
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    lassign [dict get $start_cells $name] master x y orient
+    lassign [$inst getLocation] now_x now_y
+    if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+        puts "patch: start cell $name moved"
+        incr moved
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    }
+}
+if {$moved} {
+    error "patch: $moved start cells moved"
+}
+puts "patch: no start cell moved, $resized resized"
+
+# nets that the patch and the repair changed
+# Their old wires are removed, so that the incremental global route and
+# the detailed router route them again among the wires of the rest.
+set pins_after [net_pins]
+set rerouted {}
+dict for {name items} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend rerouted $name
+    }
+}
+set rerouted_file [open $patch/7_1_rerouted_nets.txt w]
+puts $rerouted_file [join [lsort $rerouted] "\n"]
+close $rerouted_file
+puts "patch: [llength $rerouted] nets changed, their wires removed"
+
+global_route -end_incremental -congestion_report_file $patch/7_1_congestion.rpt
+global_connect
+
+estimate_parasitics -global_routing
+read_start_parasitics
+patch_timing "after global route, before detailed route"
+report_design_area
+
+# the patched netlist against the new one
+dump_connectivity $block $patch/dump/patched.txt
+set check [catch {exec $::env(PYTHON) $project/flow/patch_netlist.py verify $patch/dump/new.txt $patch/dump/patched.txt} message]
+puts $message
+if {$check} {
+    error "patch: the patched netlist does not match the new one"
+}
+
+write_db $patch/7_1_patch.odb

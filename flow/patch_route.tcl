@@ -1,0 +1,286 @@
+# Functional ECO: detailed route of the patched nets, fill, the final database, netlists and parasitics
+
+set both_corners 1
+source $::env(PROJECT_DIR)/flow/common.tcl
+source $project/flow/patch_common.tcl
+set patch $::env(PATCH_DIR)
+
+read_db $patch/7_1_patch.odb
+set block [ord::get_db_block]
+source $project/flow/routing_layers.tcl
+
+# router markers by pass
+set passes {}
+proc count_markers {report} {
+    set markers 0
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+    return $markers
+}
+
+# The router can stop with DRT-1231, a pin without an access point, on a
+# net that the patch did not touch, when a new cell now stands where the
+# net's old wire reached the pin. The wires of every net on that pin's cell
+# are then removed as well and the route runs again, at most five times.
+set iterations {}
+if {$::env(ECO_DROUTE_END_ITER) ne ""} {
+    set iterations [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
+}
+set extra_nets {}
+proc route_changed {title} {
+    set attempt 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::patch/7_2_route_drc.rpt {*}$::iterations -verbose 1} message]
+        set output [utl::teeStringEnd]
+        set counts [regexp -all -inline {Number of violations = (\d+)} $output]
+        set trail {}
+        foreach {match count} $counts {
+            lappend trail $count
+        }
+        lappend ::passes [list "$title, attempt [incr attempt]" $trail]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 5} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+            set inst [$::block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "patch: no instance $inst_name for DRT-1231"
+            }
+            set nets 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend ::extra_nets [$net getName]
+                incr nets
+            }
+            puts "patch: DRT-1231 on $pin: the wires of the $nets nets of its cell removed, routed again"
+        }
+    }
+}
+
+# the signal nets that the router's markers name
+proc marker_nets {report} {
+    set nets {}
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {![string match "srcs:*" [string trim $line]]} continue
+        foreach token [lrange [split [string trim $line]] 1 end] {
+            if {[string match "net:*" $token]} {
+                set name [string range $token 4 end]
+                if {$name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
+route_changed "route"
+# Markers that the router no longer reduces: the wires of every net that a
+# marker names are removed and those nets routed again, as long as the
+# count falls, at most three times.
+set markers [count_markers $patch/7_2_route_drc.rpt]
+for {set cleanup 1} {$markers > 0 && $cleanup <= 3} {incr cleanup} {
+    set removed 0
+    foreach name [marker_nets $patch/7_2_route_drc.rpt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "patch: a router marker names $name, which is not a net"
+        }
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend extra_nets $name
+        incr removed
+    }
+    if {$removed == 0} break
+    puts "patch: $markers router markers on $removed signal nets: their wires removed, routed again ($cleanup of 3)"
+    file copy -force $patch/7_2_route_drc.rpt $patch/7_2_route_drc_$cleanup.rpt
+    route_changed "marker cleanup $cleanup"
+    set before $markers
+    set markers [count_markers $patch/7_2_route_drc.rpt]
+    if {$markers >= $before} break
+}
+puts "patch: $markers router markers after the route"
+check_antennas -report_file $patch/7_2_antenna.rpt
+
+# fill
+# The gaps that the patch left alone get the same fill as at the start,
+# which then takes back its start name. Fill in the other gaps is named
+# after the patch.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
+set start_fill [dict create]
+set start_names [dict create]
+set dump [open $patch/dump/start.txt r]
+while {[gets $dump line] >= 0} {
+    if {![string match "inst\t*" $line]} continue
+    lassign [split $line "\t"] - name master status x y
+    dict set start_names $name 1
+    if {$master in $fillers} {
+        dict set start_fill "$master $x $y" $name
+    }
+}
+close $dump
+set new_fill {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fillers} {
+        lappend new_fill $inst
+        $inst rename "patch_fill_pending_[llength $new_fill]"
+    }
+}
+set kept 0
+set count 0
+foreach inst $new_fill {
+    set key "[[$inst getMaster] getName] [join [$inst getLocation] { }]"
+    if {[dict exists $start_fill $key]} {
+        $inst rename [dict get $start_fill $key]
+        incr kept
+    } else {
+        $inst rename "patch_fill_[incr count]"
+    }
+}
+puts "patch: [llength $new_fill] fill cells, $kept as at the start, $count new"
+global_connect
+check_placement -verbose
+
+# added and removed cells, for the frozen check's except list
+set final_names [dict create]
+foreach inst [$block getInsts] {
+    dict set final_names [$inst getName] 1
+}
+set added {}
+set removed {}
+dict for {name value} $final_names {
+    if {![dict exists $start_names $name]} {
+        lappend added $name
+    }
+}
+dict for {name value} $start_names {
+    if {![dict exists $final_names $name]} {
+        lappend removed $name
+    }
+}
+set except [open $patch/7_frozen_except.txt w]
+foreach name [lsort $removed] {
+    puts $except "removed $name"
+}
+foreach name [lsort $added] {
+    puts $except "added $name"
+}
+close $except
+puts "patch: [llength $added] cells added and [llength $removed] removed against the start database"
+
+# The extraction below drops the router's patches, so the database, the
+# DEF and the netlists are written first.
+write_db $patch/7_final.odb
+write_def $patch/7_final.def
+write_verilog -remove_cells [concat $tap_cell $fillers] $patch/7_final.v
+write_verilog -include_pwr_gnd $patch/7_final_physical.v
+
+set_project_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $patch/7_final.spef
+
+# functional mode
+read_spef -corner slow $patch/7_final.spef
+read_spef -corner fast $patch/7_final.spef
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+read_spef -corner slow $patch/7_final.spef
+read_spef -corner fast $patch/7_final.spef
+report_clock_skew
+patch_timing "after detailed route, extracted"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_design_area
+
+# shift mode
+read_sdc $project/constraints/shift.sdc
+read_spef -corner slow $patch/7_final.spef
+read_spef -corner fast $patch/7_final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+
+# patch report
+set rerouted [split [string trim [read [set file [open $patch/7_1_rerouted_nets.txt r]]]] "\n"]
+close $file
+set start_master [dict create]
+set dump [open $patch/dump/start.txt r]
+while {[gets $dump line] >= 0} {
+    if {[string match "inst\t*" $line]} {
+        lassign [split $line "\t"] - name master
+        dict set start_master $name $master
+    }
+}
+close $dump
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+proc classify {names} {
+    set classes [dict create]
+    foreach name $names {
+        if {[regexp {^patch_fill_} $name] || [regexp {^FILLER_} $name]} {
+            set class "fill"
+        } elseif {[regexp {/patch_\d+$} $name] || [regexp {^patch_\d+$} $name]} {
+            set class "patch gates"
+        } elseif {[regexp {twin_inverter_} $name]} {
+            set class "inverters of start nets"
+        } elseif {[regexp {_tie_\d+$} $name]} {
+            set class "tie cells"
+        } elseif {[regexp {\$_} $name]} {
+            set class "registers"
+        } else {
+            set class "other start or repair cells"
+        }
+        dict incr classes $class
+    }
+    return $classes
+}
+set out [open $patch/7_patch.rpt w]
+puts $out [string trim [read [set file [open $patch/patch_netlist.rpt r]]]]
+close $file
+puts $out "\nLayout\n"
+dict for {class count} [classify $added] {
+    puts $out "cells added, $class: $count"
+}
+dict for {class count} [classify $removed] {
+    puts $out "cells removed, $class: $count"
+}
+puts $out "start cells resized: $resized"
+puts $out "start cells moved: 0"
+puts $out "nets rerouted: [llength $rerouted] changed by the patch and its repair, [llength [lsort -unique $extra_nets]] more for DRT-1231 and router markers"
+puts $out "\nRouter markers by pass (violations after each iteration)\n"
+foreach pass $passes {
+    puts $out "[lindex $pass 0]: [join [lindex $pass 1] { }]"
+}
+puts $out "after the route: $markers"
+puts $out "\nTiming of the changed paths\n"
+puts $out [string trim [read [set file [open $patch/7_timing.txt r]]]]
+close $file
+close $out

@@ -24,6 +24,22 @@ its sign-off) is signed off on it: `SIGNOFF PASS daly_dmc: 28 passed` and
 Release 1.0 (run 18) and run 21, on the larger outline of RTL freeze, stay
 buildable from their commits.
 
+## Work towards release 1.2
+
+Release 1.1 was rebuilt once from an empty build folder (run 25,
+`runs/25_rebuild_1_1.rst`): `SIGNOFF PASS`, own checks 0 failed, and every
+figure equal to run 24's. Release 1.2 will remove DR-18 by a functional ECO
+on that database. The specification (section Completion path) and the
+interface (section DFI command and completion) already give the new rule:
+a last completion is taken only after the column command of the request's
+last atom. The rule was reviewed twice (*Daly-DMC design review*, section
+Review of the completion rule), and its RTL change is `eco/completion_accept.patch`,
+which the build does not apply yet. The ECO stages (`flow/patch*`,
+`tests/cases/patch_new_port.patch`) are not included by the Makefile: the
+patch's RTL copy and synthesis have run, its placement stopped in repair
+and its route has never run. The RTL in `rtl/`, the bench and the signed-off
+block are still release 1.1's.
+
 ## Release 1.1
 
 Release 1.1 is the routed block of run 24, the third attempt on the
