@@ -1,16 +1,18 @@
 # Functional ECO on release 1.1's routed database, included by the Makefile
 
-# The RTL changes stand as patches in eco/, applied in name order to a copy
-# of rtl/, so that rtl/ and the stages before stay as release 1.1 built them.
+# The RTL and test changes stand as patches in eco/, applied in name order to
+# a copy, so that rtl/ and the stages before stay as release 1.1 built them.
 # The copy is synthesized with release 1.1's settings, and the difference
 # between the two netlists is applied to the routed database.
 # The ECO's output stands beside the release's build folder, never in it.
 PATCH ?= $(patsubst %/,%,$(dir $(BUILD)))/patch
 PATCH_FILES := $(sort $(wildcard eco/*.patch))
+PATCH_SRC := $(PATCH)/src
+PATCH_COPIED := rtl tb model tests
 
-.PHONY: patch-rtl patch-synth patch-plan patch-place patch patch-bad-input
+.PHONY: patch-src patch-synth patch-plan patch-place patch patch-bad-input release-views picture-patch frozen-except
 
-$(PATCH)/hash/rtl: $(RTL) $(PATCH_FILES) FORCE
+$(PATCH)/hash/src: $(PATCH_FILES) $(shell find $(PATCH_COPIED) -type f -not -name '*.pyc' | LC_ALL=C sort) FORCE
 	$(content_hash)
 $(PATCH)/hash/synth: HASH_EXTRA = $(DONT_USE)
 $(PATCH)/hash/synth: flow/config.mk constraints/func.sdc FORCE
@@ -27,20 +29,20 @@ $(PATCH)/hash/route: flow/patch_route.tcl flow/patch_common.tcl flow/routing_lay
 $(PATCH)/hash/gds: flow/gds.py FORCE
 	$(content_hash)
 
-# patched copy of the RTL
-# A patch applies exactly (no fuzz) or the stage stops.
-patch-rtl: $(PATCH)/rtl.applied
-$(PATCH)/rtl.applied: $(PATCH)/hash/rtl
-	rm -rf $(PATCH)/rtl $(PATCH)/rtl.new $@
-	mkdir -p $(PATCH)/rtl.new/rtl
-	cp rtl/*.v $(PATCH)/rtl.new/rtl/
+# patched copy of the RTL, testbench, model and test cases
+# A patch applies exactly (no fuzz) or the stage stops. The sign-off
+# configuration reads the design and its bench from this copy.
+patch-src: $(PATCH)/src.applied
+$(PATCH)/src.applied: $(PATCH)/hash/src
+	rm -rf $(PATCH_SRC) $(PATCH_SRC).new $@
+	mkdir -p $(PATCH_SRC).new
+	cp -r $(PATCH_COPIED) $(PATCH_SRC).new/
 	@for file in $(PATCH_FILES); do \
-	    echo "patch-rtl: $$file"; \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(PATCH)/rtl.new -i $(abspath $$file) \
-	        || { echo "patch-rtl: $$file does not apply to rtl/"; exit 1; }; \
+	    echo "patch-src: $$file"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -d $(PATCH_SRC).new -i $(abspath $$file) \
+	        || { echo "patch-src: $$file does not apply"; exit 1; }; \
 	done
-	mv $(PATCH)/rtl.new/rtl $(PATCH)/rtl
-	rmdir $(PATCH)/rtl.new
+	mv $(PATCH_SRC).new $(PATCH_SRC)
 	printf '%s\n' $(PATCH_FILES) > $@
 
 # synthesis of the patched copy, the same ORFS call as the synth stage
@@ -53,9 +55,14 @@ PATCH_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS="$(DONT_USE)"
 
 patch-synth: $(PATCH)/1_synth.v
-$(PATCH)/1_synth.v: $(KIT)/config.mk $(PATCH)/rtl.applied $(PATCH)/hash/synth
+# A change of the bench alone leaves the patched RTL, and so the synthesis,
+# as it was.
+$(PATCH)/hash/patched_rtl: $(PATCH)/src.applied FORCE
+	@cat $(PATCH_SRC)/rtl/*.v | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(PATCH)/1_synth.v: $(KIT)/config.mk $(PATCH)/hash/patched_rtl $(PATCH)/hash/synth
 	rm -rf $(PATCH_ORFS_WORK)
-	$(PATCH_ORFS) VERILOG_FILES="$$(ls $(abspath $(PATCH))/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" synth
+	$(PATCH_ORFS) VERILOG_FILES="$$(ls $(abspath $(PATCH_SRC))/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')" synth
 	cp $(PATCH_ORFS_WORK)/reports/asap7/daly_dmc/base/synth_stat.txt $(PATCH)/1_synth_stat.txt
 	cp $(PATCH_ORFS_RESULTS)/1_2_yosys.v $@
 	$(PYTHON) scripts/count_slvt.py $@ || (rm -f $@; false)
@@ -109,3 +116,26 @@ patch-bad-input: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/scan_chains.tx
 	grep '^patch: ' $(PATCH_BAD).log
 	grep -q '^patch: top-level ports differ: new reset_done, removed none$$' $(PATCH_BAD).log
 	test ! -e $(PATCH_BAD)/7_1_patch.odb
+
+# hand-off views of the patched block
+# The view rules read a routed block under the flow's names, so the release
+# folder holds links to the ECO's final files under those names.
+RELEASE := $(patsubst %/,%,$(dir $(BUILD)))/release
+release-views: $(PATCH)/7_final.gds
+	mkdir -p $(RELEASE)
+	for name in 7_final.odb 7_final.def 7_final.v 7_final_physical.v 7_final.spef 7_final.gds; do \
+	    ln -sfn $(abspath $(PATCH))/$$name $(RELEASE)/6_$${name#7_}; \
+	done
+	$(MAKE) --no-print-directory VIEW_BUILD=$(RELEASE) views readback-bad-arc
+
+# layout picture of the patched block, the ECO's cells in red
+picture-patch: runs/routed_1_2.png
+runs/routed_1_2.png: $(PATCH)/7_final.gds $(PATCH)/7_patch_cells.txt flow/routed_image.py
+	klayout -zz -r flow/routed_image.py -rd stream=$(abspath $<) -rd cells=$(abspath $(PATCH)/7_patch_cells.txt) \
+	    -rd picture=$(abspath $@)
+$(PATCH)/7_patch_cells.txt $(PATCH)/7_frozen_except.txt: $(PATCH)/7_final.odb
+	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
+
+# the [frozen] table of the sign-off configuration, committed
+frozen-except: $(PATCH)/7_frozen_except.txt flow/patch_except.py
+	$(PYTHON) flow/patch_except.py $< signoff/daly_dmc_frozen.toml

@@ -148,45 +148,30 @@ read_start_parasitics
 patch_timing "after placement"
 
 # repair of what the patch broke
-# Every net whose pins did not change, and every start cell with no pin on
-# a changed net, is held, so that the repair sizes and buffers only the new
-# cells and their nets. The cells on changed nets stay free, since the
-# resizer cannot buffer a net in front of a held load.
-set pins_patched [net_pins]
-set held_nets {}
-set free_cells [dict create]
-dict for {name items} $pins_patched {
-    set net [$block findNet $name]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} {
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend held_nets $net
-        }
-    } else {
-        foreach iterm [$net getITerms] {
-            dict set free_cells [[$iterm getInst] getName] 1
-        }
-    }
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_cells $name] && ![dict exists $free_cells $name] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_cells $inst
-    }
-}
-puts "patch: [llength $held_cells] start cells and [llength $held_nets] unchanged nets held during the repair"
+# The start database passed its own repair with the same margins, so the
+# repair finds the patch's nets and paths. Start cells stay locked in
+# place. Removing a buffer, cloning a gate or swapping pins would rewire
+# start cells, so those moves are left out. A start cell that the repair
+# resized is set back if it no longer fits among its neighbours.
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -hold -hold_margin 3 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 detailed_placement
-check_placement -verbose
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
+if {[catch {check_placement -verbose} message]} {
+    puts "patch: placement after the repair: $message"
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} continue
+        set master_name [lindex [dict get $start_cells $name] 0]
+        if {[[$inst getMaster] getName] ne $master_name} {
+            $inst swapMaster [[ord::get_db] findMaster $master_name]
+            incr reverted
+        }
+    }
+    puts "patch: $reverted resized start cells set back to their start masters"
+    detailed_placement
+    check_placement -verbose
 }
 unlock_start_cells
 

@@ -4,6 +4,7 @@ proc dump_connectivity {block path} {
     set out [open $path w]
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
+        if {$net ne "NULL" && [$net isSpecial]} continue
         puts $out [join [list port [$bterm getName] [$bterm getIoType] [expr {$net eq "NULL" ? "-" : [$net getName]}]] "\t"]
     }
     foreach inst [$block getInsts] {

@@ -802,10 +802,13 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
 
     # Hold buffers serve their own endpoint, so the new logic taps a net
     # of the same identity ahead of them.
+    # The nets of input ports are left to their input buffers, which are
+    # sized for the port's load budget.
     def candidates(number):
         nets = start_nets[number]
         chosen = [net for net in nets if not start.driver.get(net, ("", ""))[0].startswith("hold")]
-        return chosen or nets
+        buffered = [net for net in chosen if start.driver.get(net, ("", ""))[0] != ""]
+        return buffered or chosen or nets
 
     def root_net(number):
         for net in candidates(number):
@@ -1138,14 +1141,24 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
 def verify(new_path, patched_path):
     new = Netlist(new_path)
     patched = Netlist(patched_path)
+    cells = Cells(os.environ["KIT_DIR"])
+
+    # Registers with generated names are paired as in the plan, with the
+    # scan flops of the database taken as the flops they replace.
+    for inst in patched.insts.values():
+        if kind(inst["master"]) == "seq":
+            inst["master"] = re.sub(r"^SDF([HL])", r"DFF\1QN", inst["master"])
+    pair_anonymous(patched, new, cells)
     identities = Identities()
     new_ids = identities.compute(new)
     patched_ids = identities.compute(patched)
     pairs, added = endpoint_pairs(new, patched, patched=True)
     if added:
         raise Stop("register %s of the patched database is not in the new netlist" % added[0])
+    # scan outputs come from the chains, which synthesis does not have
+    pairs = [item for item in pairs if not (item[0][0] == "port" and item[0][1].startswith("scan_out"))]
     restructured = [item for item in pairs if new_ids[item[1]] != patched_ids[item[2]]]
-    different, proven = functional_changes(new, patched, Cells(os.environ["KIT_DIR"]), restructured)
+    different, proven = functional_changes(new, patched, cells, restructured)
     if different:
         raise Stop("the patched database differs from the new netlist at %s" % "/".join(different[0][0][1:]))
     print("patch_netlist: the patched database matches the new netlist at %d endpoint pins (%d equal in structure, "

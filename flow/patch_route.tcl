@@ -179,6 +179,17 @@ dict for {name value} $start_names {
         lappend removed $name
     }
 }
+# places of the added logic, for the layout picture
+set boxes [open $patch/7_patch_cells.txt w]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name [lsort $added] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] in $fillers} continue
+    set box [$inst getBBox]
+    puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+close $boxes
 set except [open $patch/7_frozen_except.txt w]
 foreach name [lsort $removed] {
     puts $except "removed $name"

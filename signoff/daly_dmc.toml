@@ -3,12 +3,15 @@ design = "design.json"
 
 [vars]
 build = "build/daly_dmc"
+patch = "build/patch"
 
-# signoff writes the final netlist from the routed database itself
+# Release 1.2 is release 1.1's routed block with the completion rule added
+# by a functional ECO. The synthesized netlist is that of the patched RTL,
+# and signoff writes the final netlist from the ECO's database itself.
 [files]
-synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+synth = "$patch/1_synth.v"
+odb = "$patch/7_final.odb"
+gds = "$patch/7_final.gds"
 
 [[mode]]
 name = "func"
