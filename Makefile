@@ -314,7 +314,7 @@ $(BUILD)/model/%.log: murphi/%.m
 
 # what CI runs on every landing
 SIGNOFF := signoff run signoff/daly_dmc.toml -D build=$(BUILD) -D patch=$(PATCH)
-signoff-ci: $(BUILD)/4_1_global_place.odb
+signoff-ci: $(BUILD)/4_1_global_place.odb $(PATCH)/src.applied
 	$(SIGNOFF) --only lock,design,bench,mutants
 	$(SIGNOFF) --early $(BUILD)/4_1_global_place.odb
 	PLACED_ODB=$(abspath $(BUILD)/4_1_global_place.odb) $(OPENROAD) scripts/check_floorplan.tcl

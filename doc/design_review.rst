@@ -251,11 +251,12 @@ Plan review and later findings
      - First left as a limitation. Release 1.2 takes a last completion only
        after the column command of the request's last atom, which an
        address-error request never issues (CR-1 to CR-7 below).
-     - ``test=errors``, DR-18's sequence, on the RTL of release 1.1 and on
-       the fixed RTL
-     - Open. The fix is the RTL patch of the functional ECO on release
-       1.1's routed block, which has not been built yet. The new bench fails
-       on release 1.1's RTL at the stray completion, as it must
+     - ``test=errors``, DR-18's sequence, run 26 on release 1.2's RTL and
+       on release 1.1's
+     - Fixed in release 1.2's RTL. In run 26 ``test=errors`` passes on
+       release 1.2's RTL and fails on release 1.1's at the stray
+       completion, which returns the request OK and raises no fault. Open
+       on the layout: the ECO's first attempt (run 27) did not route
    * - DR-19
      - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
        ceiling of 250. The run queue is served in order, so a run whose bank
@@ -627,9 +628,9 @@ Findings from the review of run 21
 
 Run 21's records were read after its sign-off. Two surviving mutants had no
 reason written anywhere, and the block stood at 48% start utilization on the
-outline of RTL freeze. The bench is held unchanged in this round, so a
-mutant that a test could kill waits for the next change of the bench; the
-row says so.
+outline of RTL freeze. The bench was held unchanged in that round, so the
+mutant that a test could kill waited for the next change of the bench,
+which came with release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -679,14 +680,15 @@ row says so.
        in ``bank_timer`` stuck at 0, so ``T_WRPRE`` = 0 loads 63 into the
        bank's precharge counter at WR16.
      - A test that programs ``T_WRPRE`` to 0 (with ``T_RAS`` and
-       ``T_RDPRE`` small), writes to one bank and checks that its
+       ``T_RDPRE`` small), writes to every bank (a test on four banks missed
+       the mutant, which sits in ``bank[3]``) and checks that each
        precharge starts when no counter guards it, not 63 cycles after
        the write. The specification allows 0 (only ``T_RCD`` has a lower
-       bound), so the mutant would be a real defect, and the bench has no
-       test with ``T_WRPRE`` at 0.
-     - Waits for the next change of the bench, which is held unchanged in
-       this round
-     - Open: survives in the draw of runs 18, 21 and 24
+       bound), so the mutant would be a real defect, and release 1.1's bench
+       had no test with ``T_WRPRE`` at 0.
+     - ``test=cmdgen``, ``T_WRPRE`` = 0 with writes to each of the 16
+       banks (the mutant sits in ``bank[3]``), run 26
+     - Killed in run 26. It survived in the draws of runs 18, 21 and 24
    * - AR-4
      - On the smaller outline (61% placed) setup misses on the completion
        unit's release stage: -43.3 ps after run 22's detailed route, and
@@ -767,7 +769,8 @@ directed testbench of the tracker.
      - Arm at the column command of the last atom: ``dfi_atom_valid`` and
        ``dfi_atom_tag`` are registered into the tracker and compared with
        each valid entry's ``{client, slot}``.
-     - ``test=errors``, an early last completion on a two-run request
+     - ``test=errors``, an early last completion on a two-run request,
+       run 26 (refused on release 1.2's RTL, taken on release 1.1's)
    * - CR-3
      - The interface said the fault of a duplicated last completion comes
        with the early-completed request's own last completion. A chain of
@@ -781,7 +784,7 @@ directed testbench of the tracker.
        defect as a limitation.
      - Low
      - DR-18 updated, the completion table tested in ``test=errors``.
-     - ``test=errors``
+     - ``test=errors``, run 26
    * - CR-5
      - The new release term changes the gate mapping of ``valid_q``'s cone,
        so the pin path is not identical at gate level. One entry synthesized
@@ -790,7 +793,8 @@ directed testbench of the tracker.
      - Low
      - None in the RTL. The changed paths are timed at SS with extraction
        on the patched block before release.
-     - The ECO's timing report after its route
+     - The ECO's timing report after its route; run 27 reached its global
+       route only (changed registers +125.53 ps, estimated)
    * - CR-6
      - A scratch stub of the clock gate that ignored its enable made every
        entry reload its key from the idle lane, which voided a first
@@ -816,6 +820,6 @@ entry with a stale key cannot be armed, because the arm needs the entry
 valid; a stray last completion before or in the same cycle as the
 address-error release is refused; a ``clk`` reset at any point of the arm
 pipeline clears it; a refused completion leaves the entry's error bit, the
-release record, the counts and the valid count as they were. The existing
-bench passes on the fixed RTL, and the four-state check passes with
-``cpl_tag`` unknown.
+release record, the counts and the valid count as they were. The bench of
+release 1.1 passed on the fixed RTL, the bench of release 1.2 passes on it
+in run 26, and the four-state check passes with ``cpl_tag`` unknown.

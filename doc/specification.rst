@@ -854,7 +854,9 @@ specification and *Daly-DMC interface*, not from the RTL. It drives the eight
 client ports, APB and a model of the data path, and it scores every atom on
 DFI, every completion, the escalation outputs and every histogram bin. A
 monitor checks every DFI command against the programmed LPDDR5 timings. The
-monitor stands for the DRAM, so it is never reset with the block. Every run
+monitor stands for the DRAM, so it is never reset with the block. It places the
+earliest precharge of a bank no sooner than the cycle after the bank's last
+column command, also when a read or write to precharge time is 0. Every run
 programs the block and then sets ``CTRL.enable``. Three checks at the ports run in
 every test: a late request raises ``esc_miss`` and closes its port exactly at
 the edge that `Throttle and escalation`_ gives, every request whose last atom
@@ -866,7 +868,17 @@ It gives the per-client order of atoms with their bank, row and column, the
 status of every request and the histogram totals, and it writes them with
 their stimulus into three vector files that ``test=model`` replays. Its
 self-test is a set of hand-worked cases, and it refuses traffic on closed ports
-and a scheduling write after the enable bit, as the block does.
+and a scheduling write after the enable bit, as the block does. The model keeps
+the tracker's completion table by ``{client, slot}``. An entry is armed at the
+column command of its request's last atom. A last completion that finds its
+entry unarmed, and any completion that names no entry, is refused and counted
+as an unknown-tag fault, which the vectors carry with the escalation state. The self-test works the five completion cases of
+``test=errors`` by hand.
+
+The testbench and model of release 1.2 are a patch that ``make patch-src``
+applies, after the RTL patch, to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``tests/`` in ``build/patch/src``. The sign-off configuration and CI read that
+copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
 
 .. list-table::
    :header-rows: 1
@@ -887,7 +899,7 @@ and a scheduling write after the enable bit, as the block does.
        that records wait for the lane while their deadlines pass, among them
        each client's second record in its queue's tail, with the miss at time
        base values that set and clear every low bit. The wrap of
-       the time base runs only with ``+wrap`` (about 30 s).
+       the time base runs only with ``+wrap`` (see `Time-base wrap`_).
    * - ``test=deadline``
      - Completions at the deadline and one cycle after it, alone and for
        several clients at once, and a sweep over every client and class.
@@ -900,7 +912,18 @@ and a scheduling write after the enable bit, as the block does.
        ``last`` = 0), unknown and duplicate tags, register
        access errors, and one client reaching 32 outstanding requests. An
        address error behind 0 to 7 records in the lane, with a long bound and
-       bounds of 0 and 1.
+       bounds of 0 and 1. Five cases of the completion rule
+       (`Completion path`_), with the data path's completions sent at set
+       cycles ahead of it. In DR-18's sequence client 5 fills 31 slots with
+       the data path held, its address error takes the last one, and a stray
+       last completion on that slot is refused. Two completions of the next
+       request on the slot, sent before its entry is written, are refused.
+       A completion with ``cpl_error`` and without ``last`` on an address
+       error is taken. A last completion of a two-run request after its
+       first column command, and a last completion repeated in the next
+       cycle, are refused. A refused completion must raise ``esc_fault`` and
+       a taken one must not, and every request completes once with its own
+       status.
    * - ``test=clk_reset``
      - A ``clk`` reset in mid-traffic with completions in flight, one with the
        tracker full, one with DRAM rows open and one just after a REFab. The
@@ -931,11 +954,96 @@ and a scheduling write after the enable bit, as the block does.
      - The model-checking counterexamples at binding timings, refreshes just
        after write runs, bank reuse, and two clients on one bank pair in
        different rows while clients 2 to 7 keep their rate
-       (``conflict_atoms_per_kcycle``, at least 261).
+       (``conflict_atoms_per_kcycle``, at least 261). ``T_WRPRE`` = 0 with
+       ``T_RAS`` = 2, ``T_RDPRE`` = 2 and ``T_RC`` = 20, and writes to each of
+       the 16 banks, where every re-activation must come in the cycle that
+       ``T_RP`` allows (48 are judged).
    * - ``test=model``
      - The three vector files of the reference model.
 
 *Daly-DMC design review* names the run that covers each finding.
+
+Run 26 ran the testbench of release 1.2 (commit ``7629212``, checks lock,
+design, bench, coverage and mutants) on the patched copy, and the same
+testbench on release 1.1's RTL for lock, design and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 RTL
+     - Release 1.1 RTL
+   * - Bench items
+     - 16 of 16
+     - 15 of 16
+   * - RTL simulation, twelve runs
+     - 18.7 s
+     - not read
+   * - Line coverage
+     - 100%
+     - not run
+   * - Branch coverage
+     - 99.6%
+     - not run
+   * - Mutants, main draw
+     - 29 of 30
+     - not run
+   * - Mutants, control draw
+     - 20 of 20
+     - not run
+
+The one surviving mutant is 24, which is equivalent by proof (*Daly-DMC design
+review*, AR-2). Mutant 103 is now killed by the ``T_WRPRE`` = 0 case of
+``test=cmdgen``. On release 1.1's RTL only ``test=errors`` fails, first at the
+stray completion of DR-18's sequence, where the request returns OK instead of
+ADDRESS ERROR::
+
+   BENCH FAIL cycle 9804: client 5 id 0x70: status 0, expected 2 (latency -9742, bound 65535)
+   BENCH FAIL cycle 9808: esc_fault not raised after an unknown completion tag
+
+Time-base wrap
+--------------
+
+No configured run reaches the wrap of the time base. The time base wraps
+2^20 cycles after the ``clk`` reset, nothing else sets it, and the longest
+configured run (``test=throttle``) lasts 144,460 cycles, 14% of that. A run can
+therefore reach the wrap only by idling. With ``+wrap``, ``test=throttle``
+takes about 19 s more CPU time. The twelve runs have taken 16 to 23 s in
+sign-off, depending on the load of the machine, so with the wrap they would
+come to about 35 to 42 s against the 40 s that sign-off allows them together,
+and gate-level simulation and every mutant repeat them. The wrap stays under
+``+wrap`` and is listed as a miss in *Daly-DMC integration notes*, section
+Open items.
+
+Weaknesses
+----------
+
+The testbench of release 1.2 has these known weaknesses:
+
+- It infers the slots of the address errors in ``test=errors``. Client 5's is
+  the only slot left. Client 6's is taken as the lowest slot not held by its
+  first two requests, which relies on the port holding two slots ahead. A
+  wrong guess names a free slot and raises the fault, which fails the run, so
+  the case cannot pass silently. It must be reworked if the port's slot policy
+  changes.
+- The stray completion on client 5 comes 58 cycles after the address error is
+  accepted, not 20, because the testbench first waits for the long read's
+  first atom to learn its slot. The long read keeps the error in the port far
+  longer than that.
+- A duplicate last completion is sent only in the next cycle, with nothing
+  else on the slot. The case in which a later request holds the slot and has
+  issued its last atom, so that it completes early, is worked only in the
+  model's self-test.
+- The ``T_WRPRE`` = 0 case writes timings below the device's own past the
+  monitor's check of the programmed values. The monitor then judges commands
+  against the programmed values and not against the DRAM's real tWR.
+- The model gives the lowest free slot at admission, not one of the two slots
+  that the port holds. Its tags are internal and do not appear in the vectors.
+- The message for an ADDRESS ERROR status mismatch prints a meaningless
+  latency (-9742 above), because such a request has no capture cycle.
+- Gate-level simulation of the new tests has not been run. Run 26 covers the
+  RTL only.
 
 
 Sizes and margins

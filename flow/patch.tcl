@@ -61,9 +61,6 @@ foreach inst [$block getInsts] {
 }
 puts "patch: $removed_fill fill cells removed"
 
-source $project/flow/routing_layers.tcl
-global_route -start_incremental
-
 # the netlist patch
 set plan [open $patch/patch_plan.txt r]
 set counts [dict create]
@@ -122,6 +119,12 @@ while {[gets $plan line] >= 0} {
 close $plan
 puts "patch: plan applied: [dict get $counts inst] cells and [dict get $counts net] nets added,\
       [dict get $counts remove] cells removed, [dict get $counts connect] pins connected"
+
+# The global router takes the wires of the routed database as its start
+# once the patch is in, since nets that the patch destroys while the router
+# tracks them crash its incremental update (signal 11 in updateDirtyRoutes).
+source $project/flow/routing_layers.tcl
+global_route -start_incremental
 
 # placement among locked start cells
 proc lock_start_cells {} {

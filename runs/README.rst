@@ -341,6 +341,28 @@ core.
      - 0
      - 10,546 (61%)
      - 63,482
+   * - `Completion-rule bench on both RTLs <26_completion_bench.rst>`_
+     - Bench, coverage and mutants on release 1.2's RTL (16 of 16, 29 of 30
+       and 20 of 20); bench on release 1.1's RTL fails ``test=errors`` at
+       DR-18's stray completion
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+   * - `First attempt at the functional ECO <27_eco_attempt_1.rst>`_
+     - Patch placed and globally routed on release 1.1's database, changed
+       registers +125.53 ps at the global route; detailed route stopped at
+       15,472 violations, not converging
+     - +13.76 (global-route estimate)
+     - 0
+     - -6.24 (estimate)
+     - 0
+     - not routed
+     - 10,707 (62%)
+     - 64,886 (start, plus the plan and the repair)
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,

@@ -57,6 +57,9 @@ if [ -n "$eco" ]; then
 else
     sim=(BUILD="$build")
 fi
+if [ -n "$eco" ]; then
+    judge patch-bad-input make --no-print-directory BUILD="$build" PATCH="$eco" patch-bad-input
+fi
 judge scan-sim make --no-print-directory "${sim[@]}" scan-sim
 judge xcheck make --no-print-directory "${sim[@]}" xcheck
 

@@ -26,19 +26,40 @@ buildable from their commits.
 
 ## Work towards release 1.2
 
-Release 1.1 was rebuilt once from an empty build folder (run 25,
-`runs/25_rebuild_1_1.rst`): `SIGNOFF PASS`, own checks 0 failed, and every
-figure equal to run 24's. Release 1.2 will remove DR-18 by a functional ECO
-on that database. The specification (section Completion path) and the
-interface (section DFI command and completion) already give the new rule:
-a last completion is taken only after the column command of the request's
-last atom. The rule was reviewed twice (*Daly-DMC design review*, section
-Review of the completion rule), and its RTL change is `eco/completion_accept.patch`,
-which the build does not apply yet. The ECO stages (`flow/patch*`,
-`tests/cases/patch_new_port.patch`) are not included by the Makefile: the
-patch's RTL copy and synthesis have run, its placement stopped in repair
-and its route has never run. The RTL in `rtl/`, the bench and the signed-off
-block are still release 1.1's.
+Release 1.2 is to remove DR-18 by a functional ECO on release 1.1's routed
+block. It is not built yet: the first attempt (run 27) placed and globally
+routed the patch with its timing met, and its detailed route did not
+converge. The head's sign-off configuration names the ECO's database, so
+`make signoff` at the head now stops in the ECO's detailed route; release
+1.1 is built from its release commit (below).
+
+- The rule is specified in the specification (section Completion path) and
+  the interface (section DFI command and completion): a last completion is
+  taken only after the column command of the request's last atom, and any
+  other is refused with the unknown-tag fault. It was reviewed twice
+  (*Daly-DMC design review*, section Review of the completion rule).
+- The RTL and test changes are `eco/completion_accept.patch` and
+  `eco/completion_tests.patch`. `make patch-src` applies them to a copy of
+  `rtl/`, `tb/`, `model/` and `tests/` in `build/patch/src`, which
+  `design.json` and CI read; `rtl/`, `tb/` and `model/` stay as release 1.1
+  built them.
+- Run 26 (`runs/26_completion_bench.rst`, commit `7629212`): on release
+  1.2's RTL the bench passes 16 of 16, coverage 100% of lines and 99.6% of
+  branches, mutants 29 of 30 and 20 of 20, and mutant 103 is killed. On
+  release 1.1's RTL the same bench fails `test=errors` at DR-18's stray
+  completion.
+- Run 27 (`runs/27_eco_attempt_1.rst`): release 1.1's database rebuilt
+  from an empty folder with run 25's figures, then the patch (99 changed
+  and 57 new registers, 1,954 new gates, 663 dead cells removed). After the
+  global route the changed registers had +125.53 ps of setup and +7.47 ps
+  of hold, and no start cell had moved. The detailed route stayed above
+  15,000 violations and was stopped. The patch raised the cell area of the
+  tracker's densest 10 um bins from 47-69% to 68-86%.
+- The ECO stages are `make patch-src patch-synth patch-plan patch-place
+  patch` (`flow/patch.mk`), with `make patch-bad-input`, which passes: the
+  stage stops on a patch that adds a port. The `[frozen]` table, the
+  ECO's sign-off, the release run and its views (`make release-views`)
+  have not run.
 
 ## Release 1.1
 
@@ -239,9 +260,8 @@ two other clients fight over one bank pair.
 
 ## Status
 
-Checked on every landing (CI, `bash .ci/run`; a clean-clone run of the
-release commit `580f96f`, with an empty HOME, ended `11 passed, 0 failed` in
-14 minutes; later commits change records and documents only):
+Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
+`7629212`, with an empty HOME, ended `12 passed, 0 failed`):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -300,8 +320,9 @@ also needs `rumur` (Debian package), which it installs when missing.
 
     bash .ci/run
 
-This runs `signoff run signoff/daly_dmc.toml --only lock,design,bench,coverage,mutants`,
-the model self-test and the generated-file checks, the SLVT count's and the
+This makes the patched copy of the sources (`make patch-src`), runs
+`signoff run signoff/daly_dmc.toml --only lock,design,bench,coverage,mutants`
+on it, the model self-test and the generated-file checks, the SLVT count's and the
 kit builder's bad-input checks, `make prove-refab`, the flow through global
 placement, `signoff run --early` on the placed
 database, the SLVT count and the floorplan check, and ends with a line
@@ -316,13 +337,16 @@ database, the SLVT count and the floorplan check, and ends with a line
     make gds              # GDS streamed from the final DEF
     make views            # GDS, abstract LEF, late and early models at SS and FF, netlists, SPEF, SDC, read-back
     make readback-bad-arc # the read-back against a model with one changed arc, which must fail
-    make signoff          # the flow, then the full sign-off run (--record) and the own checks
+    make signoff          # the flow and the ECO, then the full sign-off run (--record) and the own checks
     make own-checks       # utilization, floorplan, port skew, SLVT at every stage, scan shift, four-state check
     make picture picture-routed pin-table
     make route-cut        # horizontal route demand per column and net class, on the global route
     make cell-classes     # cells by class and hold buffers by endpoint group (CLASS_STAGE=6_final)
     make prove-refab      # the refresh-count proof and its failing case
     make model            # Murphi models (outside CI)
+    make patch-src        # release 1.2's RTL, bench and model: eco/*.patch applied to a copy in build/patch/src
+    make patch            # the functional ECO on the final database: synthesis, plan, placement, route, GDS
+    make patch-bad-input  # the ECO stage on a patch that adds a port, which must stop
 
 `make` sizes the core for 52% of the synthesized netlist (`OUTLINE=netlist`,
 the default; `OUTLINE=frozen` builds the outline of RTL freeze). It
