@@ -722,9 +722,12 @@ which came with release 1.2.
        globally again, or starts the router in a new session, is not
        written.
      - Run 24's ECO log and record (section ECO rounds); sign-off
-       ``routing`` on the second round's database
+       ``routing`` on the second round's database; run 28, where the
+       functional ECO's clean-up routed 1,016 named nets again and ended on
+       the same 1,683 markers
      - Open as a weakness of the flow; release 1.1 routes clean (0
-       markers, ``routing`` passes)
+       markers, ``routing`` passes). In the functional ECO the clean-up
+       has not yet earned its place
 
 Review of the completion rule
 =============================

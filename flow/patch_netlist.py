@@ -779,6 +779,35 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
         if name not in new_registers:
             raise Stop("register %s of the new netlist matches no start register and is in no changed cone" % name)
 
+    # An XOR2 or XNOR2 that reads an inverter of the patch reads the
+    # inverter's input and takes the opposite function, which saves the
+    # inverter and its net wherever nothing else reads it.
+    absorbed = 0
+    for gate in new_gates:
+        name = function(new.insts[gate]["master"])
+        if name not in ("XOR2", "XNOR2"):
+            continue
+        flips = 0
+        for pin, (direction, net) in list(new.insts[gate]["pins"].items()):
+            cell = realized.get(net)
+            if direction == "INPUT" and cell in new_gates and function(new.insts[cell]["master"]) == "INV":
+                new.insts[gate]["pins"][pin] = ("INPUT", new.inputs(cell)["A"])
+                new.loads[net].remove((gate, pin))
+                flips += 1
+        if flips % 2:
+            opposite = "XNOR2" if name == "XOR2" else "XOR2"
+            new.insts[gate]["master"] = new.insts[gate]["master"].replace(name, opposite, 1)
+        absorbed += flips
+    used = set()
+    for cell in new_gates + new_registers + changed:
+        pins = data_pins(new, cell) if cell in changed else new.inputs(cell)
+        for net in pins.values():
+            while net in realized and realized[net] is None and kind(new.insts[new.driver[net][0]]["master"]) == "buf":
+                net = new.inputs(new.driver[net][0])["A"]
+            if realized.get(net):
+                used.add(realized[net])
+    new_gates = [cell for cell in new_gates if function(new.insts[cell]["master"]) != "INV" or cell in used]
+
     # Where a net of the new netlist comes from: a new cell, a tie, or a
     # net of the start database (by its identity).
     def origin(net):
@@ -890,6 +919,64 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
             points = [location if category == "start" else position[location] for category, location in neighbours[cell]]
             if points:
                 position[cell] = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points))
+
+    # Each new cell goes to the nearest 10 um bin whose cells, with the
+    # start's and the macros', stay within 73% of its area, the fullest bin
+    # that the start database routed. Placed where their connections pull
+    # them, the new cells filled the tracker's bins to 86% and the detailed
+    # route did not converge.
+    sizes = {}
+    for path in sorted(glob.glob(os.path.join(os.environ["KIT_DIR"], "lef", "*.lef"))):
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    macro = match.group(1)
+                    continue
+                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and macro:
+                    sizes[macro] = (int(float(match.group(1)) * 1000), int(float(match.group(2)) * 1000))
+    bin_size = 10000
+    capacity = 0.73 * bin_size * bin_size
+    filled = defaultdict(float)
+    columns = rows = 0
+    for name, inst in start.insts.items():
+        if function(inst["master"]).startswith("FILLER"):
+            continue
+        if inst["master"] not in sizes:
+            raise Stop("no size for %s in the kit's LEF" % inst["master"])
+        width, height = sizes[inst["master"]]
+        columns = max(columns, (inst["x"] + width) // bin_size + 1)
+        rows = max(rows, (inst["y"] + height) // bin_size + 1)
+        for column in range(inst["x"] // bin_size, (inst["x"] + width - 1) // bin_size + 1):
+            for row in range(inst["y"] // bin_size, (inst["y"] + height - 1) // bin_size + 1):
+                left = max(inst["x"], column * bin_size)
+                right = min(inst["x"] + width, (column + 1) * bin_size)
+                bottom = max(inst["y"], row * bin_size)
+                top = min(inst["y"] + height, (row + 1) * bin_size)
+                filled[(column, row)] += max(0, right - left) * max(0, top - bottom)
+    moved_to_room = 0
+    for cell in new_registers + new_gates:
+        x, y = position[cell]
+        width, height = sizes[new.insts[cell]["master"]]
+        area = width * height
+        home = (x // bin_size, y // bin_size)
+        choice = None
+        for reach in range(max(columns, rows)):
+            ring = [(home[0] + dx, home[1] + dy) for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
+                    if max(abs(dx), abs(dy)) == reach]
+            ring = [item for item in ring if 0 <= item[0] < columns and 0 <= item[1] < rows
+                    and filled[item] + area <= capacity]
+            if ring:
+                choice = min(ring, key=lambda item: (abs(item[0] - home[0]) + abs(item[1] - home[1]), item))
+                break
+        if choice is None:
+            raise Stop("no bin has room for %s" % cell)
+        filled[choice] += area
+        if choice != home:
+            moved_to_room += 1
+            position[cell] = (choice[0] * bin_size + x % bin_size, choice[1] * bin_size + y % bin_size)
 
     # database names: new gates are numbered in their module's path, new
     # registers keep their synthesized names
@@ -1106,6 +1193,8 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
     report.append("new tie cells: %d" % new_ties)
     report.append("nets of the new cones taken from start nets of another structure, proven equal: %d, "
                   "of them complements, through an inverter: %d" % (len(proven_twins), len([net for net in proven_twins if net in inverted_twin])))
+    report.append("inverter outputs read instead by XOR2 and XNOR2 gates of the opposite function: %d" % absorbed)
+    report.append("new cells placed away from their connections' bin for room: %d" % moved_to_room)
     report.append("start cells removed as dead: %d" % len(removed))
     report.append("")
     report.append("Cones")

@@ -137,7 +137,8 @@ before routing. Two changes follow from the figures above: an XOR2 whose
 input is a complement takes the XNOR2 form instead of an inverter (504
 inverters and their nets), and the placement spreads the new cells over the
 tracker's free sites with a bound on each bin's fill, judged by the same
-bin table at the global route before any detailed route.
+bin table at the global route before any detailed route. Run 28 is that
+attempt.
 
 Faults of the ECO stages found on the way
 =========================================

@@ -363,6 +363,17 @@ core.
      - not routed
      - 10,707 (62%)
      - 64,886 (start, plus the plan and the repair)
+   * - `Second attempt at the functional ECO <28_eco_attempt_2.rst>`_
+     - Patch placed with a 73% cap per 10 um bin (fullest bin 76% against
+       86%); detailed route stuck at 1,683 markers, 590 of them in one
+       tracker bin
+     - -309.14 (extracted on the unclean route)
+     - -14,109
+     - -37.49
+     - 0
+     - 1,683 router markers, no GDS
+     - 10,710 (62%)
+     - 64,943 (netlist)
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,

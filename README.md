@@ -27,11 +27,11 @@ buildable from their commits.
 ## Work towards release 1.2
 
 Release 1.2 is to remove DR-18 by a functional ECO on release 1.1's routed
-block. It is not built yet: the first attempt (run 27) placed and globally
-routed the patch with its timing met, and its detailed route did not
-converge. The head's sign-off configuration names the ECO's database, so
-`make signoff` at the head now stops in the ECO's detailed route; release
-1.1 is built from its release commit (below).
+block. It is not built yet: two attempts (runs 27 and 28) placed and
+globally routed the patch with its timing met, and neither detailed route
+came out clean. The head's sign-off configuration names the ECO's
+database, so `make signoff` at the head builds the ECO and then fails on
+its router markers; release 1.1 is built from its release commit (below).
 
 - The rule is specified in the specification (section Completion path) and
   the interface (section DFI command and completion): a last completion is
@@ -55,6 +55,14 @@ converge. The head's sign-off configuration names the ECO's database, so
   of hold, and no start cell had moved. The detailed route stayed above
   15,000 violations and was stopped. The patch raised the cell area of the
   tracker's densest 10 um bins from 47-69% to 68-86%.
+- Run 28 (`runs/28_eco_attempt_2.rst`): each new cell goes to the nearest
+  10 um bin that stays within 73% cell area, and the arm compare's XOR2
+  became XNOR2 on the key flops. The fullest bin fell to 76%, the changed
+  registers had +60.47 ps at the global route, and the detailed route fell
+  from 9,264 to 1,683 markers and stayed there, 590 of them in one tracker
+  bin, also after the marker clean-up. Extracted on that route, the changed registers
+  read -309.14 ps at SS: the cap had put gates of one cone bins apart (a
+  32 fF net between two of them on the worst path).
 - The ECO stages are `make patch-src patch-synth patch-plan patch-place
   patch` (`flow/patch.mk`), with `make patch-bad-input`, which passes: the
   stage stops on a patch that adds a port. The `[frozen]` table, the
