@@ -10,7 +10,7 @@ PATCH_FILES := $(sort $(wildcard eco/*.patch))
 PATCH_SRC := $(PATCH)/src
 PATCH_COPIED := rtl tb model tests
 
-.PHONY: patch-src patch-synth patch-plan patch-place patch patch-bad-input release-views picture-patch frozen-except
+.PHONY: patch-src patch-synth patch-plan patch-place patch-route patch-eco patch patch-bad-input release-views picture-patch frozen-except
 
 $(PATCH)/hash/src: $(PATCH_FILES) $(shell find $(PATCH_COPIED) -type f -not -name '*.pyc' | LC_ALL=C sort) FORCE
 	$(content_hash)
@@ -24,6 +24,13 @@ $(PATCH)/hash/place: flow/patch.tcl flow/patch_common.tcl flow/routing_layers.tc
 	$(content_hash)
 $(PATCH)/hash/route: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
 $(PATCH)/hash/route: flow/patch_route.tcl flow/patch_common.tcl flow/routing_layers.tcl flow/common.tcl \
+                     constraints/func.sdc FORCE
+	$(content_hash)
+$(PATCH)/hash/eco: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
+$(PATCH)/hash/eco: flow/patch_eco.tcl flow/patch_common.tcl flow/routing_layers.tcl flow/common.tcl \
+                   constraints/func.sdc FORCE
+	$(content_hash)
+$(PATCH)/hash/final: flow/patch_final.tcl flow/patch_common.tcl flow/common.tcl \
                      constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_hash)
 $(PATCH)/hash/gds: flow/gds.py FORCE
@@ -93,10 +100,25 @@ $(PATCH)/7_1_patch.odb: $(PATCH)/patch_plan.txt $(BUILD)/6_final.odb $(BUILD)/6_
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 
-# detailed route, fill, the final database, netlists, parasitics and GDS
+# detailed route of the whole patched block, two repair rounds, then fill,
+# the final database, netlists, parasitics and GDS
+patch-route: $(PATCH)/7_2_route.odb
+$(PATCH)/7_2_route.odb: $(PATCH)/7_1_patch.odb $(PATCH)/hash/route
+	$(PATCH_ENV) $(ROUTE_OPENROAD) flow/patch_route.tcl 2>&1 | tee $(PATCH)/7_2_route.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+	$(PYTHON) scripts/count_slvt.py $@
+patch-eco: $(PATCH)/7_4_eco.odb
+$(PATCH)/7_3_eco.odb: $(PATCH)/7_2_route.odb $(PATCH)/hash/eco
+	$(PATCH_ENV) PATCH_ECO_ROUND=1 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_3_eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+	$(PYTHON) scripts/count_slvt.py $@
+$(PATCH)/7_4_eco.odb: $(PATCH)/7_3_eco.odb $(PATCH)/hash/eco
+	$(PATCH_ENV) PATCH_ECO_ROUND=2 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_4_eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+	$(PYTHON) scripts/count_slvt.py $@
 patch: $(PATCH)/7_final.gds
-$(PATCH)/7_final.odb: $(PATCH)/7_1_patch.odb $(PATCH)/hash/route
-	$(PATCH_ENV) $(ROUTE_OPENROAD) flow/patch_route.tcl 2>&1 | tee $(PATCH)/7_final.log; \
+$(PATCH)/7_final.odb: $(PATCH)/7_4_eco.odb $(PATCH)/hash/final
+	$(PATCH_ENV) $(OPENROAD) flow/patch_final.tcl 2>&1 | tee $(PATCH)/7_final.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@ $(PATCH)/7_final.v
 $(PATCH)/7_final.gds: $(PATCH)/7_final.odb $(KIT)/config.mk $(PATCH)/hash/gds

@@ -120,11 +120,7 @@ close $plan
 puts "patch: plan applied: [dict get $counts inst] cells and [dict get $counts net] nets added,\
       [dict get $counts remove] cells removed, [dict get $counts connect] pins connected"
 
-# The global router takes the wires of the routed database as its start
-# once the patch is in, since nets that the patch destroys while the router
-# tracks them crash its incremental update (signal 11 in updateDirtyRoutes).
 source $project/flow/routing_layers.tcl
-global_route -start_incremental
 
 # placement among locked start cells
 proc lock_start_cells {} {
@@ -200,25 +196,35 @@ if {$moved} {
 puts "patch: no start cell moved, $resized resized"
 
 # nets that the patch and the repair changed
-# Their old wires are removed, so that the incremental global route and
-# the detailed router route them again among the wires of the rest.
 set pins_after [net_pins]
 set rerouted {}
 dict for {name items} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
         lappend rerouted $name
     }
 }
 set rerouted_file [open $patch/7_1_rerouted_nets.txt w]
 puts $rerouted_file [join [lsort $rerouted] "\n"]
 close $rerouted_file
-puts "patch: [llength $rerouted] nets changed, their wires removed"
+puts "patch: [llength $rerouted] nets changed by the patch and its repair"
 
-global_route -end_incremental -congestion_report_file $patch/7_1_congestion.rpt
+# The whole block is routed again on the patched placement, as the flow
+# routed it from its tree. Routed among the start wires, which the detailed
+# router keeps, the patch's nets found no tracks beside the new cells: the
+# route stopped at 1,683 markers, two thirds of them between a patch net and
+# a start net on M2. Every wire goes, the clock's too, and the global route
+# runs with the flow's settings.
+set wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts "patch: the wires of $wires nets removed"
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $patch/7_1_congestion.rpt
 global_connect
 
 estimate_parasitics -global_routing

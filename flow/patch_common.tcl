@@ -60,8 +60,20 @@ proc patch_timing {title} {
     set summary [format "%s: worst setup slack %.2f ps and hold slack %.2f ps at the %d changed and new register inputs; block setup %.2f ps, hold %.2f ps" \
                      $title $setup $hold [llength $endpoints] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
     puts "patch: $summary"
-    set out [open $::patch/7_timing.txt a]
-    puts $out $summary
+    # A stage that runs again replaces its own line.
+    set lines {}
+    if {[file exists $::patch/7_timing.txt]} {
+        set file [open $::patch/7_timing.txt r]
+        foreach line [split [string trim [read $file]] "\n"] {
+            if {$line ne "" && ![string match "$title: *" $line]} {
+                lappend lines $line
+            }
+        }
+        close $file
+    }
+    lappend lines $summary
+    set out [open $::patch/7_timing.txt w]
+    puts $out [join $lines "\n"]
     close $out
     report_checks -path_delay max -to $endpoints -group_path_count 10 -format end -corner slow
     report_checks -path_delay min -to $endpoints -group_path_count 10 -format end -corner fast

@@ -920,11 +920,14 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
             if points:
                 position[cell] = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points))
 
-    # Each new cell goes to the nearest 10 um bin whose cells, with the
-    # start's and the macros', stay within 73% of its area, the fullest bin
-    # that the start database routed. Placed where their connections pull
-    # them, the new cells filled the tracker's bins to 86% and the detailed
-    # route did not converge.
+    # Each endpoint's new logic goes as one group into a 10 um bin whose
+    # cells, with the start's and the macros', stay within 70% of its area:
+    # the fullest bin of the start database was at 69% when it routed from
+    # nothing. A group stays where its connections pull it if every bin that
+    # its cells fall in has room, and otherwise moves whole, its cells
+    # gathered in the nearest bin with room for all of them. Placed one by
+    # one under a cap, the cells of one cone spread over several bins and
+    # its nets grew long.
     sizes = {}
     for path in sorted(glob.glob(os.path.join(os.environ["KIT_DIR"], "lef", "*.lef"))):
         macro = None
@@ -938,7 +941,7 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
                 if match and macro:
                     sizes[macro] = (int(float(match.group(1)) * 1000), int(float(match.group(2)) * 1000))
     bin_size = 10000
-    capacity = 0.73 * bin_size * bin_size
+    capacity = 0.70 * bin_size * bin_size
     filled = defaultdict(float)
     columns = rows = 0
     for name, inst in start.insts.items():
@@ -956,27 +959,68 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
                 bottom = max(inst["y"], row * bin_size)
                 top = min(inst["y"] + height, (row + 1) * bin_size)
                 filled[(column, row)] += max(0, right - left) * max(0, top - bottom)
+    # groups: each new register alone, then each endpoint's gates not yet in
+    # a group, the largest first
+    owner = set()
+    groups = []
+    for cell in new_registers:
+        groups.append([cell])
+        owner.add(cell)
+    gate_set = set(new_gates)
+    cones = []
+    for endpoint in list(changed) + new_registers:
+        members = sorted(cell for cell in cone_of[endpoint] if cell in gate_set and cell not in owner)
+        owner.update(members)
+        if members:
+            cones.append(members)
+    cones.sort(key=lambda members: (-len(members), members[0]))
+    groups.extend(cones)
+    groups.extend([cell] for cell in new_gates if cell not in owner)
     moved_to_room = 0
-    for cell in new_registers + new_gates:
-        x, y = position[cell]
-        width, height = sizes[new.insts[cell]["master"]]
-        area = width * height
-        home = (x // bin_size, y // bin_size)
+    moved_groups = 0
+    touched = set()
+    group_area = {}
+    for members in groups:
+        areas = {cell: sizes[new.insts[cell]["master"]][0] * sizes[new.insts[cell]["master"]][1] for cell in members}
+        total = sum(areas.values())
+        group_area[members[0]] = total
+        share = defaultdict(float)
+        for cell in members:
+            x, y = position[cell]
+            share[(x // bin_size, y // bin_size)] += areas[cell]
+        if all(filled[item] + area <= capacity for item, area in share.items()):
+            for item, area in share.items():
+                filled[item] += area
+                touched.add(item)
+            continue
+        middle_x = sum(position[cell][0] for cell in members) // len(members)
+        middle_y = sum(position[cell][1] for cell in members) // len(members)
+        home = (middle_x // bin_size, middle_y // bin_size)
         choice = None
         for reach in range(max(columns, rows)):
             ring = [(home[0] + dx, home[1] + dy) for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
                     if max(abs(dx), abs(dy)) == reach]
             ring = [item for item in ring if 0 <= item[0] < columns and 0 <= item[1] < rows
-                    and filled[item] + area <= capacity]
+                    and filled[item] + total <= capacity]
             if ring:
                 choice = min(ring, key=lambda item: (abs(item[0] - home[0]) + abs(item[1] - home[1]), item))
                 break
         if choice is None:
-            raise Stop("no bin has room for %s" % cell)
-        filled[choice] += area
-        if choice != home:
+            raise Stop("no bin has room for the group of %s" % members[0])
+        filled[choice] += total
+        touched.add(choice)
+        moved_groups += 1
+        # the group keeps its shape, shrunk to half and shifted into the bin
+        low_x, low_y = choice[0] * bin_size + 500, choice[1] * bin_size + 500
+        high_x, high_y = (choice[0] + 1) * bin_size - 1500, (choice[1] + 1) * bin_size - 1000
+        centre_x, centre_y = choice[0] * bin_size + bin_size // 2, choice[1] * bin_size + bin_size // 2
+        for cell in members:
+            x, y = position[cell]
+            x = min(max(centre_x + (x - middle_x) // 2, low_x), high_x)
+            y = min(max(centre_y + (y - middle_y) // 2, low_y), high_y)
+            position[cell] = (x, y)
             moved_to_room += 1
-            position[cell] = (choice[0] * bin_size + x % bin_size, choice[1] * bin_size + y % bin_size)
+    fullest = max(filled[item] for item in touched)
 
     # database names: new gates are numbered in their module's path, new
     # registers keep their synthesized names
@@ -1194,7 +1238,9 @@ def plan(old_path, new_path, start_path, chains_path, out_dir):
     report.append("nets of the new cones taken from start nets of another structure, proven equal: %d, "
                   "of them complements, through an inverter: %d" % (len(proven_twins), len([net for net in proven_twins if net in inverted_twin])))
     report.append("inverter outputs read instead by XOR2 and XNOR2 gates of the opposite function: %d" % absorbed)
-    report.append("new cells placed away from their connections' bin for room: %d" % moved_to_room)
+    report.append("placement groups: %d (each new register, and each endpoint's gates), %d moved whole for room, "
+                  "with %d cells; fullest 10 um bin that takes new cells, as planned: %.0f%% cell area"
+                  % (len(groups), moved_groups, moved_to_room, 100.0 * fullest / (bin_size * bin_size)))
     report.append("start cells removed as dead: %d" % len(removed))
     report.append("")
     report.append("Cones")

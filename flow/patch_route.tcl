@@ -1,4 +1,4 @@
-# Functional ECO: detailed route of the patched nets, fill, the final database, netlists and parasitics
+# Functional ECO: detailed route of the patched block, its parasitics and timing
 
 set both_corners 1
 source $::env(PROJECT_DIR)/flow/common.tcl
@@ -122,176 +122,30 @@ for {set cleanup 1} {$markers > 0 && $cleanup <= 3} {incr cleanup} {
 puts "patch: $markers router markers after the route"
 check_antennas -report_file $patch/7_2_antenna.rpt
 
-# fill
-# The gaps that the patch left alone get the same fill as at the start,
-# which then takes back its start name. Fill in the other gaps is named
-# after the patch.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-filler_placement $fillers
-set start_fill [dict create]
-set start_names [dict create]
-set dump [open $patch/dump/start.txt r]
-while {[gets $dump line] >= 0} {
-    if {![string match "inst\t*" $line]} continue
-    lassign [split $line "\t"] - name master status x y
-    dict set start_names $name 1
-    if {$master in $fillers} {
-        dict set start_fill "$master $x $y" $name
-    }
-}
-close $dump
-set new_fill {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fillers} {
-        lappend new_fill $inst
-        $inst rename "patch_fill_pending_[llength $new_fill]"
-    }
-}
-set kept 0
-set count 0
-foreach inst $new_fill {
-    set key "[[$inst getMaster] getName] [join [$inst getLocation] { }]"
-    if {[dict exists $start_fill $key]} {
-        $inst rename [dict get $start_fill $key]
-        incr kept
-    } else {
-        $inst rename "patch_fill_[incr count]"
-    }
-}
-puts "patch: [llength $new_fill] fill cells, $kept as at the start, $count new"
-global_connect
-check_placement -verbose
-
-# added and removed cells, for the frozen check's except list
-set final_names [dict create]
-foreach inst [$block getInsts] {
-    dict set final_names [$inst getName] 1
-}
-set added {}
-set removed {}
-dict for {name value} $final_names {
-    if {![dict exists $start_names $name]} {
-        lappend added $name
-    }
-}
-dict for {name value} $start_names {
-    if {![dict exists $final_names $name]} {
-        lappend removed $name
-    }
-}
-# places of the added logic, for the layout picture
-set boxes [open $patch/7_patch_cells.txt w]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach name [lsort $added] {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] in $fillers} continue
-    set box [$inst getBBox]
-    puts $boxes [format "%s %.3f %.3f %.3f %.3f" $name [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-close $boxes
-set except [open $patch/7_frozen_except.txt w]
-foreach name [lsort $removed] {
-    puts $except "removed $name"
-}
-foreach name [lsort $added] {
-    puts $except "added $name"
-}
-close $except
-puts "patch: [llength $added] cells added and [llength $removed] removed against the start database"
-
-# The extraction below drops the router's patches, so the database, the
-# DEF and the netlists are written first.
-write_db $patch/7_final.odb
-write_def $patch/7_final.def
-write_verilog -remove_cells [concat $tap_cell $fillers] $patch/7_final.v
-write_verilog -include_pwr_gnd $patch/7_final_physical.v
-
-set_project_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $patch/7_final.spef
-
-# functional mode
-read_spef -corner slow $patch/7_final.spef
-read_spef -corner fast $patch/7_final.spef
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
-read_spef -corner slow $patch/7_final.spef
-read_spef -corner fast $patch/7_final.spef
-report_clock_skew
-patch_timing "after detailed route, extracted"
-report_checks -path_delay max -group_path_count 5 -format end -corner slow
-report_checks -path_delay min -group_path_count 5 -format end -corner fast
-report_design_area
-
-# shift mode
-read_sdc $project/constraints/shift.sdc
-read_spef -corner slow $patch/7_final.spef
-read_spef -corner fast $patch/7_final.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay min -group_path_count 5 -format end -corner fast
-
-# patch report
-set rerouted [split [string trim [read [set file [open $patch/7_1_rerouted_nets.txt r]]]] "\n"]
-close $file
-set start_master [dict create]
-set dump [open $patch/dump/start.txt r]
-while {[gets $dump line] >= 0} {
-    if {[string match "inst\t*" $line]} {
-        lassign [split $line "\t"] - name master
-        dict set start_master $name $master
-    }
-}
-close $dump
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
-proc classify {names} {
-    set classes [dict create]
-    foreach name $names {
-        if {[regexp {^patch_fill_} $name] || [regexp {^FILLER_} $name]} {
-            set class "fill"
-        } elseif {[regexp {/patch_\d+$} $name] || [regexp {^patch_\d+$} $name]} {
-            set class "patch gates"
-        } elseif {[regexp {twin_inverter_} $name]} {
-            set class "inverters of start nets"
-        } elseif {[regexp {_tie_\d+$} $name]} {
-            set class "tie cells"
-        } elseif {[regexp {\$_} $name]} {
-            set class "registers"
-        } else {
-            set class "other start or repair cells"
-        }
-        dict incr classes $class
-    }
-    return $classes
-}
-set out [open $patch/7_patch.rpt w]
-puts $out [string trim [read [set file [open $patch/patch_netlist.rpt r]]]]
-close $file
-puts $out "\nLayout\n"
-dict for {class count} [classify $added] {
-    puts $out "cells added, $class: $count"
-}
-dict for {class count} [classify $removed] {
-    puts $out "cells removed, $class: $count"
-}
-puts $out "start cells resized: $resized"
-puts $out "start cells moved: 0"
-puts $out "nets rerouted: [llength $rerouted] changed by the patch and its repair, [llength [lsort -unique $extra_nets]] more for DRT-1231 and router markers"
-puts $out "\nRouter markers by pass (violations after each iteration)\n"
+# markers by pass and the nets routed again for markers, for the report
+set out [open $patch/7_2_passes.txt w]
 foreach pass $passes {
     puts $out "[lindex $pass 0]: [join [lindex $pass 1] { }]"
 }
 puts $out "after the route: $markers"
-puts $out "\nTiming of the changed paths\n"
-puts $out [string trim [read [set file [open $patch/7_timing.txt r]]]]
-close $file
 close $out
+set out [open $patch/7_2_marker_nets.txt w]
+puts $out [join [lsort -unique $extra_nets] "\n"]
+close $out
+
+write_db $patch/7_2_route.odb
+
+set_project_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $patch/7_2_route.spef
+read_spef -corner slow $patch/7_2_route.spef
+read_spef -corner fast $patch/7_2_route.spef
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+read_spef -corner slow $patch/7_2_route.spef
+read_spef -corner fast $patch/7_2_route.spef
+report_clock_skew
+patch_timing "after detailed route, extracted"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
