@@ -12,16 +12,11 @@ set_project_rc
 set_dont_use $dont_use_cells
 
 # extracted parasitics of the routed database
-# The constraints set the port loads, so the parasitics are read again
-# after them.
 proc read_start_parasitics {} {
     read_spef -corner slow $::build/6_final.spef
     read_spef -corner fast $::build/6_final.spef
 }
-set ::clock_tree_built 1
-read_start_parasitics
-read_sdc $project/constraints/func.sdc
-read_start_parasitics
+patch_read_parasitics $build/6_final.spef
 puts "patch: start database"
 report_worst_slack -max
 report_worst_slack -min
@@ -32,22 +27,7 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
                                               [$inst getOrient] [$inst getPlacementStatus]]
 }
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set items {}
-        foreach iterm [$net getITerms] {
-            lappend items "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend items [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
-set pins_before [net_pins]
+set pins_before [patch_net_pins $block]
 
 # Fill goes, so that the new cells find free sites, and comes back after
 # the route with its start names wherever it lands as before.
@@ -196,7 +176,7 @@ if {$moved} {
 puts "patch: no start cell moved, $resized resized"
 
 # nets that the patch and the repair changed
-set pins_after [net_pins]
+set pins_after [patch_net_pins $block]
 set rerouted {}
 dict for {name items} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {

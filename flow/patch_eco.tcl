@@ -31,33 +31,14 @@ proc read_route_parasitics {} {
     read_spef -corner slow $::patch/$::input.spef
     read_spef -corner fast $::patch/$::input.spef
 }
-set ::clock_tree_built 1
-read_route_parasitics
-read_sdc $project/constraints/func.sdc
-read_route_parasitics
+patch_read_parasitics $patch/$input.spef
 puts "patch_eco: round $round, from $input, extracted"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set items {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend items [$bterm getName]
-        }
-        dict set pins [$net getName] [lsort $items]
-    }
-    return $pins
-}
-set pins_before [net_pins]
+set pins_before [patch_net_pins $block 1]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
@@ -72,14 +53,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip
 repair_timing -hold -hold_margin 3 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
 # start cells, from the start database's dump, in rows
-set start_names [dict create]
-set dump [open $patch/dump/start.txt r]
-while {[gets $dump line] >= 0} {
-    if {[string match "inst\t*" $line]} {
-        dict set start_names [lindex [split $line "\t"] 1] 1
-    }
-}
-close $dump
+set start_names [patch_start_cells $patch/dump/start.txt]
 proc set_start_locked {locked} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -144,14 +118,12 @@ if {$moved} {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 
-set pins_after [net_pins]
+set pins_after [patch_net_pins $block 1]
 set changed {}
 dict for {name items} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        patch_destroy_wire $net
         lappend changed $name
     }
 }
@@ -162,80 +134,16 @@ close $out
 global_route -end_incremental -congestion_report_file $patch/${step}_congestion.rpt
 global_connect
 
-# detailed route of the changed nets
-set passes {}
-proc count_markers {report} {
-    set markers 0
-    set file [open $report r]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-    return $markers
-}
-set iterations {}
-if {$::env(ECO_DROUTE_END_ITER) ne ""} {
-    set iterations [list -droute_end_iter $::env(ECO_DROUTE_END_ITER)]
-}
-set extra_nets {}
-proc route_changed {title} {
-    set attempt 0
-    while {1} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::patch/${::step}_route_drc.rpt {*}$::iterations -verbose 1} message]
-        set output [utl::teeStringEnd]
-        set trail {}
-        foreach {match count} [regexp -all -inline {Number of violations = (\d+)} $output] {
-            lappend trail $count
-        }
-        lappend ::passes [list "$title, attempt [incr attempt]" $trail]
-        if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 5} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-            set inst [$::block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "patch_eco: no instance $inst_name for DRT-1231"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                lappend ::extra_nets [$net getName]
-            }
-            puts "patch_eco: DRT-1231 on $pin: the wires of its cell's nets removed, routed again"
-        }
-    }
-}
-route_changed "repair round $round"
-set markers [count_markers $patch/${step}_route_drc.rpt]
-set out [open $patch/${step}_passes.txt w]
-foreach pass $passes {
-    puts $out "[lindex $pass 0]: [join [lindex $pass 1] { }]"
-}
-puts $out "after repair round $round: $markers"
-puts $out "repair round $round: $added cells added, $resized resized, $patch_moved of the patch moved, [llength $changed] nets changed, [llength [lsort -unique $extra_nets]] more for DRT-1231"
-close $out
+# detailed route of the changed nets, with the marker clean-up of the
+# route stage
+set markers [patch_route_and_clean $block $patch/${step}_route_drc.rpt "repair round $round"]
+patch_write_passes $patch/${step}_passes.txt [list "after repair round $round: $markers" \
+    "repair round $round: $added cells added, $resized resized, $patch_moved of the patch moved, [llength $changed] nets changed, [llength [lsort -unique $::patch_extra_nets]] more for DRT-1231 or markers"]
 puts "patch_eco: $markers router markers after the repair route"
 
 write_db $patch/$output.odb
 
-set_project_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $patch/$output.spef
-read_spef -corner slow $patch/$output.spef
-read_spef -corner fast $patch/$output.spef
-read_sdc $project/constraints/func.sdc
-read_spef -corner slow $patch/$output.spef
-read_spef -corner fast $patch/$output.spef
+patch_extract $patch/$output
 patch_timing "after repair round $round, extracted"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast

@@ -30,7 +30,7 @@ def main():
     with open(sys.argv[2], "w") as handle:
         handle.write(HEADER)
         handle.write("\n[frozen]\n")
-        handle.write('start = "$build/6_final.odb"\n')
+        handle.write('start = "build/daly_dmc/6_final.odb"\n')
         handle.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
         handle.write('reason = "%s"\n' % REASON)
         handle.write("except = [\n")

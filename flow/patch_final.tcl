@@ -14,18 +14,14 @@ set block [ord::get_db_block]
 # after the patch.
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fillers
+set start_names [patch_start_cells $patch/dump/start.txt]
 set start_fill [dict create]
-set start_names [dict create]
-set dump [open $patch/dump/start.txt r]
-while {[gets $dump line] >= 0} {
-    if {![string match "inst\t*" $line]} continue
-    lassign [split $line "\t"] - name master status x y
-    dict set start_names $name 1
+dict for {name cell} $start_names {
+    lassign $cell master status x y
     if {$master in $fillers} {
         dict set start_fill "$master $x $y" $name
     }
 }
-close $dump
 set new_fill {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fillers} {
@@ -93,18 +89,8 @@ write_def $patch/7_final.def
 write_verilog -remove_cells [concat $tap_cell $fillers] $patch/7_final.v
 write_verilog -include_pwr_gnd $patch/7_final_physical.v
 
-set_project_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $patch/7_final.spef
-
 # functional mode
-read_spef -corner slow $patch/7_final.spef
-read_spef -corner fast $patch/7_final.spef
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
-read_spef -corner slow $patch/7_final.spef
-read_spef -corner fast $patch/7_final.spef
+patch_extract $patch/7_final
 report_clock_skew
 patch_timing "final, extracted"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
@@ -123,19 +109,10 @@ report_checks -path_delay min -group_path_count 5 -format end -corner fast
 # patch report
 set rerouted [split [string trim [read [set file [open $patch/7_1_rerouted_nets.txt r]]]] "\n"]
 close $file
-set start_master [dict create]
-set dump [open $patch/dump/start.txt r]
-while {[gets $dump line] >= 0} {
-    if {[string match "inst\t*" $line]} {
-        lassign [split $line "\t"] - name master
-        dict set start_master $name $master
-    }
-}
-close $dump
 set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start_master $name] && [dict get $start_master $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $start_names $name] && [lindex [dict get $start_names $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
     }
 }

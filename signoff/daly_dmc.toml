@@ -1,4 +1,4 @@
-include = "signoff/daly_dmc.limits.toml"
+include = ["signoff/daly_dmc.limits.toml", "signoff/daly_dmc_frozen.toml"]
 design = "design.json"
 
 [vars]
@@ -153,3 +153,8 @@ module = "cmd_gen"
 text = ["if (!(issue_column & column_done))"]
 reason = "ACT-1 issues only in row-phase cycles and column commands only in the others, so a run's last activate never meets the end of a run."
 
+
+# The functional ECO moves no cell of release 1.1's routed block.
+[[goal]]
+figure = "cells_moved"
+max = 0
