@@ -341,7 +341,7 @@ SIGNOFF_CORES ?= 4
 # The functional ECO of release 1.2 is signed off on release 1.1's database.
 # Its [frozen] table is written again from the ECO's own list of added and
 # removed cells; a table that differs from the committed one is named.
-signoff: $(PATCH)/7_final.gds
+signoff: $(PATCH)/7_final.gds $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory frozen-except
 	@git diff --quiet -- signoff/daly_dmc_frozen.toml 2>/dev/null && git ls-files --error-unmatch signoff/daly_dmc_frozen.toml >/dev/null 2>&1 \
 	    || echo "signoff: signoff/daly_dmc_frozen.toml differs from the committed table, or is not committed"
