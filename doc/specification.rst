@@ -898,8 +898,8 @@ copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
        exact miss edge, and rounds in which all eight ports accept at once so
        that records wait for the lane while their deadlines pass, among them
        each client's second record in its queue's tail, with the miss at time
-       base values that set and clear every low bit. The wrap of
-       the time base runs only with ``+wrap`` (see `Time-base wrap`_).
+       base values that set and clear every low bit. The run ends at the
+       wrap of the time base (see `Time-base wrap`_).
    * - ``test=deadline``
      - Completions at the deadline and one cycle after it, alone and for
        several clients at once, and a sweep over every client and class.
@@ -1005,16 +1005,38 @@ ADDRESS ERROR::
 Time-base wrap
 --------------
 
-No configured run reaches the wrap of the time base. The time base wraps
-2^20 cycles after the ``clk`` reset, nothing else sets it, and the longest
-configured run (``test=throttle``) lasts 144,460 cycles, 14% of that. A run can
-therefore reach the wrap only by idling. With ``+wrap``, ``test=throttle``
-takes about 19 s more CPU time. The twelve runs have taken 16 to 23 s in
-sign-off, depending on the load of the machine, so with the wrap they would
-come to about 35 to 42 s against the 40 s that sign-off allows them together,
-and gate-level simulation and every mutant repeat them. The wrap stays under
-``+wrap`` and is listed as a miss in *Daly-DMC integration notes*, section
-Open items.
+The time base wraps 2^20 cycles after the ``clk`` reset and nothing else
+sets it, so a run reaches the wrap only by running that long. In release
+1.2's testbench ``test=throttle`` does so every time (release 1.1's did it
+only with ``+wrap``, which no configured run set). After its own checks,
+which end near cycle 144,500, it programs the bounds for the wrap and waits
+with the block idle until 130 cycles before the wrap. Then it offers
+requests around the wrap:
+
+- client 7 completes at its deadline, and its last request one cycle after
+  it;
+- clients 0 to 6 miss with bounds of 1 to 13, whose deadlines fall across
+  the wrap;
+- client 6 completes a request with a bound of 32767 in time.
+
+Every miss edge is checked as elsewhere, and ``ESC_STATUS`` must read 0xFF
+afterwards. Nearly all of the wait is the design's own evaluation, about
+13 us of CPU time per cycle. The testbench's per-cycle checks would add
+about a tenth to that, so during the idle wait we check only the LPDDR5
+monitor and the outputs (no atom, column command, completion or escalation,
+and no ready port while ``CTRL.enable`` is 0), and the inputs hold their
+values. A wait that starts with a request or completion still open fails.
+
+In run 30, with another 8-thread job on the machine, ``test=throttle``
+took 15.0 s of CPU time in sign-off's bench check and the twelve runs 26.4 s, against 2.2 s
+and 14.8 s without the wrap, within the 40 s that sign-off allows them. On
+the synthesized netlist ``test=throttle`` takes about 68 s per start. A
+tracker whose late compare ignores the wrap (``now >= expiry`` instead of
+``now == expiry``) passes the old bench and fails the new ``test=throttle``
+at the wrap::
+
+   BENCH FAIL cycle 1048486: esc_miss[6] raised with no late request of that client
+   BENCH FAIL cycle 1048533: client 6 id 0xd5: status 1, expected 0 (latency 46, bound 32767)
 
 Weaknesses
 ----------
