@@ -26,7 +26,7 @@ $(PATCH)/hash/route: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
 $(PATCH)/hash/route: flow/patch_route.tcl flow/patch_common.tcl flow/routing_layers.tcl flow/common.tcl \
                      constraints/func.sdc FORCE
 	$(content_hash)
-$(PATCH)/hash/eco: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
+$(PATCH)/hash/eco: HASH_EXTRA = $(PATCH_ECO_DROUTE_END_ITER)
 $(PATCH)/hash/eco: flow/patch_eco.tcl flow/patch_common.tcl flow/routing_layers.tcl flow/common.tcl \
                    constraints/func.sdc FORCE
 	$(content_hash)
@@ -100,24 +100,34 @@ $(PATCH)/7_1_patch.odb: $(PATCH)/patch_plan.txt $(BUILD)/6_final.odb $(BUILD)/6_
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 
-# detailed route of the whole patched block, two repair rounds, then fill,
+# detailed route of the whole patched block, up to three repair rounds, then fill,
 # the final database, netlists, parasitics and GDS
 patch-route: $(PATCH)/7_2_route.odb
 $(PATCH)/7_2_route.odb: $(PATCH)/7_1_patch.odb $(PATCH)/hash/route
 	$(PATCH_ENV) $(ROUTE_OPENROAD) flow/patch_route.tcl 2>&1 | tee $(PATCH)/7_2_route.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
-patch-eco: $(PATCH)/7_4_eco.odb
+# The repair rounds bound the router's iterations: in the first round of
+# run 29 the markers fell from 3,019 to 260 in nine iterations of about two
+# minutes each and then hardly moved, and a route in a new session cleared
+# such leftovers in release 1.1's rounds.
+PATCH_ECO_DROUTE_END_ITER ?= 14
+PATCH_ECO_ENV = $(PATCH_ENV) ECO_DROUTE_END_ITER=$(PATCH_ECO_DROUTE_END_ITER)
+patch-eco: $(PATCH)/7_5_eco.odb
 $(PATCH)/7_3_eco.odb: $(PATCH)/7_2_route.odb $(PATCH)/hash/eco
-	$(PATCH_ENV) PATCH_ECO_ROUND=1 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_3_eco.log; \
+	$(PATCH_ECO_ENV) PATCH_ECO_ROUND=1 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_3_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 $(PATCH)/7_4_eco.odb: $(PATCH)/7_3_eco.odb $(PATCH)/hash/eco
-	$(PATCH_ENV) PATCH_ECO_ROUND=2 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_4_eco.log; \
+	$(PATCH_ECO_ENV) PATCH_ECO_ROUND=2 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_4_eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
+	$(PYTHON) scripts/count_slvt.py $@
+$(PATCH)/7_5_eco.odb: $(PATCH)/7_4_eco.odb $(PATCH)/hash/eco
+	$(PATCH_ECO_ENV) PATCH_ECO_ROUND=3 $(ROUTE_OPENROAD) flow/patch_eco.tcl 2>&1 | tee $(PATCH)/7_5_eco.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
 patch: $(PATCH)/7_final.gds
-$(PATCH)/7_final.odb: $(PATCH)/7_4_eco.odb $(PATCH)/hash/final
+$(PATCH)/7_final.odb: $(PATCH)/7_5_eco.odb $(PATCH)/hash/final
 	$(PATCH_ENV) $(OPENROAD) flow/patch_final.tcl 2>&1 | tee $(PATCH)/7_final.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@ $(PATCH)/7_final.v

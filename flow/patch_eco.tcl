@@ -3,8 +3,8 @@
 # The route of the patched block moves the timing of paths that the patch
 # did not touch by a few picoseconds, where release 1.1 had 3 ps of hold to
 # spare. This round repairs what the extraction shows, as the flow's own
-# rounds after its route did, in two rounds (PATCH_ECO_ROUND 1 and 2), the
-# second from the first one's route. Start cells stay locked in place; the
+# rounds after its route did, in up to three rounds (PATCH_ECO_ROUND 1 to
+# 3), each from the one before. Start cells stay locked in place; the
 # patch's cells and the buffers that the repair adds are placed around
 # them, and a start cell that the repair resized is set back if it
 # overlaps a start cell beside it.
@@ -15,11 +15,11 @@ source $project/flow/patch_common.tcl
 set patch $::env(PATCH_DIR)
 
 set round $::env(PATCH_ECO_ROUND)
-if {$round ni {1 2}} {
-    error "patch_eco: PATCH_ECO_ROUND must be 1 or 2, not '$round'"
+if {$round ni {1 2 3}} {
+    error "patch_eco: PATCH_ECO_ROUND must be 1, 2 or 3, not '$round'"
 }
-set input [lindex {7_2_route 7_3_eco} [expr {$round - 1}]]
-set step [lindex {7_3 7_4} [expr {$round - 1}]]
+set input [lindex {7_2_route 7_3_eco 7_4_eco} [expr {$round - 1}]]
+set step [lindex {7_3 7_4 7_5} [expr {$round - 1}]]
 set output "${step}_eco"
 read_db $patch/$input.odb
 set block [ord::get_db_block]
@@ -37,6 +37,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# A round after a clean one has nothing to repair, and its route would only
+# cost the router's first passes over the whole block.
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set previous_markers -1
+if {$round > 1} {
+    set previous_markers [patch_count_markers $patch/[lindex {7_2 7_3 7_4} [expr {$round - 1}]]_route_drc.rpt]
+}
+if {$previous_markers == 0 && $setup >= 0 && $hold >= 0 && $electrical == 0} {
+    set summary [format "repair round %d: not run, %s has 0 markers, setup %.2f ps, hold %.2f ps and no slew, capacitance or fanout violation" \
+                     $round $input $setup $hold]
+    puts "patch_eco: $summary"
+    file copy -force $patch/$input.odb $patch/$output.odb
+    file copy -force $patch/$input.spef $patch/$output.spef
+    file copy -force $patch/[lindex {7_2 7_3 7_4} [expr {$round - 1}]]_route_drc.rpt $patch/${step}_route_drc.rpt
+    set out [open $patch/${step}_passes.txt w]
+    puts $out $summary
+    close $out
+    exit
+}
 
 set pins_before [patch_net_pins $block 1]
 set cells_before [dict create]
@@ -134,11 +156,14 @@ close $out
 global_route -end_incremental -congestion_report_file $patch/${step}_congestion.rpt
 global_connect
 
-# detailed route of the changed nets, with the marker clean-up of the
-# route stage
-set markers [patch_route_and_clean $block $patch/${step}_route_drc.rpt "repair round $round"]
+# Detailed route of the changed nets, with the iterations bounded. Markers
+# that the router stops reducing were left alone by a clean-up in the same
+# session (design review, AR-5), and the next round's route, in a session of
+# its own, takes them up instead.
+patch_detailed_route $block $patch/${step}_route_drc.rpt "repair round $round"
+set markers [patch_count_markers $patch/${step}_route_drc.rpt]
 patch_write_passes $patch/${step}_passes.txt [list "after repair round $round: $markers" \
-    "repair round $round: $added cells added, $resized resized, $patch_moved of the patch moved, [llength $changed] nets changed, [llength [lsort -unique $::patch_extra_nets]] more for DRT-1231 or markers"]
+    "repair round $round: $added cells added, $resized resized, $patch_moved of the patch moved, [llength $changed] nets changed, [llength [lsort -unique $::patch_extra_nets]] more for DRT-1231"]
 puts "patch_eco: $markers router markers after the repair route"
 
 write_db $patch/$output.odb

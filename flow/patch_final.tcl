@@ -5,7 +5,7 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 source $project/flow/patch_common.tcl
 set patch $::env(PATCH_DIR)
 
-read_db $patch/7_4_eco.odb
+read_db $patch/7_5_eco.odb
 set block [ord::get_db_block]
 
 # fill
@@ -159,7 +159,7 @@ puts $out "nets rerouted: all $wired signal and clock nets, routed again on the 
 puts $out "\nRouter markers by pass (violations after each iteration)\n"
 puts $out [string trim [read [set file [open $patch/7_2_passes.txt r]]]]
 close $file
-foreach step {7_3 7_4} {
+foreach step {7_3 7_4 7_5} {
     puts $out [string trim [read [set file [open $patch/${step}_passes.txt r]]]]
     close $file
 }

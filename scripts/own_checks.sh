@@ -45,7 +45,7 @@ files=("${stages[@]/#/$build/}")
 files+=($(ls "$build"/6_*.odb 2>/dev/null | grep -v 6_final.odb))
 files+=("$build/6_final.odb" "$build/6_final.def" "$build/6_final.v" "$build/6_final.gds")
 if [ -n "$eco" ]; then
-    files+=("$eco/1_synth.v" "$eco/7_1_patch.odb" "$eco/7_2_route.odb" "$eco/7_3_eco.odb" "$eco/7_4_eco.odb" "$routed.odb" "$routed.def" "$routed.v" "$routed.gds")
+    files+=("$eco/1_synth.v" "$eco/7_1_patch.odb" "$eco/7_2_route.odb" "$eco/7_3_eco.odb" "$eco/7_4_eco.odb" "$eco/7_5_eco.odb" "$routed.odb" "$routed.def" "$routed.v" "$routed.gds")
 fi
 files+=("$@")
 judge slvt python3 scripts/count_slvt.py "${files[@]}"
