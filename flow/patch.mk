@@ -107,11 +107,11 @@ $(PATCH)/7_2_route.odb: $(PATCH)/7_1_patch.odb $(PATCH)/hash/route
 	$(PATCH_ENV) $(ROUTE_OPENROAD) flow/patch_route.tcl 2>&1 | tee $(PATCH)/7_2_route.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 	$(PYTHON) scripts/count_slvt.py $@
-# The repair rounds bound the router's iterations: in the first round of
-# run 29 the markers fell from 3,019 to 260 in nine iterations of about two
-# minutes each and then hardly moved, and a route in a new session cleared
-# such leftovers in release 1.1's rounds.
-PATCH_ECO_DROUTE_END_ITER ?= 14
+# The repair rounds bound the router's iterations, as each one takes about
+# two minutes and a route in a new session cleared markers that the router
+# no longer reduced in release 1.1's rounds. In run 29 the first two rounds
+# reached 0 in 15 and 14 iterations.
+PATCH_ECO_DROUTE_END_ITER ?= 20
 PATCH_ECO_ENV = $(PATCH_ENV) ECO_DROUTE_END_ITER=$(PATCH_ECO_DROUTE_END_ITER)
 patch-eco: $(PATCH)/7_5_eco.odb
 $(PATCH)/7_3_eco.odb: $(PATCH)/7_2_route.odb $(PATCH)/hash/eco

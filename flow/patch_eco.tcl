@@ -71,7 +71,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_route_parasitics
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 3 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
 # start cells, from the start database's dump, in rows
@@ -90,7 +90,7 @@ proc set_back_overlaps {} {
         set box [$inst getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
-    set reverted 0
+    set reverted {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $::start_names $name] || ![dict exists $::cells_before $name]} continue
@@ -102,14 +102,48 @@ proc set_back_overlaps {} {
             lassign $item low high other
             if {$other ne $name && $low < [$box xMax] && $high > [$box xMin]} {
                 $inst swapMaster [[ord::get_db] findMaster $master_name]
-                incr reverted
+                lappend reverted $name
                 break
             }
         }
     }
     return $reverted
 }
-puts "patch_eco: [set_back_overlaps] resized start cells set back where they overlapped a start cell beside them"
+set reverted [set_back_overlaps]
+puts "patch_eco: [llength $reverted] resized start cells set back where they overlapped a start cell beside them"
+
+# A start cell that was upsized for slew or capacitance and had to be set
+# back drives its net through a buffer at its own place instead. Only the
+# extraction shows these nets, as the repair's estimate of them is
+# optimistic.
+proc electrical_violators {} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+estimate_parasitics -placement
+read_route_parasitics
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffered {}
+foreach pin_name [electrical_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net_name [get_full_name $net]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || $net_name in $buffered} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[$inst getName] ni $reverted} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name \
+        -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name patch_drive
+    lappend buffered $net_name
+}
+puts "patch_eco: [llength $buffered] nets of set-back start cells buffered: $buffered"
 set_start_locked 1
 detailed_placement
 check_placement -verbose
