@@ -71,7 +71,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_route_parasitics
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 3 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 
 # start cells, from the start database's dump, in rows
