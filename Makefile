@@ -340,14 +340,17 @@ own-checks: $(BUILD)/6_final.gds
 SIGNOFF_CORES ?= 4
 # The functional ECO of release 1.2 is signed off on release 1.1's database.
 # Its [frozen] table is written again from the ECO's own list of added and
-# removed cells; a table that differs from the committed one is named.
+# removed cells; a table that differs from the committed one is named, and
+# a configuration that does not include it fails the target.
 signoff: $(PATCH)/7_final.gds $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory frozen-except
 	@git diff --quiet -- signoff/daly_dmc_frozen.toml 2>/dev/null && git ls-files --error-unmatch signoff/daly_dmc_frozen.toml >/dev/null 2>&1 \
 	    || echo "signoff: signoff/daly_dmc_frozen.toml differs from the committed table, or is not committed"
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --record; verdict=$$?; \
 	ECO=$(PATCH) scripts/own_checks.sh $(BUILD) build/signoff/daly_dmc/layout/final.v; own=$$?; \
-	test $$verdict -eq 0 -a $$own -eq 0
+	grep -q '^include = .*signoff/daly_dmc_frozen.toml' signoff/daly_dmc.toml; frozen=$$?; \
+	test $$frozen -eq 0 || echo "signoff: the configuration does not include signoff/daly_dmc_frozen.toml, so frozen was not judged"; \
+	test $$verdict -eq 0 -a $$own -eq 0 -a $$frozen -eq 0
 
 # Scan shift through every chain, and the four-state reset check, on the
 # netlist of a layout database (the routed one at sign-off)

@@ -256,7 +256,9 @@ Plan review and later findings
      - Fixed in release 1.2's RTL. In run 26 ``test=errors`` passes on
        release 1.2's RTL and fails on release 1.1's at the stray
        completion, which returns the request OK and raises no fault. Open
-       on the layout: the ECO's first attempt (run 27) did not route
+       on the layout: runs 27 and 28 did not route clean, and run 29
+       routed clean and met setup and hold after two repair rounds, with
+       two start nets over the slew limit; no ECO has reached sign-off
    * - DR-19
      - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
        ceiling of 250. The run queue is served in order, so a run whose bank
@@ -718,16 +720,33 @@ which came with release 1.2.
        new session from the written database, removed them (as in run 23).
        A round that ends on markers with no later round would reach
        sign-off with them.
-     - None in this release. A clean-up that also routes the named nets
-       globally again, or starts the router in a new session, is not
-       written.
+     - The ECO's repair rounds (``flow/patch_eco.tcl``) route in a new
+       session each, bounded at 20 iterations, with no same-session
+       clean-up.
      - Run 24's ECO log and record (section ECO rounds); sign-off
        ``routing`` on the second round's database; run 28, where the
        functional ECO's clean-up routed 1,016 named nets again and ended on
-       the same 1,683 markers
-     - Open as a weakness of the flow; release 1.1 routes clean (0
-       markers, ``routing`` passes). In the functional ECO the clean-up
-       has not yet earned its place
+       the same 1,683 markers; run 29, markers by pass of the route and the
+       repair rounds
+     - Answered by run 29. The clean-up has not earned its place: in the
+       ECO's route stage it had nothing to do (0 markers after 13
+       iterations), and the ECO's repair rounds leave it out. They bound the
+       router at 20 iterations and let the next round, in a session of its
+       own, take up what is left, as release 1.1's second round did. Release
+       1.1's own rounds keep it, since their files are frozen with the
+       release
+   * - AR-6
+     - In the ECO's repair rounds a start cell that the repair upsized is
+       set back when the larger cell overlaps the locked start cell beside
+       it. Two 80 um nets with one load each (``u_cpl/_1609_`` and
+       ``run_addr[28]``) stayed at 360 ps of slew against 320 ps at SS
+       after two rounds, since each round's fix was the upsizing that it
+       then undid.
+     - A net whose driver was set back and which is over the slew or
+       capacitance limit on the extraction gets a BUFx4 at the driver's
+       place, which takes all its loads (``08b70c8``).
+     - Run 29, repair rounds of the second and third versions
+     - PENDING
 
 Review of the completion rule
 =============================

@@ -374,6 +374,25 @@ core.
      - 1,683 router markers, no GDS
      - 10,710 (62%)
      - 64,943 (netlist)
+   * - `Third attempt at the functional ECO <29_eco_attempt_3.rst>`_
+     - Cones placed whole, every wire routed again (0 markers), two repair
+       rounds on the extraction; two start nets over the slew limit
+     - +2.11 (extracted, second repair round)
+     - 0
+     - +3.15
+     - 0
+     - 0 router markers, no GDS
+     - 10,711 (62%, after placement)
+     - not counted
+   * - `Time-base wrap in a configured run <30_time_base_wrap.rst>`_
+     - Bench only (RTL simulation, coverage, mutants)
+     - not run
+     - not run
+     - not run
+     - not routed
+     - no GDS
+     - not placed
+     - not placed
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,

@@ -27,22 +27,26 @@ buildable from their commits.
 ## Work towards release 1.2
 
 Release 1.2 is to remove DR-18 by a functional ECO on release 1.1's routed
-block. It is not built yet: two attempts (runs 27 and 28) placed and
-globally routed the patch with its timing met, and neither detailed route
-came out clean. The head's sign-off configuration names the ECO's
-database, so `make signoff` at the head builds the ECO and then fails on
-its router markers; release 1.1 is built from its release commit (below).
+block. It is not built yet and not signed off. The third attempt (run 29)
+routed the whole patched block clean and, in two repair rounds on its
+extraction, met setup (+2.11 ps) and hold (+3.15 ps) with 0 router markers,
+but left two start nets over the slew limit. The repair rounds now buffer
+such nets, and their first round with that change had not finished when
+this commit was made (ROUND1_STATE). No ECO run has yet reached its final
+stage, so the `[frozen]` table that `make frozen-except` writes from it
+is not in the sign-off configuration, and `make signoff` at the head ends
+by failing on that, after its sign-off run and own checks.
 
 - The rule is specified in the specification (section Completion path) and
   the interface (section DFI command and completion): a last completion is
   taken only after the column command of the request's last atom, and any
   other is refused with the unknown-tag fault. It was reviewed twice
   (*Daly-DMC design review*, section Review of the completion rule).
-- The RTL and test changes are `eco/completion_accept.patch` and
-  `eco/completion_tests.patch`. `make patch-src` applies them to a copy of
-  `rtl/`, `tb/`, `model/` and `tests/` in `build/patch/src`, which
-  `design.json` and CI read; `rtl/`, `tb/` and `model/` stay as release 1.1
-  built them.
+- The RTL and test changes are `eco/completion_accept.patch`,
+  `eco/completion_tests.patch` and `eco/time_base_wrap.patch`. `make
+  patch-src` applies them to a copy of `rtl/`, `tb/`, `model/` and `tests/`
+  in `build/patch/src`, which `design.json` and CI read; `rtl/`, `tb/` and
+  `model/` stay as release 1.1 built them.
 - Run 26 (`runs/26_completion_bench.rst`, commit `7629212`): on release
   1.2's RTL the bench passes 16 of 16, coverage 100% of lines and 99.6% of
   branches, mutants 29 of 30 and 20 of 20, and mutant 103 is killed. On
@@ -63,11 +67,29 @@ its router markers; release 1.1 is built from its release commit (below).
   bin, also after the marker clean-up. Extracted on that route, the changed registers
   read -309.14 ps at SS: the cap had put gates of one cone bins apart (a
   32 fF net between two of them on the worst path).
+- Run 29 (`runs/29_eco_attempt_3.rst`): release 1.1's database built
+  from an empty folder on a new machine (setup +13.76 ps, hold +3.20 ps, as
+  in runs 24, 25 and 27). Each cone of the patch is placed as one group
+  (fullest bin 70%), and every wire of the block is routed again on the
+  patched placement: 0 overflow, and the detailed route reached 0 markers in
+  13 iterations. Extracted, the changed registers read -68.17 ps and the
+  block's hold -11.87 ps. Two repair rounds, each bounded at 14 router
+  iterations, reached 0 markers each and brought setup to +2.11 ps and hold
+  to +3.15 ps, with `u_cpl/_1609_` and `run_addr[28]` left at 360 ps of slew
+  against 320 ps, since each round undid its upsizing of their drivers for
+  room. A 20 ps setup margin, tried with the buffering of such nets, doubled
+  the first round's markers and was taken back.
+- Run 30 (`runs/30_time_base_wrap.rst`): `test=throttle` now ends at the
+  wrap of the time base every time, and the twelve runs take 26.4 s of the
+  40 s that sign-off allows them. Coverage and mutants are unchanged, and a
+  tracker whose late compare ignores the wrap fails the run.
 - The ECO stages are `make patch-src patch-synth patch-plan patch-place
-  patch` (`flow/patch.mk`), with `make patch-bad-input`, which passes: the
-  stage stops on a patch that adds a port. The `[frozen]` table, the
-  ECO's sign-off, the release run and its views (`make release-views`)
-  have not run.
+  patch-route patch-eco patch` (`flow/patch.mk`): synthesis, the netlist
+  patch and its placement, the route of the whole block, up to three
+  repair rounds and the final database with its GDS. `make patch-bad-input`
+  passes: the stage stops on a patch that adds a port. The `[frozen]` table
+  (`make frozen-except`), the ECO's sign-off, the release run and its views
+  (`make release-views`) have not run.
 
 ## Release 1.1
 
@@ -353,7 +375,8 @@ database, the SLVT count and the floorplan check, and ends with a line
     make prove-refab      # the refresh-count proof and its failing case
     make model            # Murphi models (outside CI)
     make patch-src        # release 1.2's RTL, bench and model: eco/*.patch applied to a copy in build/patch/src
-    make patch            # the functional ECO on the final database: synthesis, plan, placement, route, GDS
+    make patch            # the functional ECO on the final database: synthesis, plan, placement, route, repair rounds, GDS
+    make frozen-except    # the [frozen] table of the ECO's sign-off, from its final stage
     make patch-bad-input  # the ECO stage on a patch that adds a port, which must stop
 
 `make` sizes the core for 52% of the synthesized netlist (`OUTLINE=netlist`,
