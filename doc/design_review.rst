@@ -745,8 +745,10 @@ which came with release 1.2.
      - A net whose driver was set back and which is over the slew or
        capacitance limit on the extraction gets a BUFx4 at the driver's
        place, which takes all its loads (``08b70c8``).
-     - Run 29, repair rounds of the second and third versions
-     - PENDING
+     - Run 29, repair rounds of the second, third and fourth versions
+     - Both nets within the limit after round 1 of the fourth version,
+       whose extraction still reads three ``u_cpl`` pins up to 8.48 ps over
+       it; rounds 2 and 3 not yet run
 
 Review of the completion rule
 =============================

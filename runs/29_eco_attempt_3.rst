@@ -157,4 +157,29 @@ keeping the buffers, so the fourth version differs from the second, which
 converged, only by the buffers and the bound. Which of the two changes of
 the third version doubled the markers was not separated.
 
-ROUND1_RESULT
+The fourth version's round 1 buffered the same three nets and made 75
+cells, 25 resizes, 44 moves of patch cells and 328 changed nets. Its route
+came down as the second version's did, more slowly at the end, and stopped
+at the bound with 8 markers::
+
+    repair round 1, attempt 1: 2987 708 670 404 391 390 388 383 290 278 157 116 70 68 33 28 28 28 15 10 8
+
+Extracted, it read -9.31 ps of setup at the changed registers and -0.40 ps
+of hold in the block. ``u_cpl/_1609_`` and ``run_addr[28]`` are no longer
+over the slew limit, and three pins of ``u_cpl`` remain over it by up to
+8.48 ps (``_3085_`` to ``_3086_`` and ``_3647_``), the same that round 2 of
+the second version mended. Round 2 of the fourth version had started its
+repair when this record was written and was not waited for, so its result
+is not known.
+
+What was not run
+================
+
+No version reached the final stage, so there is no fill, GDS, ``[frozen]``
+table, sign-off, own check, IR drop or power figure of the patched block,
+and no layout picture with the patch marked. The figures above come from
+the stages' own reports (``build/patch/7_timing.txt`` and the
+``*_passes.txt`` files), at SS for setup and FF for hold with the flow's
+extraction, not from sign-off. The next step is round 2 of the fourth
+version from its round 1 database, then the final stage and ``make
+signoff``.

@@ -376,8 +376,9 @@ core.
      - 64,943 (netlist)
    * - `Third attempt at the functional ECO <29_eco_attempt_3.rst>`_
      - Cones placed whole, every wire routed again (0 markers), two repair
-       rounds on the extraction; two start nets over the slew limit
-     - +2.11 (extracted, second repair round)
+       rounds on the extraction; two start nets over the slew limit; the
+       rounds' fourth version not finished
+     - +2.11 (extracted, second repair round of the second version)
      - 0
      - +3.15
      - 0

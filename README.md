@@ -31,9 +31,10 @@ block. It is not built yet and not signed off. The third attempt (run 29)
 routed the whole patched block clean and, in two repair rounds on its
 extraction, met setup (+2.11 ps) and hold (+3.15 ps) with 0 router markers,
 but left two start nets over the slew limit. The repair rounds now buffer
-such nets, and their first round with that change had not finished when
-this commit was made (ROUND1_STATE). No ECO run has yet reached its final
-stage, so the `[frozen]` table that `make frozen-except` writes from it
+such nets. With that change the first round ended with 8 router markers,
+-9.31 ps of setup and -0.40 ps of hold, and those two nets within the
+limit. Its second round was not waited for. No ECO run has yet reached its
+final stage, so the `[frozen]` table that `make frozen-except` writes from it
 is not in the sign-off configuration, and `make signoff` at the head ends
 by failing on that, after its sign-off run and own checks.
 
@@ -78,7 +79,9 @@ by failing on that, after its sign-off run and own checks.
   to +3.15 ps, with `u_cpl/_1609_` and `run_addr[28]` left at 360 ps of slew
   against 320 ps, since each round undid its upsizing of their drivers for
   room. A 20 ps setup margin, tried with the buffering of such nets, doubled
-  the first round's markers and was taken back.
+  the first round's markers and was taken back. With the buffers and a
+  10 ps margin, round 1 ended at 8 markers, -9.31 ps and -0.40 ps, and the
+  two nets were mended.
 - Run 30 (`runs/30_time_base_wrap.rst`): `test=throttle` now ends at the
   wrap of the time base every time, and the twelve runs take 26.4 s of the
   40 s that sign-off allows them. Coverage and mutants are unchanged, and a
@@ -291,7 +294,7 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`7629212`, with an empty HOME, ended `12 passed, 0 failed`):
+`ab4cac8`, with an empty HOME, ended `12 passed, 0 failed`):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
