@@ -1,4 +1,4 @@
-include = "signoff/daly_dmc.limits.toml"
+include = ["signoff/daly_dmc.limits.toml", "signoff/daly_dmc_frozen.toml"]
 design = "design.json"
 
 [vars]

@@ -34,9 +34,10 @@ but left two start nets over the slew limit. The repair rounds now buffer
 such nets. With that change the first round ended with 8 router markers,
 -9.31 ps of setup and -0.40 ps of hold, and those two nets within the
 limit. Its second round was not waited for. No ECO run has yet reached its
-final stage, so the `[frozen]` table that `make frozen-except` writes from it
-is not in the sign-off configuration, and `make signoff` at the head ends
-by failing on that, after its sign-off run and own checks.
+final stage. The sign-off configuration includes the `[frozen]` table, but
+the committed table is a placeholder with an empty `except` list until a
+run's final stage writes it (`make frozen-except`, which `make signoff`
+runs before its sign-off run).
 
 - The rule is specified in the specification (section Completion path) and
   the interface (section DFI command and completion): a last completion is
