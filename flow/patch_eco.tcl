@@ -187,7 +187,13 @@ puts "patch_eco: $added cells added, $resized resized, $patch_moved cells of the
 set out [open $patch/${step}_eco_nets.txt w]
 puts $out [join [lsort $changed] "\n"]
 close $out
-global_route -end_incremental -congestion_report_file $patch/${step}_congestion.rpt
+# The incremental route may leave a few units of overflow where the changed
+# nets cross gcells that the unchanged wires fill (run 29's fourth version,
+# round 3: 4 units, 2 on M2 and 2 on M5, with 23 nets changed), and without
+# -allow_congestion it stops the round there (GRT-0116). The detailed route
+# resolves such overflow or leaves markers, which the round counts and the
+# next round or the sign-off's routing check judges.
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $patch/${step}_congestion.rpt
 global_connect
 
 # Detailed route of the changed nets, with the iterations bounded. Markers
