@@ -169,5 +169,5 @@ $(PATCH)/7_patch_cells.txt $(PATCH)/7_frozen_except.txt: $(PATCH)/7_final.odb
 	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
 
 # the [frozen] table of the sign-off configuration, committed
-frozen-except: $(PATCH)/7_frozen_except.txt flow/patch_except.py
-	$(PYTHON) flow/patch_except.py $< signoff/daly_dmc_frozen.toml
+frozen-except: $(PATCH)/7_frozen_except.txt $(BUILD)/6_final.odb $(PATCH)/7_final.odb flow/patch_except.py
+	$(PYTHON) flow/patch_except.py $< $(BUILD)/6_final.def $(PATCH)/7_final.def signoff/daly_dmc_frozen.toml
