@@ -256,9 +256,12 @@ Plan review and later findings
      - Fixed in release 1.2's RTL. In run 26 ``test=errors`` passes on
        release 1.2's RTL and fails on release 1.1's at the stray
        completion, which returns the request OK and raises no fault. Open
-       on the layout: runs 27 and 28 did not route clean, and run 29
-       routed clean and met setup and hold after two repair rounds, with
-       two start nets over the slew limit; no ECO has reached sign-off
+       on the layout: runs 27 and 28 did not route clean; run 29's build
+       passed a sign-off run by hand (``SIGNOFF PASS``, ``frozen`` passing)
+       but its rounds are not those of the committed flow; run 31's
+       ``make signoff`` from an empty build folder failed ``electrical``
+       alone (one net 15 ps over the slew limit, AR-9). Release 1.2 is not
+       cut
    * - DR-19
      - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
        ceiling of 250. The run queue is served in order, so a run whose bank
@@ -746,9 +749,49 @@ which came with release 1.2.
        capacitance limit on the extraction gets a BUFx4 at the driver's
        place, which takes all its loads (``08b70c8``).
      - Run 29, repair rounds of the second, third and fourth versions
-     - Both nets within the limit after round 1 of the fourth version,
-       whose extraction still reads three ``u_cpl`` pins up to 8.48 ps over
-       it; rounds 2 and 3 not yet run
+     - Closed by run 29: both nets within the limit after round 1 of the
+       fourth version, and the three ``u_cpl`` pins that it left up to
+       8.48 ps over the limit buffered by round 2. Sign-off's
+       ``electrical`` check passed with 0 pins over the slew limit (worst
+       302.1 ps against 320 ps at SS)
+   * - AR-7
+     - A repair round whose incremental global route leaves any overflow
+       stops with GRT-0116, however small. Round 3 of run 29's fourth
+       version (8 resizes, one hold buffer, 23 changed nets) stopped so on 4
+       units of overflow in the whole block, 2 on M2 and 2 on M5, and the
+       make target failed with it.
+     - The rounds route globally with ``-allow_congestion`` and leave the
+       overflow to the detailed route, whose markers the round counts
+       (``4db1009``).
+     - Run 29, round 3 run by hand with ``-verbose`` (4 units), and again
+       with the change: 0 markers after 6 iterations
+     - Closed by run 29; run 31's rounds ran with the change, which also
+       stops the router's own rerouting around overflow, so they took
+       another course than run 29's
+   * - AR-8
+     - The first ``[frozen]`` table listed every cell that the patch
+       removed or added, fill included (17,430 names), and sign-off failed
+       ``frozen`` on names that match no change: it counts a removed start
+       cell (placement) and an added register (clock tree) as changes, and
+       neither fill nor an added gate or buffer.
+     - ``flow/patch_except.py`` lists the removed start cells, fill aside,
+       and the added registers, from the masters in the start and final
+       DEF (``162f6b9``): 656 and 57 names.
+     - Run 29's sign-off (``frozen`` failed on the first table) and
+       ``signoff run --only frozen`` on the second (passed); runs 29 and 31,
+       full sign-off
+     - Closed by run 29: ``frozen`` passes, ``cells_moved`` 0
+   * - AR-9
+     - No repair round looks at slew after its own route. Run 31's round 3
+       met setup and hold with 0 markers, and sign-off then found
+       ``u_tracker/patch_51/Y`` (a new gate, four loads, 21.7 fF) at
+       335.4 ps against 320 ps at SS.
+     - Not found yet. A fourth round, tried by hand on run 31's round 3
+       database, saw the violation, inserted no buffer and left the net at
+       335.8 ps (setup +4.33 ps), so it was not committed.
+     - Run 31's sign-off (``electrical``); the fourth round by hand (run
+       31's record, section Round 4)
+     - Open
 
 Review of the completion rule
 =============================

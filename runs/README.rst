@@ -375,16 +375,17 @@ core.
      - 10,710 (62%)
      - 64,943 (netlist)
    * - `Third attempt at the functional ECO <29_eco_attempt_3.rst>`_
-     - Cones placed whole, every wire routed again (0 markers), two repair
-       rounds on the extraction; two start nets over the slew limit; the
-       rounds' fourth version not finished
-     - +2.11 (extracted, second repair round of the second version)
+     - Cones placed whole, every wire routed again (0 markers), three
+       repair rounds of the rounds' fourth version on the extraction; final
+       stage and a sign-off run by hand, ``SIGNOFF PASS`` with the second
+       ``[frozen]`` table
+     - +10.54
      - 0
-     - +3.15
+     - +3.17
      - 0
-     - 0 router markers, no GDS
-     - 10,711 (62%, after placement)
-     - not counted
+     - 0
+     - 10,719 (62%)
+     - 65,020
    * - `Time-base wrap in a configured run <30_time_base_wrap.rst>`_
      - Bench only (RTL simulation, coverage, mutants)
      - not run
@@ -394,6 +395,18 @@ core.
      - no GDS
      - not placed
      - not placed
+   * - `Functional ECO from an empty build folder <31_release_1_2.rst>`_
+     - ``make signoff`` from a fresh clone: release 1.1, the patch, the
+       whole-block route, three repair rounds and the final stage;
+       ``SIGNOFF FAIL`` on ``electrical`` (one net 15 ps over the slew
+       limit at SS), own checks 0 failed
+     - +9.45
+     - 0
+     - +3.04
+     - 0
+     - 0
+     - 10,719 (62%)
+     - 65,018
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,
@@ -408,6 +421,10 @@ replaced it. ``23_signoff.csv``, ``23_signoff_excerpt.txt`` and
 ``slack``. Runs 19, 20 and 22 ran no full sign-off.
 ``24_release_excerpt.txt`` holds the summary lines of release 1.1's
 release run, views' read-back and failing read-back, on run 24's build.
+``31_signoff.csv`` and ``31_signoff_excerpt.txt`` are run 31's figures,
+written by ``signoff run --record`` from ``make signoff``, and its summary
+lines and own checks; that sign-off failed, so ``signoff.csv`` stays
+release 1.1's.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -27,17 +27,24 @@ buildable from their commits.
 ## Work towards release 1.2
 
 Release 1.2 is to remove DR-18 by a functional ECO on release 1.1's routed
-block. It is not built yet and not signed off. The third attempt (run 29)
-routed the whole patched block clean and, in two repair rounds on its
-extraction, met setup (+2.11 ps) and hold (+3.15 ps) with 0 router markers,
-but left two start nets over the slew limit. The repair rounds now buffer
-such nets. With that change the first round ended with 8 router markers,
--9.31 ps of setup and -0.40 ps of hold, and those two nets within the
-limit. Its second round was not waited for. No ECO run has yet reached its
-final stage. The sign-off configuration includes the `[frozen]` table, but
-the committed table is a placeholder with an empty `except` list until a
-run's final stage writes it (`make frozen-except`, which `make signoff`
-runs before its sign-off run).
+block. It is not signed off and not cut. Run 31
+(`runs/31_release_1_2.rst`) built release 1.1's database and the ECO on it
+with one `make signoff` from a fresh clone with an empty build folder
+(made at `b8c5c60`; `4db1009`, `162f6b9` and `0ef1b5d` were pulled into it
+while release 1.1's stages ran, before any stage that reads what they
+change). Its patched block has 0 router markers, setup +9.45 ps at SS and
+hold +3.04 ps at FF, and `frozen` passes (`cells_added` 2,192,
+`cells_removed` 656, `cells_resized` 25, `cells_moved` 0), with the own
+checks `0 failed`; but the sign-off ended `SIGNOFF FAIL` on `electrical`:
+one new net, `u_tracker/patch_51/Y`, reaches 335.4 ps of slew against
+320 ps at SS, left by the last repair round's route (design review, AR-9).
+A fourth repair round, tried by hand on run 31's database, left the net
+as it was (run 31's record, section Round 4), and the flow is unchanged. Run 29's build of the
+same patch, whose rounds differ, passed a sign-off run by hand
+(`SIGNOFF PASS`, 29 passed) and its views read back within 1.72 ps; it is
+not the committed flow's build, so it is not a release. The release run,
+the release views and the layout picture of a release 1.2 build have not
+run.
 
 - The rule is specified in the specification (section Completion path) and
   the interface (section DFI command and completion): a last completion is
@@ -91,9 +98,17 @@ runs before its sign-off run).
   patch-route patch-eco patch` (`flow/patch.mk`): synthesis, the netlist
   patch and its placement, the route of the whole block, up to three
   repair rounds and the final database with its GDS. `make patch-bad-input`
-  passes: the stage stops on a patch that adds a port. The `[frozen]` table
-  (`make frozen-except`), the ECO's sign-off, the release run and its views
-  (`make release-views`) have not run.
+  passes: the stage stops on a patch that adds a port. `make
+  frozen-except` writes the `[frozen]` table (`signoff/daly_dmc_frozen.toml`,
+  committed as run 31 wrote it), which the sign-off configuration includes.
+  The release run and `make release-views` have not run on a build of the
+  committed flow.
+- Run 31's figures, before and after, at every corner: setup +13.76 to
+  +9.45 ps at SS, +292.97 to +170.39 ps at TT, +355.57 to +261.16 ps at
+  FF; hold +9.24 to +9.53, +6.60 to +6.58 and +3.19 to +3.04 ps; static IR
+  drop 1.13% / 1.25% to 1.13% / 1.25%; power 28.33 to 28.86 mW; wire
+  417,434 to 460,382 um (every wire routed again). Router markers by pass
+  and the repair rounds are in run 31's record.
 
 ## Release 1.1
 
