@@ -310,7 +310,7 @@ two other clients fight over one bank pair.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`ab4cac8`, with an empty HOME, ended `12 passed, 0 failed`):
+`99bef37`, with an empty HOME, ended `12 passed, 0 failed`):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -335,7 +335,10 @@ from run 22's by equal hashes): `SIGNOFF FAIL` on `slack` alone, own checks
 0 failed. Run 24 (clean clone of `7195bd6`, stages to scan stitching copied
 from run 23's by equal hashes, sign-off at `8d4a83c`): `SIGNOFF PASS`, own
 checks 0 failed, then `signoff run --release`, `make views` and `make
-readback-bad-arc` for release 1.1 (section Release 1.1). The Murphi models
+readback-bad-arc` for release 1.1 (section Release 1.1). Run 31 (`make
+signoff` from an empty build folder, the functional ECO on release 1.1):
+`SIGNOFF FAIL` on `electrical` alone, own checks 0 failed (section Work
+towards release 1.2). The Murphi models
 passed `make model` when they last changed and were not run again. Earlier
 runs and their records are listed in `runs/README.rst`.
 
