@@ -7,7 +7,6 @@ PYTHON ?= /usr/bin/python3
 OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 BUILD ?= build/daly_dmc
-PATCH ?= $(patsubst %/,%,$(dir $(BUILD)))/patch
 KIT ?= build/kit
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -184,29 +183,26 @@ $(BUILD)/6_final.odb: $(BUILD)/6_4_eco.odb $(BUILD)/hash/final
 # differs by more than 5 ps. The kit has one set of extraction rules, so
 # one SPEF serves both corners.
 .PHONY: views readback-bad-arc picture-routed
-# VIEW_BUILD names another folder that holds a routed block under the same
-# names, such as the ECO's release folder.
-VIEW_BUILD ?= $(BUILD)
-VIEWS := $(VIEW_BUILD)/views
+VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS FF
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/daly_dmc_$(corner).lib)
-VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/daly_dmc_$(corner)_min.lib)
-VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEW_BUILD)/daly_dmc_$(mode)_$(corner).sdc))
-READBACK := $(VIEW_BUILD)/readback
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner).lib)
+VIEW_MIN_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(corner)_min.lib)
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/daly_dmc_$(mode)_$(corner).sdc))
+READBACK := $(BUILD)/readback
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(READBACK)/flat_$(corner).txt)
 
-views: $(VIEW_BUILD)/6_final.gds $(VIEW_BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) \
+views: $(BUILD)/6_final.gds $(BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) \
        $(foreach corner,$(VIEW_CORNERS),$(READBACK)/readback_$(corner).txt)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(VIEW_BUILD)/6_final.gds $(VIEWS)/daly_dmc.gds
-	cp $(VIEW_BUILD)/6_final.v $(VIEWS)/daly_dmc.v
-	cp $(VIEW_BUILD)/6_final_physical.v $(VIEWS)/daly_dmc_physical.v
-	cp $(VIEW_BUILD)/6_final.spef $(VIEWS)/daly_dmc.spef
-	cp $(VIEW_BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(BUILD)/6_final.gds $(VIEWS)/daly_dmc.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/daly_dmc.v
+	cp $(BUILD)/6_final_physical.v $(VIEWS)/daly_dmc_physical.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/daly_dmc.spef
+	cp $(BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_MIN_LIBS) $(VIEW_SDCS) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	cp $(foreach corner,$(VIEW_CORNERS),$(READBACK)/readback_$(corner).txt) $(VIEWS)/
 	printf '%s\n' \
-	    "daly_dmc hand-off views, from $(abspath $(VIEW_BUILD))/6_final.odb" \
+	    "daly_dmc hand-off views, from $(abspath $(BUILD))/6_final.odb" \
 	    "" \
 	    "daly_dmc.gds         routed block" \
 	    "daly_dmc.lef         abstract: signal pins, VDD and VSS on the M9 straps, M1 to M7 and the M8 straps obstructed" \
@@ -222,32 +218,32 @@ views: $(VIEW_BUILD)/6_final.gds $(VIEW_BUILD)/daly_dmc.lef $(VIEW_LIBS) $(VIEW_
 	    "readback_*.txt       LEF and models against the flat block, per port, at SS and FF" \
 	    > $(VIEWS)/README
 
-$(VIEW_LIBS): $(VIEW_BUILD)/daly_dmc_%.lib: $(VIEW_BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
-	$(STAGE_ENV) BUILD_DIR=$(abspath $(VIEW_BUILD)) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEW_SDCS): $(VIEW_BUILD)/daly_dmc_%.sdc: $(VIEW_BUILD)/6_final.odb flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
-	$(STAGE_ENV) BUILD_DIR=$(abspath $(VIEW_BUILD)) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEW_BUILD)/views_sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
-$(VIEW_MIN_LIBS): $(VIEW_BUILD)/daly_dmc_%_min.lib: $(VIEW_BUILD)/daly_dmc_%.lib
+$(VIEW_LIBS): $(BUILD)/daly_dmc_%.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+	$(STAGE_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_SDCS): $(BUILD)/daly_dmc_%.sdc: $(BUILD)/6_final.odb flow/views_sdc.tcl constraints/func.sdc constraints/shift.sdc
+	$(STAGE_ENV) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/views_sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(VIEW_MIN_LIBS): $(BUILD)/daly_dmc_%_min.lib: $(BUILD)/daly_dmc_%.lib
 	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
-$(VIEW_BUILD)/daly_dmc.lef: $(VIEW_BUILD)/daly_dmc_SS.lib
+$(BUILD)/daly_dmc.lef: $(BUILD)/daly_dmc_SS.lib
 	@test -f $@ || (echo "$@ comes with $<, which must be removed to write both again"; false)
 
-$(READBACK)/flat_%.txt: $(VIEW_BUILD)/6_final.odb scripts/view_readback.tcl constraints/func.sdc
+$(READBACK)/flat_%.txt: $(BUILD)/6_final.odb scripts/view_readback.tcl constraints/func.sdc
 	@mkdir -p $(@D)
-	$(STAGE_ENV) BUILD_DIR=$(abspath $(VIEW_BUILD)) VIEW_CORNER=$* READBACK_SIDE=flat $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/flat_$*.log; \
+	$(STAGE_ENV) VIEW_CORNER=$* READBACK_SIDE=flat $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/flat_$*.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 # A failed read-back leaves its table in the log only, so make runs it again.
-$(READBACK)/readback_%.txt: $(READBACK)/flat_%.txt $(VIEW_BUILD)/daly_dmc_%.lib $(VIEW_BUILD)/daly_dmc_%_min.lib $(VIEW_BUILD)/daly_dmc.lef
-	$(STAGE_ENV) BUILD_DIR=$(abspath $(VIEW_BUILD)) VIEW_CORNER=$* READBACK_SIDE=model $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/readback_$*.log; \
+$(READBACK)/readback_%.txt: $(READBACK)/flat_%.txt $(BUILD)/daly_dmc_%.lib $(BUILD)/daly_dmc_%_min.lib $(BUILD)/daly_dmc.lef
+	$(STAGE_ENV) VIEW_CORNER=$* READBACK_SIDE=model $(OPENROAD) scripts/view_readback.tcl 2>&1 | tee $(READBACK)/readback_$*.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || (rm -f $@; false)
 
 # The read-back must fail on a model with one setup value changed, on that
 # port alone.
 BAD_ARC := $(READBACK)/bad_arc_SS
-readback-bad-arc: $(READBACK)/flat_SS.txt $(VIEW_BUILD)/daly_dmc_SS.lib $(VIEW_BUILD)/daly_dmc_SS_min.lib $(VIEW_BUILD)/daly_dmc.lef
-	sed -f tests/cases/slow_setup_arc.sed $(VIEW_BUILD)/daly_dmc_SS.lib > $(BAD_ARC).lib
-	! cmp -s $(VIEW_BUILD)/daly_dmc_SS.lib $(BAD_ARC).lib
-	if $(STAGE_ENV) BUILD_DIR=$(abspath $(VIEW_BUILD)) VIEW_CORNER=SS READBACK_SIDE=model READBACK_LIB=$(abspath $(BAD_ARC).lib) \
+readback-bad-arc: $(READBACK)/flat_SS.txt $(BUILD)/daly_dmc_SS.lib $(BUILD)/daly_dmc_SS_min.lib $(BUILD)/daly_dmc.lef
+	sed -f tests/cases/slow_setup_arc.sed $(BUILD)/daly_dmc_SS.lib > $(BAD_ARC).lib
+	! cmp -s $(BUILD)/daly_dmc_SS.lib $(BAD_ARC).lib
+	if $(STAGE_ENV) VIEW_CORNER=SS READBACK_SIDE=model READBACK_LIB=$(abspath $(BAD_ARC).lib) \
 	    READBACK_TABLE=$(abspath $(BAD_ARC).txt) $(OPENROAD) scripts/view_readback.tcl > $(BAD_ARC).log 2>&1; then \
 	    echo "readback-bad-arc: the read-back passed the changed model"; false; fi
 	grep -B1 -A3 '^readback SS:' $(BAD_ARC).txt
@@ -313,8 +309,8 @@ $(BUILD)/model/%.log: murphi/%.m
 	mv $@.tmp $@
 
 # what CI runs on every landing
-SIGNOFF := signoff run signoff/daly_dmc.toml -D build=$(BUILD) -D patch=$(PATCH)
-signoff-ci: $(BUILD)/4_1_global_place.odb $(PATCH)/src.applied
+SIGNOFF := signoff run signoff/daly_dmc.toml -D build=$(BUILD)
+signoff-ci: $(BUILD)/4_1_global_place.odb
 	$(SIGNOFF) --only lock,design,bench,mutants
 	$(SIGNOFF) --early $(BUILD)/4_1_global_place.odb
 	PLACED_ODB=$(abspath $(BUILD)/4_1_global_place.odb) $(OPENROAD) scripts/check_floorplan.tcl
@@ -338,19 +334,10 @@ own-checks: $(BUILD)/6_final.gds
 # failure. The own checks run whatever the verdict, and count SLVT cells in
 # the routed netlist that signoff wrote.
 SIGNOFF_CORES ?= 4
-# The functional ECO of release 1.2 is signed off on release 1.1's database.
-# Its [frozen] table is written again from the ECO's own list of added and
-# removed cells; a table that differs from the committed one is named, and
-# a configuration that does not include it fails the target.
-signoff: $(PATCH)/7_final.gds $(BUILD)/6_final.gds
-	$(MAKE) --no-print-directory frozen-except
-	@git diff --quiet -- signoff/daly_dmc_frozen.toml 2>/dev/null && git ls-files --error-unmatch signoff/daly_dmc_frozen.toml >/dev/null 2>&1 \
-	    || echo "signoff: signoff/daly_dmc_frozen.toml differs from the committed table, or is not committed"
+signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --record; verdict=$$?; \
-	ECO=$(PATCH) scripts/own_checks.sh $(BUILD) build/signoff/daly_dmc/layout/final.v; own=$$?; \
-	grep -q '^include = .*signoff/daly_dmc_frozen.toml' signoff/daly_dmc.toml; frozen=$$?; \
-	test $$frozen -eq 0 || echo "signoff: the configuration does not include signoff/daly_dmc_frozen.toml, so frozen was not judged"; \
-	test $$verdict -eq 0 -a $$own -eq 0 -a $$frozen -eq 0
+	scripts/own_checks.sh $(BUILD) build/signoff/daly_dmc/layout/final.v; own=$$?; \
+	test $$verdict -eq 0 -a $$own -eq 0
 
 # Scan shift through every chain, and the four-state reset check, on the
 # netlist of a layout database (the routed one at sign-off)
@@ -397,5 +384,3 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-
-include flow/patch.mk

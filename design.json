@@ -1,25 +1,25 @@
 {
   "top": "daly_dmc",
   "files": [
-    "build/patch/src/rtl/sync_2ff.v",
-    "build/patch/src/rtl/reset_sync.v",
-    "build/patch/src/rtl/clock_gate.v",
-    "build/patch/src/rtl/time_base.v",
-    "build/patch/src/rtl/ctx_ram.v",
-    "build/patch/src/rtl/hist_ram.v",
-    "build/patch/src/rtl/client_port.v",
-    "build/patch/src/rtl/atomizer.v",
-    "build/patch/src/rtl/tracker_entry.v",
-    "build/patch/src/rtl/lat_tracker.v",
-    "build/patch/src/rtl/cpl_unit.v",
-    "build/patch/src/rtl/mem_map.v",
-    "build/patch/src/rtl/ccsp_arbiter.v",
-    "build/patch/src/rtl/bank_timer.v",
-    "build/patch/src/rtl/cmd_gen.v",
-    "build/patch/src/rtl/stat_unit.v",
-    "build/patch/src/rtl/apb_bridge.v",
-    "build/patch/src/rtl/cfg_regs.v",
-    "build/patch/src/rtl/daly_dmc.v"
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/time_base.v",
+    "rtl/ctx_ram.v",
+    "rtl/hist_ram.v",
+    "rtl/client_port.v",
+    "rtl/atomizer.v",
+    "rtl/tracker_entry.v",
+    "rtl/lat_tracker.v",
+    "rtl/cpl_unit.v",
+    "rtl/mem_map.v",
+    "rtl/ccsp_arbiter.v",
+    "rtl/bank_timer.v",
+    "rtl/cmd_gen.v",
+    "rtl/stat_unit.v",
+    "rtl/apb_bridge.v",
+    "rtl/cfg_regs.v",
+    "rtl/daly_dmc.v"
   ],
   "inc": [],
   "clocks": [
@@ -33,12 +33,12 @@
   "bench": {
     "top": "daly_dmc_tb",
     "files": [
-      "build/patch/src/tb/macros/fakeregfile_32x46.v",
-      "build/patch/src/tb/macros/fakeram7_256x32.v",
-      "build/patch/src/tb/lpddr5_monitor.sv",
-      "build/patch/src/tb/daly_dmc_tb.sv"
+      "tb/macros/fakeregfile_32x46.v",
+      "tb/macros/fakeram7_256x32.v",
+      "tb/lpddr5_monitor.sv",
+      "tb/daly_dmc_tb.sv"
     ],
-    "inc": ["build/patch/src/tb"],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -58,7 +58,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/patch/src/model/dmc_model.py",
+  "model": "model/dmc_model.py",
   "macros": ["fakeregfile_32x46", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -13,6 +13,7 @@ TIME_MASK = (1 << TIME_BITS) - 1
 ATOM_BYTES = 64
 RUN_ATOMS = 8
 HIST_BINS = 32
+SLOTS = 32
 COUNTER_MAX = (1 << 32) - 1
 
 OK = 0
@@ -149,6 +150,63 @@ class Histograms:
         return binned + self.unbinned[write][client]
 
 
+# completion table
+
+class Entry:
+    """A tracker entry and the context slot of one admitted request."""
+
+    def __init__(self, request, slot):
+        self.request = request
+        self.slot = slot
+        self.armed = False
+        self.error = False
+
+
+class CompletionTable:
+    """Entries by tag {client, slot}, and the completions that they take.
+
+    A completion is taken by the entry that its tag names. One with last is
+    taken only once the column command of the request's last atom has armed
+    the entry. Every other completion is refused, touches no entry and counts
+    as an unknown-tag fault.
+    """
+
+    def __init__(self):
+        self.entries = {}
+        self.faults = 0
+
+    def admit(self, request):
+        """The lane writes the entry. The model gives the lowest free slot."""
+        used = {slot for client, slot in self.entries if client == request.client}
+        free = [slot for slot in range(SLOTS) if slot not in used]
+        if not free:
+            raise ValueError("client %d holds every context slot" % request.client)
+        entry = Entry(request, free[0])
+        self.entries[(request.client, entry.slot)] = entry
+        return entry
+
+    def column(self, client, slot, last):
+        if last:
+            self.entries[(client, slot)].armed = True
+
+    def present(self, client, slot, last, error):
+        """A completion from the data path. Returns (taken, released entry)."""
+        entry = self.entries.get((client, slot))
+        if entry is None or (last and not entry.armed):
+            self.faults += 1
+            return False, None
+        if error:
+            entry.error = True
+        if not last:
+            return True, None
+        del self.entries[(client, slot)]
+        return True, entry
+
+    def drop(self, entry):
+        """Release by index, for an address error."""
+        del self.entries[(entry.request.client, entry.slot)]
+
+
 class Atom:
     def __init__(self, client, request, atom_address, last):
         self.client = client
@@ -178,6 +236,7 @@ class DmcModel:
         self.arbiter = CcspArbiter()
         self.slack_limit = BOUND_RESET
         self.missed = set()
+        self.table = CompletionTable()
 
     # configuration
 
@@ -244,18 +303,18 @@ class DmcModel:
             offered = {}
             for client in range(8):
                 if heads[client] is not None:
-                    request, runs = heads[client]
+                    request, runs, entry = heads[client]
                     offered[client] = runs[0][1]
             if not offered:
                 break
 
             client = self.arbiter.pick(offered)
-            request, runs = heads[client]
+            request, runs, entry = heads[client]
             start, count = runs.pop(0)
             self.grants.append((self.arbiter.frame - 1, client, start, count))
-            self.issue(request, start, count, not runs)
+            self.issue(entry, start, count, not runs)
             if not runs:
-                self.finish(request, timing)
+                self.finish(entry, timing)
                 heads[client] = None
 
     def next_head(self, client):
@@ -263,25 +322,31 @@ class DmcModel:
         queue = self.queues[client]
         while queue:
             request = queue.popleft()
+            entry = self.table.admit(request)
             if address_error(request, self.capacity):
+                self.table.drop(entry)
                 self.complete(request, ADDRESS_ERROR)
                 self.note_entry_miss(request)
                 continue
-            return request, split_runs(request.first_atom, request.atoms)
+            return request, split_runs(request.first_atom, request.atoms), entry
         return None
 
-    def issue(self, request, start, count, last_run):
+    def issue(self, entry, start, count, last_run):
+        """Atoms of one run, each answered by the data path in order."""
+        request = entry.request
         client = request.client
         for offset in range(count):
             last = last_run and offset == count - 1
             atom = Atom(client, request, start + offset, last)
             self.atoms[client].append(atom)
+            self.table.column(client, entry.slot, last)
+            error = (len(self.atoms[client]) - 1) in self.error_atoms[client]
+            self.table.present(client, entry.slot, last, error)
 
-    def finish(self, request, timing):
+    def finish(self, entry, timing):
+        request = entry.request
         client = request.client
-        issued = len(self.atoms[client])
-        data_fault = any(index in self.error_atoms[client]
-                         for index in range(issued - request.atoms, issued))
+        data_fault = entry.error
 
         bound = self.bound(client, request.cls)
         latency = None
@@ -470,6 +535,51 @@ def selftest():
            [done.status for done in model.completions[1]]),
           ([(5, 3), (8, 8), (16, 1)], [DATA_ERROR]))
 
+    # completion table
+    table = CompletionTable()
+    first = table.admit(Request(5, 0, 0, 0x60, 0, 0x0))
+    stray = table.admit(Request(5, 0, 0, 0x61, 0, 0x8))
+    taken = table.present(5, stray.slot, True, False)
+    refill = table.admit(Request(5, 0, 0, 0x62, 0, 0x40))
+    check("DR-18: stray last completion on an address error",
+          (taken, table.faults, refill.slot != stray.slot), ((False, None), 1, True))
+    table.drop(stray)
+    check("DR-18: slot free once the error completes",
+          table.admit(Request(5, 0, 0, 0x63, 0, 0x80)).slot, stray.slot)
+    check("DR-18: first request untouched", table.entries[(5, first.slot)].error, False)
+
+    table = CompletionTable()
+    error_request = table.admit(Request(6, 1, 0, 0x70, 0, 0x8))
+    check("completion without last on an address error",
+          (table.present(6, error_request.slot, False, True), table.faults), ((True, None), 0))
+
+    table = CompletionTable()
+    check("completion before the entry is written",
+          (table.present(7, 0, False, True), table.present(7, 0, True, False), table.faults),
+          ((False, None), (False, None), 2))
+    entry = table.admit(Request(7, 0, 0, 0x80, 0, 0x0))
+    check("entry written after the refused completions", entry.error, False)
+
+    table = CompletionTable()
+    entry = table.admit(Request(3, 0, 0, 0x90, 15, 0x0))
+    table.column(3, entry.slot, False)
+    early = table.present(3, entry.slot, True, False)
+    table.column(3, entry.slot, True)
+    check("early last completion of a two-run request",
+          (early, table.faults, table.present(3, entry.slot, True, False)),
+          ((False, None), 1, (True, entry)))
+
+    table = CompletionTable()
+    entry = table.admit(Request(2, 1, 0, 0xA0, 0, 0x0))
+    table.column(2, entry.slot, True)
+    table.present(2, entry.slot, True, False)
+    check("duplicate last completion",
+          (table.present(2, entry.slot, True, False), table.faults), ((False, None), 1))
+    later = table.admit(Request(2, 1, 0, 0xA1, 0, 0x40))
+    table.column(2, later.slot, True)
+    check("duplicate on a slot whose next request is armed",
+          table.present(2, entry.slot, True, False), (True, later))
+
     # port enable and scheduling writes
     model = DmcModel()
     check("scheduling write while disabled", model.apb_write(REG_CAPACITY, 1), True)
@@ -548,7 +658,7 @@ def vector_expectations(model):
         for client in range(8):
             lines["EXP_HIST_TOTAL"].append("%d %d %d" % (
                 write, client, model.histograms.total(write, client)))
-    lines["EXP_ESC"].append("%02x %d" % (model.miss_mask(), 0))
+    lines["EXP_ESC"].append("%02x %d" % (model.miss_mask(), int(model.table.faults > 0)))
     return lines
 
 

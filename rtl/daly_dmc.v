@@ -270,6 +270,8 @@ module daly_dmc #(
     .cpl_tag_pin   (cpl_tag),
     .cpl_error_pin (cpl_error),
     .cpl_enable    (cpl_enable),
+    .atom_valid    (dfi_atom_valid),
+    .atom_tag      (dfi_atom_tag),
     .rel_valid     (rel_valid),
     .rel_hit       (rel_hit),
     .rel_last      (rel_last),

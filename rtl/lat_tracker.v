@@ -34,6 +34,8 @@ module lat_tracker #(
   input  [8:0]   cpl_tag_pin,
   input          cpl_error_pin,
   input          cpl_enable,
+  input          atom_valid,
+  input  [8:0]   atom_tag,
   output         rel_valid,
   output         rel_hit,
   output         rel_last,
@@ -386,12 +388,30 @@ module lat_tracker #(
   wire [7:0]              cpl_key;
   reg                     capture_q;
   reg [TRACKER_DEPTH-1:0] hit_q;
+  wire [TRACKER_DEPTH-1:0] hit_taken;
   reg [8:0]               capture_tag_q;
   reg                     capture_error_q;
   reg [19:0]              capture_now_q;
   wire                    capture_hit;
 
   assign cpl_key = cpl_tag_pin[7:0];
+
+  // Last atom on DFI
+  // The column command of a request's last atom arms its entry for the last
+  // completion, which comes one cycle later at the earliest.
+  reg       arm_valid_q;
+  reg [7:0] arm_key_q;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      arm_valid_q <= 1'b0;
+    else
+      arm_valid_q <= atom_valid & atom_tag[8];
+  end
+
+  always @(posedge clk) begin
+    arm_key_q <= atom_tag[7:0];
+  end
 
   // Address-error release by index
   wire [TRACKER_DEPTH-1:0] drop;
@@ -457,10 +477,12 @@ module lat_tracker #(
         .admit_slot   (lane_slot_q),
         .admit_client (lane_client_q),
         .admit_late   (lane_late_now),
+        .arm_valid    (arm_valid_q),
+        .arm_key      (arm_key_q),
         .cpl_valid    (cpl_valid_pin),
         .cpl_key      (cpl_key),
         .cpl_last     (cpl_tag_pin[8]),
-        .error_set    (hit_q[e] & capture_error_q),
+        .error_set    (hit_taken[e] & capture_error_q),
         .drop         (drop[e]),
         .free         (entry_free[e]),
         .valid        (entry_valid[e]),
@@ -515,7 +537,10 @@ module lat_tracker #(
     capture_now_q <= now;
   end
 
-  assign capture_hit = |hit_q;
+  // A last completion that an entry refused leaves the entry valid, so the
+  // hit vector is qualified one cycle later, away from the pins.
+  assign hit_taken = hit_q & ~({TRACKER_DEPTH{capture_tag_q[8]}} & entry_valid);
+  assign capture_hit = |hit_taken;
 
   reg        rel_valid_q;
   reg        rel_hit_q;
@@ -538,8 +563,8 @@ module lat_tracker #(
     rel_last_q <= capture_tag_q[8];
     rel_client_q <= capture_tag_q[7:5];
     rel_slot_q <= capture_tag_q[4:0];
-    rel_late_q <= |(hit_q & entry_was_late);
-    rel_error_q <= (|(hit_q & entry_error)) | (capture_hit & capture_error_q);
+    rel_late_q <= |(hit_taken & entry_was_late);
+    rel_error_q <= (|(hit_taken & entry_error)) | (capture_hit & capture_error_q);
     rel_now_q <= capture_now_q;
   end
 

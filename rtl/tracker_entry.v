@@ -15,6 +15,9 @@ module tracker_entry (
   input  [2:0]  admit_client,
   input         admit_late,
 
+  input         arm_valid,
+  input  [7:0]  arm_key,
+
   input         cpl_valid,
   input  [7:0]  cpl_key,
   input         cpl_last,
@@ -37,6 +40,7 @@ module tracker_entry (
   reg        error_q;
   reg [19:0] expiry_q;
   reg [4:0]  slot_q;
+  reg        armed_q;
 
   // Deadline compare
   // The entry holds deadline + 1 and tests it for equality with the time
@@ -53,6 +57,16 @@ module tracker_entry (
   // Completion match
   assign match = valid_q & cpl_valid & ~drop & ({client_q, slot_q} == cpl_key);
 
+  // Last atom issued
+  // A last completion releases the entry only once the request's last atom
+  // has been on DFI. The arm compare uses registered values only, so it
+  // stays off the path from the completion pins.
+  wire arm;
+  wire release_ok;
+
+  assign arm = arm_valid & valid_q & ({client_q, slot_q} == arm_key);
+  assign release_ok = armed_q | arm;
+
   // State
   // A record that was cancelled on its way to the entry frees the entry.
   always @(posedge clk) begin
@@ -64,9 +78,16 @@ module tracker_entry (
     end else if (admit) begin
       held_q <= 1'b0;
       valid_q <= ~admit_cancel;
-    end else if (drop | (match & cpl_last)) begin
+    end else if (drop | (match & cpl_last & release_ok)) begin
       valid_q <= 1'b0;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | grant)
+      armed_q <= 1'b0;
+    else if (arm)
+      armed_q <= 1'b1;
   end
 
   // Late and error flags

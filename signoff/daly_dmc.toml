@@ -1,17 +1,14 @@
-include = ["signoff/daly_dmc.limits.toml", "signoff/daly_dmc_frozen.toml"]
+include = "signoff/daly_dmc.limits.toml"
 design = "design.json"
 
 [vars]
 build = "build/daly_dmc"
-patch = "build/patch"
 
-# Release 1.2 is release 1.1's routed block with the completion rule added
-# by a functional ECO. The synthesized netlist is that of the patched RTL,
-# and signoff writes the final netlist from the ECO's database itself.
+# signoff writes the final netlist from the routed database itself
 [files]
-synth = "$patch/1_synth.v"
-odb = "$patch/7_final.odb"
-gds = "$patch/7_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -153,8 +150,3 @@ module = "cmd_gen"
 text = ["if (!(issue_column & column_done))"]
 reason = "ACT-1 issues only in row-phase cycles and column commands only in the others, so a run's last activate never meets the end of a run."
 
-
-# The functional ECO moves no cell of release 1.1's routed block.
-[[goal]]
-figure = "cells_moved"
-max = 0
