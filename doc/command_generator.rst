@@ -3,8 +3,8 @@ Daly-DMC command generator
 ============================
 
 The back end turns the atoms that the clients queue into LPDDR5 commands on
-DFI. The arbiter (``ccsp_arbiter``) grants a run, which is up to eight
-consecutive atoms of one request inside one aligned 512-byte block. The memory
+DFI. The arbiter (``ccsp_arbiter``) grants a run, which is the longest piece of
+one request that lies inside one aligned 512-byte block. The memory
 map (``mem_map``) places such a block in one row of two banks that sit in
 different bank groups. The command generator (``cmd_gen``) holds up to six
 granted runs. Its row stage opens the two banks of a run while its column stage
@@ -93,7 +93,9 @@ all eight clients holding 8-atom runs: every client starts at credit 0, so
 client 0 wins first and drops to -2016. Each following pick goes to the lowest
 client that is not in debt, and a client's debt is paid back after 64 atom
 slots (128 cycles), which is exactly one turn of eight 16-cycle runs. The
-clients are then served in turn, 0 to 7, for as long as all of them have runs.
+clients are then served in turn, 0 to 7, until the first refresh. After it the
+credits differ, and the rotation can settle in another order (for example 0 to
+5, 7, 6), in which every client is still served once in every eight runs.
 
 Taking a run
 ------------
@@ -255,7 +257,9 @@ A pattern is the planned spacing of one kind of sequence. Its slots are fixed
 commands with a programmed delay, which is the least number of cycles from the
 previous command of the same stage to this one. The bank counters come on top,
 so a pattern can only make the schedule slower, never illegal, and a delay of 0
-leaves the command to the counters alone.
+leaves the command to the counters alone. A delay is compared with the cycles
+since the command that it counts from, so a value written while its wait runs
+applies at once.
 
 Pattern ``p`` slot ``s`` is at ``0x400 + 0x40*p + 4*s``. All pattern registers
 are scheduling registers. Slots not listed read as zero and ignore writes.

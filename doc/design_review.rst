@@ -49,8 +49,8 @@ Plan review and later findings
        printed as figures of their own.
      - ``test=mixed`` (``mixed_atoms_per_kcycle``) checking each client's
        bound, and ``test=workload`` (``refresh_atoms_per_kcycle``)
-     - Pass, 400 mixed with every bound met (``test=mixed``), 466 with a
-       refresh (``test=workload``)
+     - Pass, every bound met (``test=mixed``). The rates are given in
+       *Daly-DMC specification*, Pattern arithmetic
    * - DR-3
      - At one completion every two cycles a histogram RAM does a
        read-modify-write every two cycles, so an APB histogram read waits
@@ -359,8 +359,9 @@ DR-22 and DR-23 needed RTL changes, and their tests failed before them.
        spacing that full rate needs.
      - ``test=cmdgen``, two clients on one bank pair in different rows while
        the others use free pairs, and the others' rate
-     - Pass, ``conflict_atoms_per_kcycle`` 274 against at least 261
-       (``test=cmdgen``), 0 without the check
+     - Pass, ``conflict_atoms_per_kcycle`` at least 261 (``test=cmdgen``,
+       figure in *Daly-DMC specification*, Pattern arithmetic), 0 without
+       the check
    * - DR-24
      - The plan did not say when a throttled port reopens. With the miss
        register alone it reopens when the late request completes, and with

@@ -329,7 +329,9 @@ binned.
 
 Requests of one client that issue atoms complete in request order. An ADDRESS
 ERROR completion can come back ahead of earlier requests of the same client
-that are still in flight.
+that are still in flight. It comes only after every run of the client's
+earlier requests has been granted, because the atomizer checks requests in
+order, so it can wait behind an earlier request that waits for credit.
 
 
 DFI command and completion
@@ -367,8 +369,9 @@ outstanding request whose entry the tracker has written. With ``last`` set,
 the request's last atom must also have been issued: the completion is taken
 from the cycle after that atom's column command on DFI, the earliest that the
 data path may answer. Every other completion is
-dropped, touches no request and sets the unknown-tag fault. The table gives the
-cases.
+dropped, touches no request and sets the unknown-tag fault. ``esc_fault`` and
+``ESC_STATUS[9]`` are set four cycles after the cycle in which such a
+completion is captured. The table gives the cases.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +423,7 @@ handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from flops.
      - 3 or 4
      - OKAY, or ``apb_pslverr`` as below
    * - Histogram read
-     - 4 or 5
+     - 3 to 5
      - OKAY
    * - Any access while the ``clk`` domain is in reset or its link is
        down
@@ -431,10 +434,13 @@ The wait states are counted in ``apb_pclk`` cycles of the access phase with a
 100 MHz ``apb_pclk``. The larger figure applies when the phase between the two
 clocks moves the answer past one more ``apb_pclk`` edge. A histogram read takes
 the RAM ahead of the statistics updates and waits for it at most one ``clk``
-cycle. A write has taken effect in the ``clk`` domain before ``apb_pready``
-rises. A new access starts only when the previous handshake has returned to
-idle, so back-to-back accesses run at one every six ``apb_pclk`` cycles, and
-histogram reads at one every seven.
+cycle. At exactly 800 and 100 MHz its answer can come just after an
+``apb_pclk`` edge, so it can take 3 wait states when eight ``clk`` periods are
+slightly shorter than one ``apb_pclk`` period. During a clear sweep it returns
+0 at register speed. A write has taken effect in the ``clk`` domain before
+``apb_pready`` rises. A new access starts only when the previous handshake has
+returned to idle, so back-to-back accesses run at one every six ``apb_pclk``
+cycles, and histogram reads at one every seven.
 
 ``apb_pslverr`` is valid in the cycle with ``apb_pready`` high, and an access
 that returns it has no effect. It is returned for:
@@ -547,13 +553,17 @@ generator*, with their field layouts.
      - RW sched
      - LPDDR5-6400
      - Delay of slot ``s`` of pattern ``p`` (0 read, 1 write, 2 read to
-       write, 3 write to read, 4 refresh)
+       write, 3 write to read, 4 refresh). Slots up to 0x53C that
+       *Daly-DMC command generator* does not list read 0 with OKAY and
+       ignore writes, and a write there is refused like any scheduling
+       write.
    * - 0x600 + 4n
      - ``TIMING[n]``
      - RW sched
      - LPDDR5-6400
-     - Bank timing ``n`` (0 to 13), 0x638 to 0x67C read 0. ``T_RCD``
-       must be 8 or more
+     - Bank timing ``n`` (0 to 13). 0x638 to 0x67C read 0 with OKAY and
+       ignore writes, and a write there is refused like any scheduling
+       write. ``T_RCD`` must be 8 or more
    * - 0x800 + 4(256d + 32c + b)
      - ``HIST[d][c][b]``
      - RO
@@ -575,10 +585,9 @@ Reset and drain
 for the drain. The reset clears ``CTRL.enable``, so the ports open only after
 software has set it again. If it is set during the drain, each port turns ready
 after the drain as soon as it holds a context slot and a tracker entry. If it
-is set later, the ports collect their entries one per cycle from the write, and
-after a reset port ``c`` is first ready ``c`` + 2 edges after the edge that ends
-the write's decode cycle. A port that kept its slot and entry while it was
-closed is ready one edge after it.
+is set later, every port is first ready one edge after the edge that ends the
+write's decode cycle, all eight in the same cycle, because the ports take their
+slots and entries from the end of the drain whether or not the bit is set.
 
 An APB access that starts within 80 ``clk`` cycles after the release of
 ``rst_n`` may complete with ``apb_pslverr`` and no effect, and from 80 cycles
@@ -673,6 +682,8 @@ address or resource, or says that the order is free.
        unknown tag, is dropped and sets ``esc_fault``.
    * - ``ESC_CLEAR`` in the same cycle as a miss of that client
      - The flag stays set.
+   * - ``ESC_CLEAR`` of bit 8 in the same cycle as a fault
+     - The fault and its cause stay set.
    * - ``ESC_CLEAR`` while a late request of that client is still
        outstanding
      - The flag stays set without a gap, and the port stays closed. Only a

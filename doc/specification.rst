@@ -173,7 +173,7 @@ word is used.
 
 A request is an address error when ``address[5:0]`` is not zero, or when its
 last atom reaches the programmed capacity, that is when
-``address[38:6] + length >= CAPACITY * 64`` in 33-bit arithmetic (``CAPACITY``
+``address[38:6] + length >= CAPACITY * 64`` without overflow (``CAPACITY``
 is in 4 KiB units of 64 atoms). For example, with 1 GiB programmed
 (``CAPACITY`` = 0x40000), a write of 256 atoms starting at byte 0x3FFF_FFC0 is
 an error although its first atom is legal. An address error is admitted like
@@ -259,6 +259,13 @@ entries, eight pool entries stay free for the others, and client 0 always has
 its two reserved entries. A client that has used everything it may hold sees
 its port go not ready, so the time it waits is back-pressure on the client and
 not latency inside the block.
+
+With the reset caps, a client that waits for credit with a deep backlog can
+hold the whole pool and leave every other client only its two reserved
+entries, so the credit shares no longer hold. Caps that add up to at most the
+pool keep them (4 per client at a depth of 48, as ``test=mixed`` programs), as
+long as each client's cap and reserved entries cover its rate by the rule under
+`Tracker depth`_.
 
 Two earlier splits failed. Reserving ``TRACKER_DEPTH``/8 entries per client
 leaves no pool at all, and reserving ``TRACKER_DEPTH``/16 with half the depth
@@ -541,7 +548,8 @@ strobe crosses to the units in cycle 1 and each unit decodes its own copy in
 cycle 2. A write takes effect at the end of cycle 2, at the same edge at which
 ``cfg_regs`` raises its acknowledge to the bridge. A read's data crosses back
 in cycle 3 and is acknowledged at its end. A histogram read is acknowledged
-at the end of cycle 5, or of cycle 6 when the RAM is busy with the write half of a job.
+at the end of cycle 5, or of cycle 6 when the RAM is busy with the write half
+of a job, and during a clear sweep at the end of cycle 3.
 Registers that ``cfg_regs`` holds itself, and refused accesses, are answered at
 the end of cycle 0. These few ``clk`` cycles are short against the 10 ns
 ``apb_pclk`` period, and the wait states seen on APB are given in *Daly-DMC
@@ -1273,11 +1281,14 @@ capture of the last completion, a round trip *W*. At the channel's full rate of
 tracker needs 0.5 *W*/*n* valid entries to keep the channel full. On top of
 those, each active port holds up to two entries ahead of need or has them
 queued for the admission lane, 16 in all, and valid and held entries together
-never exceed the depth. At a depth of 48 at
-least 32 entries are therefore left for valid ones.
+never exceed the depth. At a depth of 48 at least 32 entries are therefore
+left for valid ones. Under load a port accepts a request as soon as it holds
+an entry, so the reserved entries hold requests instead of waiting in the
+ports, and all 48 entries can be valid.
 
-*W* has three parts. From acceptance to the first column command takes 27
-cycles on an idle block (``test=deadline``): the skid buffer, the admission and
+*W* has three parts. From acceptance to the first column command takes 26 or
+27 cycles on an idle block, by the phase of the command slots
+(``test=deadline``): the skid buffer, the admission and
 deadline stages, the atomizer and the arbiter, then ACT-1, ACT-2 and tRCD of 15
 in the command generator. The run itself adds 14 cycles from its first to its
 last column command for eight atoms. The data path adds its latency from the
@@ -1286,49 +1297,42 @@ column command to the completion, which is at most 512 cycles. The table takes
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 10 16 14 12 12
+   :widths: 38 10 18 16 18
 
    * - Traffic
      - Atoms
      - Rate (req/cycle)
      - *W* (cycles)
-     - Valid
-     - With held
+     - Valid entries
    * - Eight atoms, data path 32 cycles
      - 8
      - 1/16
      - 73
      - 5
-     - 21
    * - Eight atoms, data path 512 cycles
      - 8
      - 1/16
      - 553
      - 35
-     - 51
    * - One atom at the 250 ceiling, data path 32 cycles
      - 1
      - 1/4
      - 59
      - 15
-     - 31
    * - One atom at the 250 ceiling, data path 512 cycles
      - 1
      - 1/4
      - 539
      - 135
-     - 151
 
-With requests of eight atoms, the 32 valid entries keep the channel full for
-any round trip up to 32 x 16 = 512 cycles, that is for a data path latency up
-to about 470 cycles. A data path at the full 512-cycle limit would need 51
-entries, and 48 then carry about 460 atoms per 1,000 cycles (32 requests of
-eight atoms per 553 cycles). The channel is therefore full at a depth of 48
-only while the data path answers within about 470 cycles. Single-atom traffic
+With requests of eight atoms, 32 valid entries keep the channel full for any
+round trip up to 32 x 16 = 512 cycles. A data path at the full 512-cycle limit
+needs 35, which a depth of 48 provides under load, so the channel stays full at
+every data path latency that *Daly-DMC interface* allows. Single-atom traffic
 needs 0.25 *W* valid entries at its ceiling, which is 15 for a data path near
 32 cycles, and ``test=single_atom`` reaches that ceiling (see `Pattern
 arithmetic`_). Only a slow data path makes single-atom traffic tracker-bound,
-at about 32/*W* requests per cycle.
+at about 48/*W* requests per cycle.
 
 Pattern arithmetic
 ------------------
@@ -1344,7 +1348,7 @@ measures them with the LPDDR5-6400 timings programmed.
      - Derived
      - Measured
      - Run and figure
-   * - Eight-atom runs, same direction, no refresh in the window
+   * - Eight-atom runs, same direction
      - 500
      - 500
      - ``test=workload``, ``atoms_per_kcycle``
@@ -1352,22 +1356,31 @@ measures them with the LPDDR5-6400 timings programmed.
      - 467 (reads)
      - 466
      - ``test=workload``, ``refresh_atoms_per_kcycle``
-   * - Clients 0 to 3 reading and 4 to 7 writing, eight-atom runs
-     - 408 at best
+   * - Clients 0 to 3 reading and 4 to 7 writing, eight-atom runs, credits
+       of 24
+     - 408 at best, 375 by credit
      - 400
      - ``test=mixed``, ``mixed_atoms_per_kcycle``
    * - Single atoms
      - 250 ceiling
      - 250
      - ``test=single_atom``, ``single_atom_per_kcycle``
+   * - Clients 2 to 7 at credits of 24 on pairs of their own, while
+       clients 0 and 1 share one pair (`Bank conflicts`_)
+     - 281 by credit
+     - 288
+     - ``test=cmdgen``, ``conflict_atoms_per_kcycle``
 
-Rates are atoms per 1,000 cycles. A run of eight same-direction atoms takes 16
-cycles, which is the full rate of 500. Traffic that needs an activate for
-every atom is held to 250 by tRRD and tFAW. Turnaround brings mixed traffic to
-408 when the clients are served in turn, and to 262 if the direction changes
-after every run. The mixed run programs credits of 24 per client, so it stays
-below the best case. A 1,000-cycle window that holds an all-bank refresh
-carries about 366 atoms of reads or 350 of writes. A refresh costs about 266
+Rates are atoms per 1,000 cycles. Every measured figure except the refresh
+row counts the atoms of one 1,000-cycle window without an all-bank refresh.
+Such a window can exceed the long-run rate that the credits allow, because the
+clients spend credit saved before it, so the 400 and 288 hold only over some
+windows. A run of eight same-direction atoms takes 16 cycles, which is the full
+rate of 500. Traffic that needs an activate for every atom is held to 250 by
+tRRD and tFAW. Turnaround brings mixed traffic to 408 when the clients are
+served in turn, and to 262 if the direction changes after every run. A
+1,000-cycle window that holds an all-bank refresh carries about 366 atoms of
+reads or 350 of writes. A refresh costs about 266
 cycles of read traffic, so a 4,000-cycle window with one refresh averages about
 467, and the long-run read rate at the normal interval of 3,124 cycles is about
 457.
@@ -1413,7 +1426,7 @@ unit-level runs of *Daly-DMC command generator*, with equal-share credits,
 clients 2 to 7 together got 225 atoms per 1,000 cycles while the arbiter
 ignored the banks, and 375, their full share, with the check. Clients 0 and 1
 are held to about 125 together by the row cycle of pair 0 either way. In
-``test=cmdgen`` clients 0 and 1 have a rate of 128 and the
-others 24, which allows clients 2 to 7 together 281 atoms per 1,000 cycles.
-They get 274 (``conflict_atoms_per_kcycle``), against 0 without the check,
-and the run requires at least 261.
+``test=cmdgen`` clients 0 and 1 have a rate of 128 and the others 24, which
+allows clients 2 to 7 together 281 atoms per 1,000 cycles over a long run. The
+run requires at least 261 in its window, and its figure is given under
+`Pattern arithmetic`_.

@@ -302,10 +302,10 @@ the area recovery. Each figure is from that run's sign-off, own checks or
 | Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF over 811 ports (release 1.0's, from run 18: 0.68 and 0.67 ps) | 0.95 ps at SS, 0.93 ps at FF over 811 ports | `make views` |
 | Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | 59,686, 63,482 | sign-off |
 
-Other rates, printed as their own figures: 466 atoms per 1,000 cycles in a
-window with an all-bank refresh, 400 for mixed reads and writes, 250 for
-single-atom requests (the ceiling), and 288 for clients on free banks while
-two other clients fight over one bank pair.
+Other rates (with an all-bank refresh, for mixed reads and writes, for
+single-atom requests, and for clients on free bank pairs while two other
+clients share one pair) are printed as figures of their own and given with
+their averaging windows in the specification, section Pattern arithmetic.
 
 ## Status
 
