@@ -409,7 +409,9 @@ module daly_dmc #(
   // Statistics
   wire init_busy;
 
-  stat_unit u_stat (
+  stat_unit #(
+    .TRACKER_DEPTH (TRACKER_DEPTH)
+  ) u_stat (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),

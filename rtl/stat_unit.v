@@ -5,7 +5,9 @@
 // so the next job always sees the new word. APB reads go ahead of new jobs and
 // return the RAM word plus the pending bit plus 2 for each queued job of the bin.
 
-module stat_unit (
+module stat_unit #(
+  parameter TRACKER_DEPTH = 48
+) (
   input         clk,
   input         rst_n,
   input         scan_en,
@@ -28,7 +30,12 @@ module stat_unit (
   output        cfg_rvalid
 );
 
-  localparam QUEUE_DEPTH = 8;
+  // A tracker's worth of requests can complete one per cycle against one job
+  // every two cycles, and later ones need an ACT-1 each, at most one per four
+  // cycles, so the backlog stays within two thirds of the tracker depth.
+  localparam QUEUE_DEPTH = (2 * TRACKER_DEPTH + 2) / 3;
+  localparam COUNT_W = $clog2(QUEUE_DEPTH + 1);
+  localparam [COUNT_W-1:0] FULL_COUNT = QUEUE_DEPTH;
 
   // Configuration access, registered as in the other units, so that every
   // unit answers a read in the same cycle
@@ -150,11 +157,8 @@ module stat_unit (
 
   assign counting = upd_valid_q & ~sweep_q;
 
-  // Job queue
-  reg [8:0] queue_entry [0:QUEUE_DEPTH-1];
-  reg [QUEUE_DEPTH-1:0] queue_valid;
-  reg [2:0] queue_head;
-  reg [2:0] queue_tail;
+  // Job queue, head at entry 0
+  reg [COUNT_W-1:0] queue_count;
 
   wire queue_full;
   wire queue_empty;
@@ -163,9 +167,8 @@ module stat_unit (
   wire push;
   wire blocked;
 
-  assign queue_full = &queue_valid;
-  assign queue_empty = ~|queue_valid;
-  assign head_index = queue_entry[queue_head];
+  assign queue_full = queue_count == FULL_COUNT;
+  assign queue_empty = queue_count == {COUNT_W{1'b0}};
 
   // Pending bits
   wire [511:0] pending;
@@ -219,31 +222,50 @@ module stat_unit (
   assign apb_go = apb_wait_q & ~wr_phase_q & ~sweep_q;
   assign pop = ~queue_empty & ~wr_phase_q & ~sweep_q & ~apb_wait_q;
 
-  integer i;
-
   always @(posedge clk) begin
-    if (!rst_n || clear_start) begin
-      queue_valid <= {QUEUE_DEPTH{1'b0}};
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-    end else begin
-      for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
-        if (push && queue_tail == i[2:0])
-          queue_valid[i] <= 1'b1;
-        else if (pop && queue_head == i[2:0])
-          queue_valid[i] <= 1'b0;
+    if (!rst_n || clear_start)
+      queue_count <= {COUNT_W{1'b0}};
+    else if (push && !pop)
+      queue_count <= queue_count + 1'b1;
+    else if (pop && !push)
+      queue_count <= queue_count - 1'b1;
+  end
+
+  // A pop moves every entry one place towards the head, so a push in the same
+  // cycle lands one place lower. An APB read counts the queued jobs of its bin.
+  wire [9*QUEUE_DEPTH-1:0] queue_flat;
+  wire [QUEUE_DEPTH-1:0]   queue_match;
+
+  generate
+    for (g = 0; g < QUEUE_DEPTH; g = g + 1) begin : u_queue
+      localparam [COUNT_W-1:0] PLACE = g;
+      localparam [COUNT_W-1:0] ABOVE = g + 1;
+
+      wire       load;
+      wire [8:0] shifted_in;
+      reg  [8:0] entry;
+
+      assign load = push & (pop ? (queue_count == ABOVE) : (queue_count == PLACE));
+
+      if (g == QUEUE_DEPTH - 1) begin : u_top
+        assign shifted_in = entry;
+      end else begin : u_inner
+        assign shifted_in = queue_flat[9*g+9 +: 9];
       end
-      if (push)
-        queue_tail <= queue_tail + 3'd1;
-      if (pop)
-        queue_head <= queue_head + 3'd1;
-    end
-  end
 
-  always @(posedge clk) begin
-    if (push)
-      queue_entry[queue_tail] <= upd_index;
-  end
+      always @(posedge clk) begin
+        if (load)
+          entry <= upd_index;
+        else if (pop)
+          entry <= shifted_in;
+      end
+
+      assign queue_flat[9*g +: 9] = entry;
+      assign queue_match[g] = (queue_count > PLACE) & (entry == {apb_sel, apb_addr});
+    end
+  endgenerate
+
+  assign head_index = queue_flat[8:0];
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -301,11 +323,11 @@ module stat_unit (
   );
 
   // APB histogram read
-  reg                   data_phase_q;
-  reg                   snap_pending;
-  reg [QUEUE_DEPTH-1:0] snap_match;
-  reg                   rvalid_q;
-  reg [31:0]            rdata_q;
+  reg               data_phase_q;
+  reg               snap_pending;
+  reg [COUNT_W-1:0] snap_count;
+  reg               rvalid_q;
+  reg [31:0]        rdata_q;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -330,27 +352,27 @@ module stat_unit (
       data_phase_q <= apb_go;
   end
 
+  reg [COUNT_W-1:0] match_count;
+  integer           i;
+
+  always @(*) begin
+    match_count = {COUNT_W{1'b0}};
+    for (i = 0; i < QUEUE_DEPTH; i = i + 1)
+      match_count = match_count + {{(COUNT_W-1){1'b0}}, queue_match[i]};
+  end
+
   always @(posedge clk) begin
     if (apb_go) begin
       snap_pending <= pending[{apb_sel, apb_addr}];
-      for (i = 0; i < QUEUE_DEPTH; i = i + 1)
-        snap_match[i] <= queue_valid[i] & (queue_entry[i] == {apb_sel, apb_addr});
+      snap_count <= match_count;
     end
-  end
-
-  reg [3:0] match_count;
-
-  always @(*) begin
-    match_count = 4'd0;
-    for (i = 0; i < QUEUE_DEPTH; i = i + 1)
-      match_count = match_count + {3'd0, snap_match[i]};
   end
 
   wire [31:0] apb_word;
   wire [32:0] read_sum;
 
   assign apb_word = apb_sel ? write_hist_word : read_hist_word;
-  assign read_sum = {1'b0, apb_word} + {28'd0, match_count, snap_pending};
+  assign read_sum = {1'b0, apb_word} + {{(32-COUNT_W){1'b0}}, snap_count, snap_pending};
 
   always @(posedge clk) begin
     if (!rst_n) begin
