@@ -341,7 +341,7 @@ signoff: $(BUILD)/6_final.gds
 
 # Scan shift through every chain, and the four-state reset check, on the
 # netlist of a layout database (the routed one at sign-off)
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck reset-skew
 SCAN_ODB ?= $(BUILD)/6_final.odb
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XCHECK_RTL ?= $(RTL)
@@ -379,6 +379,20 @@ xcheck: $(SIM)/daly_dmc.v $(SIM)/cells.v
 	vvp -n $(SIM)/xcheck_netlist.vvp +ram_unknown | tee $(SIM)/xcheck_netlist.log
 	grep -q '^XCHECK PASS' $(SIM)/xcheck_rtl.log
 	grep -q '^XCHECK PASS' $(SIM)/xcheck_netlist.log
+
+# Reset skew on RTL: each register group of a copy whose synchronized resets
+# come 50 ps late, at a clk edge 20 ps after rst_n or an apb_pclk edge 20 ps
+# after apb_presetn
+SKEW_CASES := read:none read:dfi read:act2 write:none write:request
+
+reset-skew:
+	@mkdir -p $(SIM)
+	iverilog -g2005 -s reset_skew_tb -o $(SIM)/reset_skew.vvp tests/scan/ICGx1_ASAP7_75t_R.v $(SIM_MACROS) \
+	    $(RTL) tests/reset/reset_skew_tb.v
+	@failed=0; for run in $(SKEW_CASES); do \
+	    vvp -n $(SIM)/reset_skew.vvp +case=$${run%%:*} +late=$${run##*:} | tee $(SIM)/reset_skew_$${run%%:*}_$${run##*:}.log; \
+	    grep -q '^SKEW PASS' $(SIM)/reset_skew_$${run%%:*}_$${run##*:}.log || failed=$$((failed + 1)); \
+	done; echo "reset-skew: $$failed of $(words $(SKEW_CASES)) cases failed"; test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -76,9 +76,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # reset inputs
-# rst_n and apb_presetn are asynchronous and reach only the asynchronous
-# clears of their reset_sync, so they get one clk period (10 ns here) and
-# no hold check.
+# rst_n and apb_presetn are asynchronous and reach only the D input of the
+# first stage of their reset_sync, which the scan flop ignores in shift. They
+# get one clk period (10 ns here) and no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
-# the reset synchronizers take the release, so hold is not timed
+# the first stage takes either edge of the reset a cycle late at worst
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -195,6 +195,9 @@ module cfg_regs (
   assign unit_rdata = tracker_rdata | arbiter_rdata | cmd_rdata | stat_rdata;
 
   // Access sequence
+  // rdata_q and error_q have no reset. They keep the answer through a clk
+  // reset, because the bridge can still take them up to two apb_pclk edges
+  // after ack has dropped.
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -203,8 +206,6 @@ module cfg_regs (
       cfg_wr_q <= 1'b0;
       cfg_rd_q <= 1'b0;
       hist_read_q <= 1'b0;
-      rdata_q <= 32'd0;
-      error_q <= 1'b0;
     end else begin
       cfg_wr_q <= 1'b0;
       cfg_rd_q <= 1'b0;

@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Reset synchronizer, assertion and release both through two flops
 
 module reset_sync (
   input  clk,
@@ -7,17 +7,15 @@ module reset_sync (
   output rst_n_out
 );
 
+  // The flops have no clear of their own, so the assertion reaches the
+  // domain from a flop on its own clock and the reset tree is timed like any
+  // other path. The clock must run while the reset input is low.
   reg stage1_q;
   reg stage2_q;
 
-  always @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  always @(posedge clk) begin
+    stage1_q <= rst_n_in;
+    stage2_q <= stage1_q;
   end
 
   // Hold the domain out of reset during shift, because the chains pass

@@ -121,13 +121,13 @@ reason = "read data and error are held while the acknowledge level is up and tak
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
-reason = "scan_en holds both reset_sync outputs inactive in shift, so the raw resets reach only the asynchronous clears of their synchronizers"
+reason = "scan_en holds both reset_sync outputs inactive in shift, and the raw resets reach only the D inputs of their synchronizers' first stages, which shift ignores"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset reaches only its own reset_sync, asserted asynchronously and released through two flops"
+reason = "each reset reaches only the first stage of its own reset_sync, which asserts and releases the domain's reset through two flops on the domain's clock"
 
 # coverage: code that no legal input reaches
 [[coverage.exclude]]
