@@ -50,32 +50,32 @@ to_ns = "load_end_ns"
 
 [power.sources]
 VDD = [
-    ["M9", 15.36, 18.8], ["M9", 15.36, 52.0],
-    ["M9", 36.96, 18.8], ["M9", 36.96, 52.0],
-    ["M9", 58.56, 18.8], ["M9", 58.56, 52.0],
-    ["M9", 80.16, 18.8], ["M9", 80.16, 52.0],
-    ["M9", 101.76, 18.8], ["M9", 101.76, 52.0],
-    ["M9", 123.36, 18.8], ["M9", 123.36, 52.0],
-    ["M9", 144.96, 18.8], ["M9", 144.96, 52.0],
-    ["M9", 166.56, 18.8], ["M9", 166.56, 52.0],
-    ["M9", 188.16, 18.8], ["M9", 188.16, 52.0],
-    ["M9", 209.76, 18.8], ["M9", 209.76, 52.0],
-    ["M9", 231.36, 18.8], ["M9", 231.36, 52.0],
-    ["M9", 252.96, 18.8], ["M9", 252.96, 52.0],
+    ["M9", 15.36, 18.9], ["M9", 15.36, 52.4],
+    ["M9", 36.96, 18.9], ["M9", 36.96, 52.4],
+    ["M9", 58.56, 18.9], ["M9", 58.56, 52.4],
+    ["M9", 80.16, 18.9], ["M9", 80.16, 52.4],
+    ["M9", 101.76, 18.9], ["M9", 101.76, 52.4],
+    ["M9", 123.36, 18.9], ["M9", 123.36, 52.4],
+    ["M9", 144.96, 18.9], ["M9", 144.96, 52.4],
+    ["M9", 166.56, 18.9], ["M9", 166.56, 52.4],
+    ["M9", 188.16, 18.9], ["M9", 188.16, 52.4],
+    ["M9", 209.76, 18.9], ["M9", 209.76, 52.4],
+    ["M9", 231.36, 18.9], ["M9", 231.36, 52.4],
+    ["M9", 252.96, 18.9], ["M9", 252.96, 52.4],
 ]
 VSS = [
-    ["M9", 12.96, 18.8], ["M9", 12.96, 52.0],
-    ["M9", 34.56, 18.8], ["M9", 34.56, 52.0],
-    ["M9", 56.16, 18.8], ["M9", 56.16, 52.0],
-    ["M9", 77.76, 18.8], ["M9", 77.76, 52.0],
-    ["M9", 99.36, 18.8], ["M9", 99.36, 52.0],
-    ["M9", 120.96, 18.8], ["M9", 120.96, 52.0],
-    ["M9", 142.56, 18.8], ["M9", 142.56, 52.0],
-    ["M9", 164.16, 18.8], ["M9", 164.16, 52.0],
-    ["M9", 185.76, 18.8], ["M9", 185.76, 52.0],
-    ["M9", 207.36, 18.8], ["M9", 207.36, 52.0],
-    ["M9", 228.96, 18.8], ["M9", 228.96, 52.0],
-    ["M9", 250.56, 18.8], ["M9", 250.56, 52.0],
+    ["M9", 12.96, 18.9], ["M9", 12.96, 52.4],
+    ["M9", 34.56, 18.9], ["M9", 34.56, 52.4],
+    ["M9", 56.16, 18.9], ["M9", 56.16, 52.4],
+    ["M9", 77.76, 18.9], ["M9", 77.76, 52.4],
+    ["M9", 99.36, 18.9], ["M9", 99.36, 52.4],
+    ["M9", 120.96, 18.9], ["M9", 120.96, 52.4],
+    ["M9", 142.56, 18.9], ["M9", 142.56, 52.4],
+    ["M9", 164.16, 18.9], ["M9", 164.16, 52.4],
+    ["M9", 185.76, 18.9], ["M9", 185.76, 52.4],
+    ["M9", 207.36, 18.9], ["M9", 207.36, 52.4],
+    ["M9", 228.96, 18.9], ["M9", 228.96, 52.4],
+    ["M9", 250.56, 18.9], ["M9", 250.56, 52.4],
 ]
 
 [[macro]]
