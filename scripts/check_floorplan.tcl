@@ -52,14 +52,14 @@ set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width 
 judge placed_utilization [expr {$placed_utilization <= 70.0}] [format "%.1f%% of the core (cells, taps and macros), at most 70%%" $placed_utilization]
 
 # The core is held to the outline that the floorplan stage derives from
-# the synthesized netlist at 52% (263.466 x 65.880 um, release 1.1), or, for
+# the synthesized netlist at 52% (267.732 x 66.960 um), or, for
 # a database built with OUTLINE = frozen, to that of RTL freeze (273.348 x
 # 68.580 um, release 1.0). The start utilization is reported with it.
 set synth_area [[odb::dbDoubleProperty_find $block synth_area] getValue]
 set start_utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
 set outline_property [odb::dbStringProperty_find $block outline]
 set outline [expr {$outline_property eq "NULL" ? "none" : [$outline_property getValue]}]
-set outlines {netlist {263.466 65.880} frozen {273.348 68.580}}
+set outlines {netlist {267.732 66.960} frozen {273.348 68.580}}
 if {[dict exists $outlines $outline]} {
     lassign [dict get $outlines $outline] expected_width expected_height
     set on_outline [expr {abs($core_width - $expected_width) < 0.0005 && abs($core_height - $expected_height) < 0.0005}]
