@@ -77,8 +77,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # reset inputs
 # rst_n and apb_presetn are asynchronous and reach only the D input of the
-# first stage of their reset_sync, which the scan flop ignores in shift. They
-# get one clk period (10 ns here) and no hold check.
+# first stage of their reset_sync, which the scan flop ignores in shift. An
+# input delay of 0 on that stage's clock gives the path a start.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_presetn]
+# one clk period (10 ns here), as in the functional mode
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # the first stage takes either edge of the reset a cycle late at worst
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -80,8 +80,45 @@ foreach {domain reset_net} {clk rst_sync_n apb_pclk prst_sync_n} {
             incr resetting
         }
     }
-    puts "scan_stitch: $resetting of [llength [dict get $domains $domain]] $domain flops reset to a known value"
     unset_case_analysis $reset_pin
+
+    # The synchronizer's two flops carry the reset level, so they are known
+    # too. They are found from the reset net back through logic, and from
+    # each flop's D input again, up to the reset port.
+    set nets [list [get_nets $reset_net]]
+    set seen [dict create]
+    set synchronizer {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $pin]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+                lappend synchronizer $inst
+                set inputs [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+            } else {
+                set inputs [get_pins -of_objects $cell -filter "direction == input"]
+            }
+            foreach input $inputs {
+                set input_net [get_nets -quiet -of_objects $input]
+                if {$input_net ne ""} {
+                    lappend nets $input_net
+                }
+            }
+        }
+    }
+    if {[llength $synchronizer] != 2} {
+        error "[llength $synchronizer] flops behind the $domain reset $reset_net, expected the two of its synchronizer"
+    }
+    foreach inst $synchronizer {
+        if {![dict exists $reset_flops $inst]} {
+            dict set reset_flops $inst 1
+            incr resetting
+        }
+    }
+    puts "scan_stitch: $resetting of [llength [dict get $domains $domain]] $domain flops reset to a known value"
 }
 
 # flops that stay known

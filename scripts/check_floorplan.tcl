@@ -268,14 +268,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The reset synchronizers keep their asynchronous-clear flops, which have no
-# scan twin in the kit.
-set unexpected {}
-foreach entry $plain {
-    if {![regexp {DFFASRHQN} $entry]} { lappend unexpected $entry }
-}
-judge scan_flops [expr {[llength $unexpected] == 0 && $no_enable == 0}] \
-    "$scan_flops of $flops flops are scan flops, $no_enable without scan_en on SE, [llength $plain] reset synchronizer flops stay plain[expr {[llength $unexpected] ? ", plain: [lrange $unexpected 0 4]" : ""}]"
+judge scan_flops [expr {[llength $plain] == 0 && $no_enable == 0}] \
+    "$scan_flops of $flops flops are scan flops, $no_enable without scan_en on SE[expr {[llength $plain] ? ", plain: [lrange $plain 0 4]" : ""}]"
 
 if {$open_si == $scan_flops} {
     puts "check_floorplan: NOT JUDGED scan_chains: $scan_flops scan inputs are open, the chains are stitched in a later stage"
