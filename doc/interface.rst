@@ -40,7 +40,7 @@ mean clock arrival at the port registers. Every input is constrained with a
      - South
      - async
      -
-     - Reset of the ``clk`` domain, active low, asynchronous assertion
+     - Reset of the ``clk`` domain, active low, synchronized inside
    * - ``cli_req_valid``
      - in
      - 8
@@ -342,9 +342,10 @@ cycle of each atom's column command (RD16 or WR16), with ``dfi_atom_tag``
 giving ``{last, client, slot}``. ``last`` is set on the request's last atom.
 
 The DRAM keeps its state across a reset of the block. An ACT-1 that is on DFI
-when ``rst_n`` is asserted is still followed by its ACT-2 two cycles later,
-within the reset. Nothing else is driven until the reset sequence. After every
-``clk`` reset the first command on DFI is PREab. It comes 224 cycles (the reset
+when the reset reaches the block (``clk`` edge 3, see `Reset and drain`_) is
+still followed by its ACT-2 two cycles later, within the reset. Nothing else
+is driven until the reset sequence. After every ``clk`` reset the first
+command on DFI is PREab. It comes 224 cycles (the reset
 value of ``T_RFCAB``) after the first ``clk`` edge at which the synchronized
 reset is released, about 226 cycles after ``rst_n`` rises, and REFab follows 18
 cycles after PREab. No ACT-1 comes before
@@ -447,6 +448,14 @@ that returns it has no effect. It is returned for:
 
 A read of the write-only ``ESC_CLEAR`` returns 0 with OKAY. Unused fields read
 0 and ignore writes.
+
+A ``clk`` reset can also meet an access that the bridge has already passed to
+the ``clk`` side, at any point of its handshake. The access then completes
+either with its normal response, read data and ``apb_pslverr`` included, or
+with ``apb_pslverr`` and read data 0. It never completes with OKAY and data
+other than the register's. For example, an ``ID`` read completes with
+0x444D_0100 or with ``apb_pslverr`` and 0, and a refused write always returns
+``apb_pslverr``.
 
 Register map
 ------------
@@ -570,8 +579,42 @@ one cycle late.
 Reset and drain
 ===============
 
-``cli_req_ready`` stays low from the assertion of ``rst_n`` until at least
-1,026 ``clk`` edges after its release, two for the reset synchronizer and 1,024
+Each reset input passes through a two-flop synchronizer on its own clock, for
+assertion and release alike. We count the edges of the domain's clock from the
+first rising edge at which the input is low (edge 1). The domain's flops take
+the reset at edge 3, and every output of the domain shows it from edge 3 on.
+Until then the domain runs normally. A client can still transfer a request at
+edges 1 to 3, DFI can still carry any command registered at edge 1 or 2, and
+the bridge can still start an access at edge 1 or 2. The reset then clears
+such a request like any other in flight, with no completion. An input that
+changes within the setup time of an edge can be taken one edge later. Each
+reset must be held low for at least two cycles of its clock, and its clock
+must run meanwhile. The release takes effect in the same way, at the third
+edge at which the input is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - ``rst_n`` low at ``clk`` edge 1
+     - ``apb_presetn`` low at ``apb_pclk`` edge 1
+   * - ``cli_req_ready``, ``cli_cpl_valid``, ``esc_miss``, ``esc_fault``,
+       ``dfi_atom_valid``
+     - Low from ``clk`` edge 3
+     - Unaffected
+   * - ``dfi_cs``, ``dfi_address``
+     - From ``clk`` edge 3 only the ACT-2 of an ACT-1 issued at edge 1 or 2
+       or earlier
+     - Unaffected
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - An access in progress completes as described under `APB`_. Accesses
+       that start once the bridge has seen the link drop, two ``apb_pclk``
+       edges after ``clk`` edge 3, complete at once with ``apb_pslverr``
+     - 0 from ``apb_pclk`` edge 3
+
+``cli_req_ready`` stays low from ``clk`` edge 3 of the reset until at least
+1,026 ``clk`` edges after the release, two for the reset synchronizer and 1,024
 for the drain. The reset clears ``CTRL.enable``, so the ports open only after
 software has set it again. If it is set during the drain, each port turns ready
 after the drain as soon as it holds a context slot and a tracker entry. If it
@@ -582,12 +625,15 @@ closed is ready one edge after it.
 
 An APB access that starts within 80 ``clk`` cycles after the release of
 ``rst_n`` may complete with ``apb_pslverr`` and no effect, and from 80 cycles
-on it is performed normally. The ``clk`` side reports itself up 64 cycles after
-its reset ends, and the bridge sees that through its synchronizer a few
-``apb_pclk`` edges later. An access in the first ``apb_pclk`` cycle after
-``apb_presetn`` is released waits in its access phase until the bridge's
-synchronizers are valid and any abandoned handshake is idle, and then completes
-normally.
+on it is performed normally. An access whose setup phase ends at ``apb_pclk``
+edge 1 or 2 of an ``apb_presetn`` assertion can still be started, and is then
+performed by the ``clk`` side once. One whose setup phase ends at edge 3 or
+later, while ``apb_presetn`` is low, is not performed. The ``clk`` side
+reports itself up 64 cycles after its reset ends, and the bridge sees that
+through its synchronizer a few ``apb_pclk`` edges later. An access in the
+first ``apb_pclk`` cycle after ``apb_presetn`` is released waits in its access
+phase until the bridge's synchronizers are valid and any abandoned handshake
+is idle, and then completes normally.
 
 .. list-table::
    :header-rows: 1

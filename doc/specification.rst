@@ -606,14 +606,26 @@ The SDC clocks carry the port names. The two clocks are asynchronous. The only
 crossings are the APB handshake and the two resets. The handshake's request
 level, and its busy, acknowledge and link-up levels, pass through ``sync_2ff``,
 while address, write data and read data are held stable until the other side
-has seen the level. Crossing paths are constrained with ``set_max_delay
--ignore_clock_latency`` of one ``clk`` period and ``set_false_path -hold``.
+has seen the level. Read data and error have no reset, so they also stay
+stable through a ``clk`` reset. The bridge's copy of the acknowledge can stay
+high for two ``apb_pclk`` edges after the acknowledge drops, and the bridge
+then still takes the answer that was given. Crossing paths are constrained
+with ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
+``set_false_path -hold``.
 
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk`` domain,
-each through its own ``reset_sync`` with asynchronous assertion and release two
-edges later. Every other flop resets synchronously, because the ASAP7 scan flop
-has no asynchronous reset. ``clock_gate`` keeps its clock running while its
-domain is in reset, so that the synchronous reset reaches the flops behind it.
+each through its own ``reset_sync``. It is a plain two-flop synchronizer on the
+domain's clock with no clear of its own, so assertion and release both reach
+the domain two edges after the input changes and come from a flop on the
+domain's clock. Every flop of the domain then takes the reset at the same
+edge, whatever the skew of the reset tree, because that tree is an ordinary
+timed path. The domain's outputs show the reset from the third edge at which
+the input is low, and the table in *Daly-DMC interface*, section "Reset and
+drain", gives each output. Every flop resets synchronously, because the ASAP7
+scan flop has no asynchronous reset. ``clock_gate`` keeps its clock running
+while its domain is in reset, so that the synchronous reset reaches the flops
+behind it. Both clocks must therefore run during a reset, and each reset must
+be held for at least two cycles of its clock.
 
 A reset of the ``clk`` domain alone clears all traffic, tracker entries,
 the tracker's deadline stages, queues and lane, configuration registers,
@@ -642,14 +654,18 @@ PREab closes any row left open, and the wait covers the write recovery and
 precharge times of a run that was cut short. The sequence ends about 470
 cycles after the release, inside the drain time, so it costs no service. One
 case cannot wait for the release. An ACT-1 that is already on DFI when the
-reset comes still gets its ACT-2 two cycles later, because a device left
-between the two halves of an activate would see the PREab long after tAAD.
+reset reaches the command generator still gets its ACT-2 two cycles later,
+because a device left between the two halves of an activate would see the
+PREab long after tAAD. The ACT-2 flag, the row phase and the DFI command
+register reach that decision at one edge, so a reset never splits the pair.
 
 A reset of the ``apb_pclk`` domain alone abandons the APB access in progress.
 If the request had already been raised, the ``clk`` side performs that access
-exactly once, and otherwise not at all. The bridge waits until the old
-handshake has returned to idle before it starts the next access, so the access
-can never be repeated or answered with an old result. Traffic, configuration
+exactly once, and otherwise not at all. The bridge's request, address, write
+data and direction registers take the reset at one edge, so the ``clk`` side
+sees the whole access or none of it. The bridge waits until the old handshake
+has returned to idle before it starts the next access, so the access can never
+be repeated or answered with an old result. Traffic, configuration
 and escalation in the ``clk`` domain carry on unchanged.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 by case
@@ -668,7 +684,7 @@ Scan uses eight chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 7
 the ``clk`` flops, so that no chain crosses a clock domain. Every flop is
 swapped for its scan twin during placement, and a stage of its own
 (``make scan``, run outside CI) stitches the chains in placement order. In the
-48-entry placement chain 0 holds 86 flops and chains 1 to 7 about 1,155 each.
+48-entry placement chain 0 holds 88 flops and chains 1 to 7 about 1,220 each.
 Chains 1 to 7 each take one of seven horizontal bands of the core and run east
 through its lower half and back west through its upper half, because every
 scan pin is on the west edge. Along each band, the flops behind one clock gate
@@ -930,10 +946,18 @@ copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
        APB window after the release, ports closed after the drain until
        ``CTRL.enable`` is set, the register walk to reset values, and every
        histogram bin zero after the reset, with RAMs that start with non-zero
-       content. A reset with all sixteen admission records queued.
+       content. A reset with all sixteen admission records queued. The edge
+       at which ``esc_fault`` shows a reset asserted 20 ps before a ``clk``
+       edge. A single-atom read with the reset swept across its ACT-1, which
+       must meet both ACT-2 cycles that fall in the reset. An ``ID`` read and
+       a refused write with the reset at 48 times from 0 to 38 ns after the
+       setup edge, held 3 to 60 cycles.
    * - ``test=apb_reset``
      - An ``apb_pclk`` reset in the middle of reads and writes, and an access
-       in the first cycle after it.
+       in the first cycle after it. The edge at which ``apb_prdata`` shows a
+       reset, and a ``REFRESH_INTERVAL`` write with ``apb_presetn`` asserted
+       20 ps before each edge from two before its setup edge to two after it,
+       which must be performed whole or not at all.
    * - ``test=exhaustion``
      - The tracker filled to its depth while client 0 keeps its bound, one
        slot left with back-to-back offers, and every entry index in use. A
@@ -962,6 +986,20 @@ copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
      - The three vector files of the reference model.
 
 *Daly-DMC design review* names the run that covers each finding.
+
+A zero-delay simulation cannot show a reset that reaches some flops of a
+domain at one edge and the rest at the next, so ``make reset-skew`` (run in
+CI) emulates it on the RTL in Icarus. A second copy of the block gets both
+synchronized resets 50 ps late, and at any edge at which the two copies see
+different resets, one group of registers of the judged copy takes the late
+copy's values. The groups are the DFI command register, the ACT-2 flag with
+the running flag, and the bridge's request, address and direction registers.
+The cases are a single-atom read with ``rst_n`` asserted 20 ps before the
+edge that registers its ACT-1, and a ``REFRESH_INTERVAL`` write with
+``apb_presetn`` asserted 20 ps before the edge that ends its setup phase.
+The read must show its ACT-1 with the ACT-2 or neither, and the write must be
+performed whole or not at all. The check also fails if either synchronized
+reset changes other than at an edge of its own clock.
 
 Run 26 ran the testbench of release 1.2 (commit ``7629212``, checks lock,
 design, bench, coverage and mutants) on the patched copy, and the same

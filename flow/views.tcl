@@ -268,8 +268,8 @@ set header [list "/*" \
     " * on-chip variation derates. Every setup, hold and recovery value includes" \
     " * the clock latency inside the block, so a parent's set_max_delay on these" \
     " * ports must count the clock latency (no -ignore_clock_latency). rst_n and" \
-    " * apb_presetn have recovery arcs only, as their release is synchronized" \
-    " * inside." \
+    " * apb_presetn feed only the first stage of a reset synchronizer inside," \
+    " * so a parent times them as asynchronous inputs." \
     " */"]
 write_text $build/daly_dmc_$view.lib "[join $header \n]\n[join $late \n]"
 write_text $build/daly_dmc_${view}_min.lib "[join $header \n]\n[join $early \n]"
