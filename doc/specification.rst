@@ -40,10 +40,9 @@ escalation, and the latency histograms are this block's own.
 The RTL is frozen as of the commit that added the bank-readiness rule and the
 other fixes listed as DR-20 to DR-25 in the design review. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
-commit. The outline derived in `Sizes and margins`_ was fixed with the RTL
-until release 1.0; since the admission-lane change left it at 48% start
-utilization, it is derived again from the netlist as signed off, by the same
-rule (`Present outline`_).
+commit. Release 1.0 keeps the outline of RTL freeze derived in `Sizes and
+margins`_. Every later build derives its outline from its own synthesized
+netlist by the same rule (`Present outline`_).
 
 
 Data flow
@@ -747,13 +746,14 @@ hold buffers, about 1,250 in all, because the 5% OCV alone costs them 20 to
 Floorplan
 =========
 
-The block is a strip with a core of 263.466 um by 65.880 um, between the SoC
+The block is a strip with a core of 267.732 um by 66.960 um, between the SoC
 interconnect on the north and the channel's PHY and data path on the south. The
-outline is computed from the synthesized area of the netlist as signed off
-(see `Sizes and margins`_). A margin of 2.16 um separates the core from the
-die edge. Release 1.1 is built on this outline. Release 1.0 was built on the
-larger outline fixed at RTL freeze, 273.348 um by 68.580 um, which the flow
-still builds on request.
+outline is computed from the synthesized area of the present netlist (see
+`Sizes and margins`_). A margin of 2.16 um separates the core from the die
+edge. Release 1.1's core is 263.466 um by 65.880 um, sized by the same rule
+from its smaller netlist. Release 1.0 has the larger outline fixed at RTL
+freeze, 273.348 um by 68.580 um, which the flow builds with
+``OUTLINE=frozen``.
 
 - **East zone.** The eastern 40 um hold no client logic. Both ``hist_ram``
   macros sit there flush with the south core edge, 8 um clear of the east
@@ -762,7 +762,7 @@ still builds on request.
   bridge, ``cfg_regs`` and the escalation flops lie above the macros, next to
   the east pins.
 - **North band.** The rest of the strip holds eight client slices of
-  equal width (27.9 um), client 0 at the west end, each under its own
+  equal width (28.5 um), client 0 at the west end, each under its own
   pins. A slice holds the port registers, the atomizer and the slot free list.
   Its ``ctx_ram`` is centred in the slice, flush with the north core edge.
 - **Middle.** The latency tracker and the time base sit at the middle of the
@@ -1085,10 +1085,9 @@ Outline
 The macros are fixed by the kit. The standard-cell area was first estimated at
 50,000 cells with a mean of 0.14 um², and is taken from the synthesis of the
 RTL at ``TRACKER_DEPTH`` = 48. The outline of RTL freeze came from the frozen
-RTL, as below; the present outline comes from the same rule applied to the
-netlist as signed off, after the admission-lane change (see `Present
-outline`_). The synthesis report gives 9,574 um² with
-the macros, from the Liberty areas. The floorplan script sums the footprints of
+RTL, as below. The present outline comes from the same rule applied to the
+present netlist (see `Present outline`_). The synthesis report gives
+9,574 um² with the macros, from the Liberty areas. The floorplan script sums the footprints of
 the same netlist, which come to 2% more, and sizes the core from that.
 
 .. list-table::
@@ -1151,19 +1150,25 @@ utilization of the RTL of that time was 52.03%.
 Present outline
 ---------------
 
-The single admission lane took the synthesized netlist to 59,686 cells, whose
-footprints and macros the floorplan stage sums to 7,505.0 + 1,519.4 =
-9,024.4 um², or 48.14% of the frozen core. The core is therefore sized again
-by the same rule from the netlist as it is signed off, and the floorplan stage
-prints each step of the derivation in its log. The core needs 9,024.4 / 0.52 =
-17,354.5 um². Then sqrt(17,354.5 / 4) = 65.87 um rounds to 122 row pairs, or
-65.880 um, and the width is 17,354.5 / 65.880 = 263.43 um, rounded up to 4,879
-sites or 263.466 um (4.00:1). The core is 17,357.1 um², which gives 51.99%
-at the start (52.06% with the tap cells, less the 68 buffers behind tie cells
-that the floorplan stage bypasses). With the margin the die is 267.786 um by
-70.200 um, or 18,798.6 um². The histogram macros leave 23.9 um above them for
-the APB and escalation logic, and each of the eight client slices is
-(263.466 - 40) / 8 = 27.9 um wide.
+The present netlist has 61,797 cells without the macros. The floorplan stage
+sums their footprints and the macros to 7,801.4 + 1,519.4 = 9,320.8 um², or
+49.72% of the frozen core, so the core is sized again by the same rule, and the
+stage prints each step of the derivation in its log. The core needs
+9,320.83 / 0.52 = 17,924.7 um². Then sqrt(17,924.7 / 4) = 66.94 um rounds to
+124 row pairs, or 66.960 um, and the width is 17,924.7 / 66.960 = 267.69 um,
+rounded up to 4,958 sites or 267.732 um (4.00:1). The core is 17,927.3 um²,
+which gives 51.99% at the start. The floorplan database reads 52.06%, because
+it gives every tied pin a tie cell of its own and bypasses the 68 buffers
+behind tie cells. With the margin the die is 272.052 um by 71.280 um, or
+19,391.9 um².
+
+The die is therefore 541.9 um² (2.9%) over the specification's limit of
+18,850 um². The excess comes from the repaired statistics unit, whose job
+queue is sized from the tracker depth, because the outline follows the netlist.
+
+The histogram macros leave 69.120 - 44.160 = 25.0 um above them for the APB
+and escalation logic, and each of the eight client slices is
+(267.732 - 40) / 8 = 28.5 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -1174,19 +1179,19 @@ the APB and escalation logic, and each of the eight client slices is
      - Present outline
    * - Cells and macros (footprints)
      - 9,746 um² (frozen RTL)
-     - 9,024.4 um² (netlist as signed off)
+     - 9,320.8 um² (present netlist)
    * - Core
      - 273.348 x 68.580 um, 18,746 um²
-     - 263.466 x 65.880 um, 17,357 um²
+     - 267.732 x 66.960 um, 17,927 um²
    * - Die
      - 277.668 x 72.900 um, 20,242 um²
-     - 267.786 x 70.200 um, 18,799 um²
+     - 272.052 x 71.280 um, 19,392 um²
    * - Start utilization of the present netlist
-     - 48.14%
+     - 49.72%
      - 51.99%
    * - Client slice
      - 29.2 um
-     - 27.9 um
+     - 28.5 um
 
 Pins per edge
 -------------
@@ -1216,41 +1221,41 @@ on horizontal M4. The ASAP7 technology LEF gives both layers a pitch of 48 nm.
    * - One client slice
      - 83
      - M5
-     - 27.9
-     - 581
+     - 28.5
+     - 593
      - 14%
      - 15.9
    * - North edge
      - 664
      - M5
-     - 263.5
-     - 5,489
+     - 267.7
+     - 5,578
      - 12%
      - 127.5
    * - DFI, one slice
      - 25
      - M5
-     - 25.9
-     - 540
+     - 26.5
+     - 551
      - 5%
      - 4.8
    * - East edge
      - 92
      - M4
-     - 65.9
-     - 1,372
+     - 67.0
+     - 1,395
      - 7%
      - 17.7
    * - West edge
      - 17
      - M4
-     - 65.9
-     - 1,372
+     - 67.0
+     - 1,395
      - 1%
      - 3.3
 
 Even with a pin only on every fourth track, a client's 83 pins take 15.9 um of
-its 27.9 um slice. One layer per edge is enough, and M7 is not needed for pins.
+its 28.5 um slice. One layer per edge is enough, and M7 is not needed for pins.
 
 Throttle path
 -------------
@@ -1262,11 +1267,11 @@ the reduction to eight misses. The second carries the miss from the middle of
 the strip to the ready flop in the client port. A bound of 0 adds one edge
 before the record is in the queue, so it leaves two edges of margin.
 
-The farthest port belongs to client 0, whose slice centre lies 98 um west of
-the tracker and about 20 um north of it, so the wire is about 118 um long. On
-M6, with the platform's 11.9 ohm/um and 0.18 fF/um, that is 1.40 kohm and
-21 fF, or about 11 ps of wire delay (102 um, 122 um and 12 ps on the outline
-of RTL freeze). In the 48-entry placement the admission
+The farthest port belongs to client 0, whose slice centre lies 3.5 slices or
+100 um west of the tracker and about 20 um north of it, so the wire is about
+120 um long. On M6, with the platform's 11.9 ohm/um and 0.18 fF/um, that is
+1.43 kohm and 22 fF, or about 12 ps of wire delay (102 um, 122 um and 12 ps
+on the outline of RTL freeze). In the 48-entry placement the admission
 path from client 0's port to the tracker, which covers the same distance the
 other way, spends about 130 ps in wire and repeaters. The transport therefore
 takes about a tenth of the 1.25 ns cycle and needs no pipelining.
