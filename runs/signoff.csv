@@ -8,6 +8,7 @@ daly_dmc,bench_load_start_ns,5604
 daly_dmc,bench_mixed_atoms_per_kcycle,400
 daly_dmc,bench_refresh_atoms_per_kcycle,466
 daly_dmc,bench_single_atom_per_kcycle,250
+daly_dmc,bench_stat_burst_jobs,48
 daly_dmc,bench_throttle_cycles,3
 daly_dmc,cell_area_um2,8936.65
 daly_dmc,core_area_um2,17357.1
