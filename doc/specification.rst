@@ -487,12 +487,30 @@ at 2^32 - 1.
 A histogram is a single-port RAM, so an update is a read in one cycle and a
 write of the word plus two in the next. To halve that traffic, a flop per bin
 (512 in all) holds a pending count of one. The first update of a bin sets its
-pending bit, and the second clears it and pushes a job into an eight-entry
-queue. A job reads the RAM in one cycle and writes it in the next, so the next
-job, even for the same bin, reads the written word and no forwarding is needed.
-The engine does one job every two cycles at most, and real traffic needs at
-most a quarter of that, because single-atom requests complete at most once
-every four cycles.
+pending bit, and the second clears it and pushes a job into the job queue. A
+job reads the RAM in one cycle and writes it in the next, so the next job, even
+for the same bin, reads the written word and no forwarding is needed. The
+engine does one job every two cycles at most. The queue is a shift register
+with the head in entry 0, so the RAM address comes from a flop.
+
+Updates can come faster than that. The data path answers at most one atom per
+cycle but may hold completions for up to 512 cycles (*Daly-DMC interface*,
+section DFI command and completion), so every request in the tracker can
+complete in consecutive cycles, each on a bin whose pending bit is set. We size
+the queue for a busy period of *L* cycles that starts with the queue empty. A
+request that completes in it either held a tracker entry at its start, at most
+``TRACKER_DEPTH`` (*D*) of them, or was admitted later. A later one needs an
+ACT-1 of its own, at most one every four cycles because ACT-1 and ACT-2 each
+take an odd cycle, and it completes at least 11 cycles after that ACT-1
+(ACT-2 two cycles later, ``T_RCD`` of at least 8, and the completion at least
+one cycle after the column command). So at most min(*L*, *D* + ⌈(*L* - 11)/4⌉)
+updates need a job. The engine retires one job every two cycles and gives one
+RAM cycle to each APB histogram read, which come at most once every 48 cycles.
+The backlog is largest after about 4\ *D*/3 cycles and comes to about 2\ *D*/3.
+At *D* = 48, for example, 61 updates in 61 cycles meet 29 retired jobs and two
+APB reads, which leaves 32 jobs queued. The queue therefore holds ⌈2\ *D*/3⌉
+jobs, 32 at the built depth of 48 and 64 at 96, and a cycle count of the
+engine over the same limits needs no more at any depth from 48 to 96.
 
 An APB histogram read takes the RAM ahead of the next job and waits at most
 one cycle. It returns the RAM word plus the pending bit plus two for each job
@@ -505,8 +523,9 @@ reads take only one RAM cycle in 48 (*Daly-DMC design review*, DR-14).
 
 When an update needs a job and the queue is full, the update is lost, the
 pending bit stays set and ``esc_fault`` is raised with the statistics overflow
-cause, so every lost count gives a fault. The queue absorbs 16 back-to-back
-updates that all need a job.
+cause, so every lost count gives a fault. Traffic that keeps to the interface
+never fills the queue while ``T_RCD`` is at least 8, so the fault guards
+against a data path or timings that break those rules.
 
 The RAMs hold no reset, and they come up with arbitrary content at power-on.
 After every ``clk`` reset, and on a write of ``HIST_CTRL.clear``, the pending
@@ -942,7 +961,15 @@ copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
    * - ``test=single_atom``
      - Single-atom reads (``single_atom_per_kcycle``) with histogram reads
        over APB (``apb_wait_max``), back-to-back updates of one bin, and every
-       bin zero after ``HIST_CTRL.clear`` with pending counts left over.
+       bin zero after ``HIST_CTRL.clear`` with pending counts left over. A
+       statistics burst of ``TRACKER_DEPTH`` single-atom requests in waves,
+       each client on its own bank pair and each request on a bin of its own,
+       held by the data path and released one completion per cycle, in
+       eight rounds (reads twice, writes twice, and again). In every second
+       round each last completion needs a job, while APB reads, back to back,
+       bins whose jobs are then queued at several places in the queue. Every
+       bin must count exactly and no fault may rise (``stat_burst_jobs``).
+       ``+test=stat_burst`` runs the burst alone.
    * - ``test=mixed``
      - Clients 0 to 3 reading and 4 to 7 writing
        (``mixed_atoms_per_kcycle``), with every client's bound checked.
