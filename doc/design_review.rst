@@ -253,15 +253,12 @@ Plan review and later findings
        address-error request never issues (CR-1 to CR-7 below).
      - ``test=errors``, DR-18's sequence, run 26 on release 1.2's RTL and
        on release 1.1's
-     - Fixed in release 1.2's RTL. In run 26 ``test=errors`` passes on
-       release 1.2's RTL and fails on release 1.1's at the stray
-       completion, which returns the request OK and raises no fault. Open
-       on the layout: runs 27 and 28 did not route clean; run 29's build
-       passed a sign-off run by hand (``SIGNOFF PASS``, ``frozen`` passing)
-       but its rounds are not those of the committed flow; run 31's
-       ``make signoff`` from an empty build folder failed ``electrical``
-       alone (one net 15 ps over the slew limit, AR-9). Release 1.2 is not
-       cut
+     - Fixed in the RTL. In run 26 ``test=errors`` passes on the fixed
+       RTL and fails on release 1.1's at the stray completion, which
+       returns the request OK and raises no fault. The functional ECO on
+       release 1.1's routed block (runs 27 to 31) did not reach a sign-off
+       of the committed flow, so the block is built again from the fixed
+       RTL through the whole flow (run 32)
    * - DR-19
      - Single-atom traffic reaches 93 atoms per 1,000 cycles against a
        ceiling of 250. The run queue is served in order, so a run whose bank
@@ -787,12 +784,13 @@ which came with release 1.2.
        met setup and hold with 0 markers, and sign-off then found
        ``u_tracker/patch_51/Y`` (a new gate, four loads, 21.7 fF) at
        335.4 ps against 320 ps at SS.
-     - Not found yet. A fourth round, tried by hand on run 31's round 3
+     - Not found. A fourth round, tried by hand on run 31's round 3
        database, saw the violation, inserted no buffer and left the net at
        335.8 ps (setup +4.33 ps), so it was not committed.
      - Run 31's sign-off (``electrical``); the fourth round by hand (run
        31's record, section Round 4)
-     - Open
+     - Not pursued: the ECO flow is no longer the build (run 32 builds
+       the whole block from the RTL), and its cause is not known
 
 Review of the completion rule
 =============================
@@ -891,3 +889,72 @@ pipeline clears it; a refused completion leaves the entry's error bit, the
 release record, the counts and the valid count as they were. The bench of
 release 1.1 passed on the fixed RTL, the bench of release 1.2 passes on it
 in run 26, and the four-state check passes with ``cpl_tag`` unknown.
+
+
+Defects at the ports
+====================
+
+Three faults of release 1.1's RTL with the completion rule were found at
+the ports after release 1.1. Each was shown by a directed test that fails on
+that RTL and passes on the fixed one, and the block was then built again
+from the fixed RTL (run 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 32 24 12
+
+   * - ID
+     - Finding
+     - Fix
+     - Shown by
+     - Result
+   * - PD-1
+     - Last completions in consecutive cycles lose histogram counts. The
+       interface lets the data path hold completions and return them one
+       per cycle, so every request in the tracker can complete back to
+       back on bins whose pending bits are set. The eight-entry job queue
+       overflowed from about 16 such updates on (fewer with APB histogram
+       reads among them), and ``esc_fault`` rose with ``ESC_STATUS[11]``.
+     - The job queue holds ceil(2 x ``TRACKER_DEPTH`` / 3) jobs, 32 at the
+       built depth of 48 and 64 at 96, from the bound in the
+       specification, section Statistics. An APB histogram read counts
+       the matching jobs in the cycle in which it reads the RAM, so its
+       acknowledge cycle is unchanged.
+     - ``test=single_atom`` (its last part, ``+test=stat_burst`` alone):
+       ``TRACKER_DEPTH`` last completions in consecutive cycles, each
+       needing a job, with APB histogram reads back to back
+     - Fixed. On the old RTL 17 of the 48 bins hold 1 instead of 2 and
+       the fault rises; on the fixed RTL 48 of 48 updates are counted
+       (``stat_burst_jobs`` 48), and at depth 96 96 of 96
+   * - PD-2
+     - A ``clk`` reset during a register read's answer gives OKAY with
+       data 0. ``cfg_regs`` cleared ``rdata_q`` and ``error_q`` with
+       ``ack_q``, while the bridge takes them up to two ``apb_pclk`` edges
+       after ``ack`` rose. A refused access turned into OKAY the same way.
+     - ``rdata_q`` and ``error_q`` have no reset, so the answer stays
+       stable while the bridge can still take it.
+     - ``test=clk_reset``: an ID read and a refused scheduling write with
+       a ``clk`` reset at 48 times from 0 to 38 ns after the setup edge
+     - Fixed. On the old RTL 24 of 48 reads answer OKAY with 0 and 24 of
+       48 refused writes answer OKAY; on the fixed RTL none
+   * - PD-3
+     - The reset assertion reached the synchronously reset flops
+       asynchronously. ``reset_sync`` cleared its output without a clock,
+       so at the first edge after the assertion each register resolved it
+       on its own, and no timing check covered it. With a 50 ps skew an
+       ACT-1 could leave without its ACT-2, and an APB write could be
+       performed with data 0.
+     - ``reset_sync`` is a two-flop synchronizer of the reset level with
+       no clear, so assertion and release both leave a flop on the
+       domain's clock and the reset tree is a timed path. Outputs show a
+       reset from the third edge at which the input is low. The reset
+       ports have an input delay of 0 on their synchronizer's clock, and
+       scan stitching counts the synchronizer flops as known.
+     - ``make reset-skew`` (a second copy of the block gets both
+       synchronized resets 50 ps late); ``test=clk_reset`` and
+       ``test=apb_reset`` on the edge at which outputs show a reset, an
+       ACT-1 swept across the assertion and an APB write with
+       ``apb_presetn`` at each edge around its setup
+     - Fixed. On the old RTL all five skew cases fail (one ACT-1 without
+       ACT-2, one ACT-2 alone, ``REFRESH_INTERVAL`` written as 0); on the
+       fixed RTL all five pass

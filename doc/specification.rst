@@ -918,11 +918,6 @@ entry unarmed, and any completion that names no entry, is refused and counted
 as an unknown-tag fault, which the vectors carry with the escalation state. The self-test works the five completion cases of
 ``test=errors`` by hand.
 
-The testbench and model of release 1.2 are a patch that ``make patch-src``
-applies, after the RTL patch, to a copy of ``rtl/``, ``tb/``, ``model/`` and
-``tests/`` in ``build/patch/src``. The sign-off configuration and CI read that
-copy, while ``rtl/``, ``tb/`` and ``model/`` stay as release 1.1 built them.
-
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -1036,16 +1031,16 @@ The read must show its ACT-1 with the ACT-2 or neither, and the write must be
 performed whole or not at all. The check also fails if either synchronized
 reset changes other than at an edge of its own clock.
 
-Run 26 ran the testbench of release 1.2 (commit ``7629212``, checks lock,
-design, bench, coverage and mutants) on the patched copy, and the same
-testbench on release 1.1's RTL for lock, design and bench.
+Run 26 ran the testbench with the completion rule (commit ``7629212``,
+checks lock, design, bench, coverage and mutants) on the RTL with the rule,
+and the same testbench on release 1.1's RTL for lock, design and bench.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.2 RTL
+     - RTL with the completion rule
      - Release 1.1 RTL
    * - Bench items
      - 16 of 16
@@ -1114,7 +1109,7 @@ at the wrap::
 Weaknesses
 ----------
 
-The testbench of release 1.2 has these known weaknesses:
+The testbench has these known weaknesses:
 
 - It infers the slots of the address errors in ``test=errors``. Client 5's is
   the only slot left. Client 6's is taken as the lowest slot not held by its
