@@ -118,12 +118,6 @@ from = ["u_regs*rdata_q*", "u_regs*error_q*"]
 reason = "read data and error are held while the acknowledge level is up and taken only after its synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "scan_en holds both reset_sync outputs inactive in shift, and the raw resets reach only the D inputs of their synchronizers' first stages, which shift ignores"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
