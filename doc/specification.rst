@@ -1003,7 +1003,10 @@ as an unknown-tag fault, which the vectors carry with the escalation state. The 
    * - ``test=reprogram``
      - A refresh interval change in mid-traffic, and scheduling writes that
        are refused while ``CTRL.enable`` is 1 or the block is busy and
-       accepted once it is 0 and the block is quiescent.
+       accepted once it is 0 and the block is quiescent. With the ports
+       closed and every completion held by the data path, credit and timing
+       writes are refused while atoms are still issued and again while only
+       the tracker holds entries.
    * - ``test=cmdgen``
      - The model-checking counterexamples at binding timings, refreshes just
        after write runs, bank reuse, and two clients on one bank pair in
