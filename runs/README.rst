@@ -407,12 +407,36 @@ core.
      - 0
      - 10,719 (62%)
      - 65,018
+   * - `The completion rule through the whole flow <32_completion_rule_flow.rst>`_
+     - ``make gds`` and ``make signoff`` from a fresh clone;
+       ``SIGNOFF FAIL`` on the die-area goal alone (18,989 um²), own
+       checks 1 failed (the floorplan check's outline)
+     - +7.32
+     - 0
+     - +2.10
+     - 0
+     - 0
+     - 10,723 (61%)
+     - 64,653
+   * - `The present RTL from a clean checkout <33_port_defects.rst>`_
+     - ``make signoff`` from a fresh clone of ``ad9d89d``; ``SIGNOFF
+       FAIL`` on the die-area goal (19,392 um²) and a crossing entry
+       (removed at ``d1d26ec``), own checks 1 failed (client 5's input
+       spread)
+     - +11.30
+     - 0
+     - +2.83
+     - 0
+     - 0
+     - 10,938 (61%)
+     - 66,106
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,
 release 1.1), and ``signoff_excerpt.txt`` that run's summary lines and own
-checks; ``routed.png`` is run 24's routed block, drawn by
-``flow/routed_image.py`` (``make picture-routed``). ``21_signoff.csv``,
+checks; ``24_routed.png`` is run 24's routed block, drawn by
+``flow/routed_image.py`` (``make picture-routed``), and ``routed.png``
+run 33's, the present build. ``21_signoff.csv``,
 ``21_signoff_excerpt.txt`` and ``21_routed.png`` are the same three files
 of run 21, and ``18_signoff.csv`` and ``18_signoff_excerpt.txt`` those of
 run 18 (release 1.0), each kept as it stood before the next passing run
@@ -424,7 +448,8 @@ release run, views' read-back and failing read-back, on run 24's build.
 ``31_signoff.csv`` and ``31_signoff_excerpt.txt`` are run 31's figures,
 written by ``signoff run --record`` from ``make signoff``, and its summary
 lines and own checks; that sign-off failed, so ``signoff.csv`` stays
-release 1.1's.
+release 1.1's. ``32_*`` and ``33_*`` are the same two files of runs 32
+and 33, whose sign-offs failed too.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its
