@@ -101,4 +101,19 @@ and the four-state check passed.
 ``33_signoff.csv`` and ``33_signoff_excerpt.txt`` hold the figures and
 summary lines, and ``routed.png`` the routed block (``flow/routed_image.py``).
 
+Sign-off of the present sources on this layout
+==============================================
+
+After the run, the bench gained two cases (``c0a093d``, a stronger
+statistics burst, and ``fa529f2``, which kills mutant 13) and the crossing
+entry went (``d1d26ec``). ``signoff run signoff/daly_dmc.toml -D
+build=...final_build/daly_dmc -j 10 --record`` from ``06c1791`` on run 33's
+layout ended ``SIGNOFF OPEN daly_dmc (not signed off): 27 passed; open:
+goals``, with mutants 29 of 30 and 20 of 20 (survivor 23, equivalent by
+proof), coverage 100% of lines and 99.43% of branches, bench 16 of 16 and
+gate-level simulation 24 of 24 (``33_landing_excerpt.txt``). A first run
+without ``--record`` had also failed ``record``, which then compares the
+figures with release 1.1's ``signoff.csv``. The own checks were not run
+again, since no stage input changed.
+
 Not run: ``signoff run --release``, ``make views`` and the read-back.

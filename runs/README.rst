@@ -449,7 +449,8 @@ release run, views' read-back and failing read-back, on run 24's build.
 written by ``signoff run --record`` from ``make signoff``, and its summary
 lines and own checks; that sign-off failed, so ``signoff.csv`` stays
 release 1.1's. ``32_*`` and ``33_*`` are the same two files of runs 32
-and 33, whose sign-offs failed too.
+and 33, whose sign-offs failed too, and ``33_landing_excerpt.txt`` the
+summary lines of the present sources' sign-off on run 33's layout.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,109 +11,89 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 24, the build of release 1.1, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 33, the present build, M2 to M7](runs/routed.png)
 
-The block is built on an outline sized for 52% start utilization of the
-netlist as signed off: a core of 263.466 x 65.880 um and a die of 267.786 x
-70.200 um (18,798.6 um², against the limit of 18,850 um²), derived in the
-specification, section Present outline. Run 24 (`runs/24_release_stage_skew.rst`,
-`make signoff` in a clean clone of `7195bd6`, moved on to `8d4a83c` before
-its sign-off) is signed off on it: `SIGNOFF PASS daly_dmc: 28 passed` and
-`own_checks: 0 failed`, with setup +13.76 ps at SS, start utilization
-52.06% and `signoff/pending` empty. Its routed block is release 1.1, below.
-Release 1.0 (run 18) and run 21, on the larger outline of RTL freeze, stay
-buildable from their commits.
+The present RTL adds to release 1.1 the completion rule of DR-18 and the
+repairs of PD-1 to PD-3 (*Daly-DMC design review*, sections Plan review and
+later findings, and Defects at the ports). Run 33
+(`runs/33_port_defects.rst`) built it through the whole flow with one
+`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` in a fresh clone
+of `ad9d89d` with an empty build folder. Its sign-off ended `SIGNOFF FAIL` on
+`goals` and `crossings`, and its own checks on `port-skew`. The die-area
+goal is the outline below. The crossing was an entry of the sign-off
+configuration that the new reset structure no longer matches, removed at
+`d1d26ec` (crossings 7 of 7 on the same layout). Client 5's input
+registers spread 55.6 ps at SS against the own check's 52.5 ps. Both
+misses stand in `signoff/pending`. A full sign-off of the present sources
+(`06c1791`, with the later bench cases and the crossing entry removed) on
+run 33's layout ended `SIGNOFF OPEN daly_dmc (not signed off): 27 passed;
+open: goals` (`runs/33_landing_excerpt.txt`). The block is therefore not
+signed off: the die-area goal is open, and the own `port-skew` check
+fails.
 
-## Work towards release 1.2
+The outline is sized for 52% start utilization of the present netlist, as
+the floorplan stage derives it (specification, section Present outline).
+Cells of 7,801.4 um² and macros of 1,519.4 um² need a core of
+17,924.7 um², which a 4:1 strip of 124 row pairs and 4,958 sites makes
+267.732 x 66.960 um. With the 2.16 um margin the die is 272.052 x
+71.280 um, or 19,391.9 um², which is 541.9 um² (2.9%) over the
+specification's limit of 18,850 um². That limit was set for release 1.1's
+netlist (7,505.0 um² of cells). The completion rule added 96.4 um² of cells
+(run 32) and the statistics unit's job queue, sized from the tracker depth,
+another 200.0 um². The miss stands in `signoff/pending` with this
+derivation, so that the limit can be set from it.
 
-Release 1.2 is to remove DR-18 by a functional ECO on release 1.1's routed
-block. It is not signed off and not cut. Run 31
-(`runs/31_release_1_2.rst`) built release 1.1's database and the ECO on it
-with one `make signoff` from a fresh clone with an empty build folder
-(made at `b8c5c60`; `4db1009`, `162f6b9` and `0ef1b5d` were pulled into it
-while release 1.1's stages ran, before any stage that reads what they
-change). Its patched block has 0 router markers, setup +9.45 ps at SS and
-hold +3.04 ps at FF, and `frozen` passes (`cells_added` 2,192,
-`cells_removed` 656, `cells_resized` 25, `cells_moved` 0), with the own
-checks `0 failed`; but the sign-off ended `SIGNOFF FAIL` on `electrical`:
-one new net, `u_tracker/patch_51/Y`, reaches 335.4 ps of slew against
-320 ps at SS, left by the last repair round's route (design review, AR-9).
-A fourth repair round, tried by hand on run 31's database, left the net
-as it was (run 31's record, section Round 4), and the flow is unchanged. Run 29's build of the
-same patch, whose rounds differ, passed a sign-off run by hand
-(`SIGNOFF PASS`, 29 passed) and its views read back within 1.72 ps; it is
-not the committed flow's build, so it is not a release. The release run,
-the release views and the layout picture of a release 1.2 build have not
-run.
+Release 1.1 (run 24) and release 1.0 (run 18) stay buildable from their
+commits (sections below). No release has been cut from the present RTL:
+`signoff run --release`, `make views` and the read-back have not run on
+run 33's block.
 
-- The rule is specified in the specification (section Completion path) and
-  the interface (section DFI command and completion): a last completion is
-  taken only after the column command of the request's last atom, and any
-  other is refused with the unknown-tag fault. It was reviewed twice
-  (*Daly-DMC design review*, section Review of the completion rule).
-- The RTL and test changes are `eco/completion_accept.patch`,
-  `eco/completion_tests.patch` and `eco/time_base_wrap.patch`. `make
-  patch-src` applies them to a copy of `rtl/`, `tb/`, `model/` and `tests/`
-  in `build/patch/src`, which `design.json` and CI read; `rtl/`, `tb/` and
-  `model/` stay as release 1.1 built them.
-- Run 26 (`runs/26_completion_bench.rst`, commit `7629212`): on release
-  1.2's RTL the bench passes 16 of 16, coverage 100% of lines and 99.6% of
-  branches, mutants 29 of 30 and 20 of 20, and mutant 103 is killed. On
-  release 1.1's RTL the same bench fails `test=errors` at DR-18's stray
-  completion.
-- Run 27 (`runs/27_eco_attempt_1.rst`): release 1.1's database rebuilt
-  from an empty folder with run 25's figures, then the patch (99 changed
-  and 57 new registers, 1,954 new gates, 663 dead cells removed). After the
-  global route the changed registers had +125.53 ps of setup and +7.47 ps
-  of hold, and no start cell had moved. The detailed route stayed above
-  15,000 violations and was stopped. The patch raised the cell area of the
-  tracker's densest 10 um bins from 47-69% to 68-86%.
-- Run 28 (`runs/28_eco_attempt_2.rst`): each new cell goes to the nearest
-  10 um bin that stays within 73% cell area, and the arm compare's XOR2
-  became XNOR2 on the key flops. The fullest bin fell to 76%, the changed
-  registers had +60.47 ps at the global route, and the detailed route fell
-  from 9,264 to 1,683 markers and stayed there, 590 of them in one tracker
-  bin, also after the marker clean-up. Extracted on that route, the changed registers
-  read -309.14 ps at SS: the cap had put gates of one cone bins apart (a
-  32 fF net between two of them on the worst path).
-- Run 29 (`runs/29_eco_attempt_3.rst`): release 1.1's database built
-  from an empty folder on a new machine (setup +13.76 ps, hold +3.20 ps, as
-  in runs 24, 25 and 27). Each cone of the patch is placed as one group
-  (fullest bin 70%), and every wire of the block is routed again on the
-  patched placement: 0 overflow, and the detailed route reached 0 markers in
-  13 iterations. Extracted, the changed registers read -68.17 ps and the
-  block's hold -11.87 ps. Two repair rounds, each bounded at 14 router
-  iterations, reached 0 markers each and brought setup to +2.11 ps and hold
-  to +3.15 ps, with `u_cpl/_1609_` and `run_addr[28]` left at 360 ps of slew
-  against 320 ps, since each round undid its upsizing of their drivers for
-  room. A 20 ps setup margin, tried with the buffering of such nets, doubled
-  the first round's markers and was taken back. With the buffers and a
-  10 ps margin, round 1 ended at 8 markers, -9.31 ps and -0.40 ps, and the
-  two nets were mended.
-- Run 30 (`runs/30_time_base_wrap.rst`): `test=throttle` now ends at the
-  wrap of the time base every time, and the twelve runs take 26.4 s of the
-  40 s that sign-off allows them. Coverage and mutants are unchanged, and a
-  tracker whose late compare ignores the wrap fails the run.
-- The ECO stages are `make patch-src patch-synth patch-plan patch-place
-  patch-route patch-eco patch` (`flow/patch.mk`): synthesis, the netlist
-  patch and its placement, the route of the whole block, up to three
-  repair rounds and the final database with its GDS. `make patch-bad-input`
-  passes: the stage stops on a patch that adds a port. `make
-  frozen-except` writes the `[frozen]` table (`signoff/daly_dmc_frozen.toml`,
-  committed as run 31 wrote it), which the sign-off configuration includes.
-  The release run and `make release-views` have not run on a build of the
-  committed flow.
-- Run 31's figures, before and after, at every corner: setup +13.76 to
-  +9.45 ps at SS, +292.97 to +170.39 ps at TT, +355.57 to +261.16 ps at
-  FF; hold +9.24 to +9.53, +6.60 to +6.58 and +3.19 to +3.04 ps; static IR
-  drop 1.13% / 1.25% to 1.13% / 1.25%; power 28.33 to 28.86 mW; wire
-  417,434 to 460,382 um (every wire routed again). Router markers by pass
-  and the repair rounds are in run 31's record.
+## Present build
+
+Changes in function since release 1.1, each with a testbench case that
+fails on release 1.1's RTL and passes on the present one:
+
+- DR-18: a last completion is taken only after the column command of the
+  request's last atom, and any other is refused with the unknown-tag fault
+  (specification, section Completion path; run 26).
+- PD-1: the statistics unit's job queue holds ceil(2 x `TRACKER_DEPTH` / 3)
+  jobs, so no completion sequence that the interface allows loses a
+  histogram count (specification, section Statistics; `test=single_atom`,
+  `+test=stat_burst` alone).
+- PD-2: read data and error of a register access stay stable through a
+  `clk` reset, so the bridge answers with the register's data or with
+  `apb_pslverr` and 0 (`test=clk_reset`).
+- PD-3: both resets are asserted and released through two flops on their
+  domain's clock. Outputs show a reset from the third edge of that clock at
+  which the input is low, two edges later than in release 1.1, with the
+  release timing unchanged, and a reset pulse must last at least two cycles
+  of the domain's clock (interface, section Reset and drain; `make
+  reset-skew`, `test=clk_reset`, `test=apb_reset`).
+
+Run 33's figures, against release 1.1 (run 24) at every corner: setup
++13.76 to +11.30 ps at SS, +293.0 to +237.7 ps at TT and +355.6 to
++310.9 ps at FF; hold +9.24 to +4.09, +6.60 to +5.15 and +3.20 to
++2.83 ps; static drop 1.13% / 1.25% to 1.01% / 1.08%; power 28.3 to
+29.0 mW; placed cells 63,482 to 66,106; wire 417,434 to 429,595 um; 0
+router markers and 0 DRC markers outside the rules that stock blocks
+break. The full table is under Targets and results, and the run's record
+is `runs/33_port_defects.rst`.
+
+The functional ECO on release 1.1's routed block (runs 27 to 31) is no
+longer part of the build or CI. Its files stay in the tree as they ran:
+`flow/patch.mk` (no longer included by the Makefile), `flow/patch*.tcl`,
+`flow/patch_netlist.py`, `flow/patch_except.py`, `eco/*.patch`,
+`signoff/daly_dmc_frozen.toml` and `tests/cases/patch_new_port.patch`.
+They run at commit `55481cb` with the commands that its README gives
+(`make patch-src patch-synth patch-plan patch-place patch-route patch-eco
+patch`). Their patches are folded into `rtl/`, `tb/` and `model/`, so they
+no longer apply to the present sources. Run 31, its last build, failed
+`electrical` on one net (AR-9).
 
 ## Release 1.1
 
 Release 1.1 is the routed block of run 24, the third attempt on the
-present outline. Its flow stages ran in a clean clone of `7195bd6`: the
+outline of its netlist. Its flow stages ran in a clean clone of `7195bd6`: the
 stages up to scan stitching came from runs 22 and 23 (clean clones of
 `785521f` and `c50f129`, equal stage hashes), and the clock tree, routes,
 ECO rounds, final database and GDS ran in run 24. The clone moved on to
@@ -246,61 +226,69 @@ Open in release 1.0, with their state at run 21:
 ## RTL freeze and outline
 
 The RTL was frozen at commit `59a1fd1`. A later RTL change needs a reason
-from a report, a review or a failing test, written in its commit. Three have
+from a report, a review or a failing test, written in its commit. Six changes have
 been made since: a clock gate on every SRAM clock pin (`eb4f502`, for the IR
 drop at the context macros), a bus stage for configuration access in each
 unit (`0b5eee4`, for run 13's setup miss on a register read across the
-strip), and one admission lane into the tracker (`133b87f`, for run 13's
-route, reviewed as LR-1 to LR-10 in the design review). The outline of RTL
+strip), one admission lane into the tracker (`133b87f`, for run 13's
+route, reviewed as LR-1 to LR-10 in the design review), the completion
+rule (DR-18, folded into `rtl/` at `66c76c6`), the statistics unit's job
+queue (PD-1, `5da1bee`) and the reset synchronizers and the held read
+answer (PD-2 and PD-3, `5890649`). The outline of RTL
 freeze followed from 52% utilization at the start of the frozen RTL: the
 synthesized footprints (8,227 um²) and the ten macros (1,519 um²) needed a
 core of 18,743 um², which a 4:1 strip rounded to whole row pairs and sites
 made 273.348 x 68.580 um (18,746 um², 52.0%), and with a 2.16 um margin a
 die of 277.668 x 72.900 um, or 20,242 um². The clock gates moved its start
 utilization to 52.03%, and the admission lane to 48.14%. The floorplan
-stage now applies the same rule to the netlist as signed off (7,505.0 um²
-of footprints and 1,519.4 um² of macros) and prints each step: 122 row
-pairs and 4,879 sites, a core of 263.466 x 65.880 um (51.99%) and a die of
-267.786 x 70.200 um (`OUTLINE=netlist`, the default); `OUTLINE=frozen`
+stage applies the same rule to the present netlist (7,801.4 um² of
+footprints and 1,519.4 um² of macros) and prints each step: 124 row pairs
+and 4,958 sites, a core of 267.732 x 66.960 um (51.99%) and a die of
+272.052 x 71.280 um (`OUTLINE=netlist`, the default); `OUTLINE=frozen`
 builds the outline of RTL freeze. Both derivations are in the
-specification, sections Outline and Present outline.
+specification, sections Outline and Present outline. Release 1.1's netlist
+(7,505.0 um² of footprints) gave 263.466 x 65.880 um and a die of
+267.786 x 70.200 um.
 
 ## Targets and results
 
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
 with hold at SS, TT and FF. The run 24 column is release 1.1 (flow commit
 `7195bd6`, sign-off at `8d4a83c`; `runs/signoff.csv`,
-`runs/signoff_excerpt.txt`) on the present outline; the run 21 column is
-the last build on the outline of RTL freeze (commit `c55e061`,
-`runs/21_signoff.csv`, `runs/21_signoff_excerpt.txt`), the before column of
-the area recovery. Each figure is from that run's sign-off, own checks or
-`make views`, as the source says.
+`runs/signoff_excerpt.txt`), on the outline of release 1.1's netlist. The
+run 33 column is the present build (`make signoff` in a clean clone of
+`ad9d89d`; `runs/33_signoff.csv`, `runs/33_signoff_excerpt.txt`), on the
+outline of the present netlist. Its coverage and mutant figures are those
+of the landing commit's bench on the same layout (section Present build).
+Each figure is from that run's sign-off, own checks or `make views`, as the
+source says. Run 21's figures, the last build on the outline of RTL
+freeze, are in its record and `runs/21_signoff.csv`.
 
-| Target | Specification | Run 21 (outline of RTL freeze, `c55e061`) | Run 24, release 1.1 (`7195bd6`) | Source |
+| Target | Specification | Run 24, release 1.1 (`7195bd6`) | Run 33, present build (`ad9d89d`) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +13.09 ps at SS, +239.5 ps at TT, +313.9 ps at FF, met | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | sign-off `slack` |
-| Hold | met at every corner | +9.02, +5.99, +2.35 ps at SS, TT, FF in both modes, met | +9.24, +6.60, +3.20 ps, met | sign-off `slack` |
-| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | the same | `slack`, `crossings` |
-| Shift mode | 100 MHz | setup +5,403 ps at SS, met | +5,472 ps, met | sign-off `slack` |
+| Core clock, setup | 800 MHz (1.25 ns) | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | +11.30 ps at SS, +237.7 ps at TT, +310.9 ps at FF, met | sign-off `slack` |
+| Hold | met at every corner | +9.24, +6.60, +3.20 ps, met | +4.09, +5.15, +2.83 ps, met | sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | met; the crossings have their listed schemes (with the entry removed at `d1d26ec`) | `slack`, `crossings` |
+| Shift mode | 100 MHz | +5,472 ps, met | +5,404 ps, met | sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | the same | sign-off |
-| Port registers' clock arrival | near the mean arrival | 49.0 ps from the mean at SS (bar 62.5 ps); own bound passes 42 of 42 pairs (largest client input spreads 35.0 ps at SS, 19.1 ps at FF) | 35.0 ps; 42 of 42 pairs (29.2 ps at SS, 19.8 ps at FF) | sign-off `clocks`, own check `port-skew` |
-| Clock-pin slew | at most 60 ps at TT | 50.4 ps, met | 49.4 ps, met | sign-off `clocks` |
+| Port registers' clock arrival | near the mean arrival | 35.0 ps; 42 of 42 pairs (29.2 ps at SS, 19.8 ps at FF) | 47.5 ps; 41 of 42 pairs, client 5's inputs spread 55.6 ps at SS against 52.5 ps, missed | sign-off `clocks`, own check `port-skew` |
+| Clock-pin slew | at most 60 ps at TT | 49.4 ps, met | 33.2 ps, met | sign-off `clocks` |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | 500 | `test=workload` |
 | Throttle latency | at most 5 cycles | 3 | 3 | `test=throttle` |
 | SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, 0 shapes on the SLVT implant layer | the same | own check `slvt` |
-| Utilization at start | 52% | 48.14% (48.20% by the own check), missed | 51.99% (52.06% by the own check), met | floorplan stage, own check `utilization` |
-| Die area | at most 18,850 um² (20,242 um² when run 21 ran) | 277.668 x 72.900 um = 20,242.0 um², over the present limit | 267.786 x 70.200 um = 18,798.6 um², met | sign-off `goals` |
-| Static IR drop | 2.5% per rail | 1.80% `VDD`, 1.48% `VSS` at 28.3 mW | 1.13% `VDD`, 1.25% `VSS` at 28.3 mW, met | sign-off `power`, `ir` |
-| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow at reserves of at least 0.25 | the same | sign-off `routing` |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers outside the 19 rules that stock blocks break (45 of 224 windows); LVS passes | 0 (44 of 216 windows); LVS passes | sign-off `drc`, `lvs` |
+| Utilization at start | 52% | 51.99% (52.06% by the own check), met | 51.99% (52.06% by the own check), met | floorplan stage, own check `utilization` |
+| Die area | at most 18,850 um² | 267.786 x 70.200 um = 18,798.6 um², met | 272.052 x 71.280 um = 19,391.9 um², 541.9 um² over, missed (`signoff/pending`) | sign-off `goals` |
+| Static IR drop | 2.5% per rail | 1.13% `VDD`, 1.25% `VSS` at 28.3 mW, met | 1.01% `VDD`, 1.08% `VSS` at 29.0 mW, met | sign-off `power`, `ir` |
+| Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow | 0 opens, violations and shorts; 0 global-route overflow | sign-off `routing` |
+| DRC and LVS | no class of error beyond a stock block's | 0 (44 of 216 windows); LVS passes | 0 (44 of 216 windows); LVS passes | sign-off `drc`, `lvs` |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | the same | sign-off `electrical` |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | the same | sign-off |
-| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; scan outputs known from cycle 1,160 of reset | the same checks pass | own checks `scan-sim`, `xcheck` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same | sign-off and CI |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (the survivors are explained in the design review, AR-2 and AR-3) | the same | sign-off and CI |
-| Hand-off views | LEF and Liberty read back within 5 ps | 0.76 ps at SS, 0.73 ps at FF over 811 ports (release 1.0's, from run 18: 0.68 and 0.67 ps) | 0.95 ps at SS, 0.93 ps at FF over 811 ports | `make views` |
-| Placed cells | about 50,000 (estimate) | 59,686 synthesized, 63,627 placed | 59,686, 63,482 | sign-off |
+| Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; scan outputs known from cycle 1,160 of reset | 8 of 8 chains shift, scan outputs known after reset | own checks `scan-sim`, `xcheck` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100% of lines, 99.4% of branches (the statistics overflow arm, which legal traffic no longer reaches, is not covered) | sign-off and CI |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors in the design review, AR-2 and AR-3) | 29 of 30, 20 of 20 (survivor 23, shown equivalent, AR-2) | sign-off and CI |
+| Hand-off views | LEF and Liberty read back within 5 ps | 0.95 ps at SS, 0.93 ps at FF over 811 ports | not run | `make views` |
+| Placed cells | about 50,000 (estimate) | 59,686, 63,482 | 61,797, 66,106 | sign-off |
 
 Other rates (with an all-bank refresh, for mixed reads and writes, for
 single-atom requests, and for clients on free bank pairs while two other
@@ -310,7 +298,7 @@ their averaging windows in the specification, section Pattern arithmetic.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`99bef37`, with an empty HOME, ended `12 passed, 0 failed`):
+`06c1791`, with an empty HOME, ended `12 passed, 0 failed` in 349 s):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
@@ -319,28 +307,23 @@ Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
   netlist with one SLVT cell, and the restricted-kit builder failing on a
   platform that still holds one.
 - `make prove-refab`: the proof that no REFab issues while the refresh
-  count runs (mutant 24 equivalent), and its counterexample on a copy of
+  count runs (the surviving mutant of `cmd_gen.v` line 282, 23 in the present draw and 24 in release 1.1's, is equivalent), and its counterexample on a copy of
   the command generator whose REFab does not wait.
+- `make reset-skew`: the block against a copy whose synchronized resets
+  arrive 50 ps late, in five cases; on release 1.1's RTL all five fail.
 - The flow through global placement, `signoff run --early` on the placed
   database, the SLVT count and the floorplan check, which holds the core to
-  the present outline.
+  the outline of the present netlist.
 
 The block is one flat level, so there is no timing across a hierarchy to
 check and the whole IR-drop budget of 2.5% is its own.
 
-Run outside CI on the present outline: run 22 (`make signoff` in a clean
-clone of `785521f`, stopped after its detailed route), run 23 (`make
-signoff` in a clean clone of `c50f129`, stages to scan stitching copied
-from run 22's by equal hashes): `SIGNOFF FAIL` on `slack` alone, own checks
-0 failed. Run 24 (clean clone of `7195bd6`, stages to scan stitching copied
-from run 23's by equal hashes, sign-off at `8d4a83c`): `SIGNOFF PASS`, own
-checks 0 failed, then `signoff run --release`, `make views` and `make
-readback-bad-arc` for release 1.1 (section Release 1.1). Run 31 (`make
-signoff` from an empty build folder, the functional ECO on release 1.1):
-`SIGNOFF FAIL` on `electrical` alone, own checks 0 failed (section Work
-towards release 1.2). The Murphi models
-passed `make model` when they last changed and were not run again. Earlier
-runs and their records are listed in `runs/README.rst`.
+Run outside CI: run 24 (`SIGNOFF PASS`, release 1.1, section Release 1.1),
+run 31 (the functional ECO, `SIGNOFF FAIL` on `electrical`), run 32 (the
+completion rule through the whole flow, `SIGNOFF FAIL` on the die-area goal
+alone) and run 33 (the present build, section Present build). The Murphi
+models passed `make model` when they last changed and were not run again.
+Every run and its record is listed in `runs/README.rst`.
 
 ## Layout of the repository
 
@@ -351,10 +334,11 @@ runs and their records are listed in `runs/README.rst`.
 | `model/` | Transaction-level reference model and the vector generator |
 | `murphi/` | Murphi models of the bank command protocol and the command generator pipeline |
 | `tests/cases/` | Vectors, register settings and bad inputs written by this project (each names its generator or use) |
-| `tests/scan/`, `tests/xcheck/` | Scan shift simulation and four-state reset check |
+| `tests/scan/`, `tests/xcheck/`, `tests/reset/` | Scan shift simulation, four-state reset check, reset-skew testbench |
 | `tests/formal/` | Proof that no REFab issues while the refresh count runs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis configuration and the project's own OpenROAD and KLayout stages |
+| `eco/`, `flow/patch*` | The functional ECO of runs 27 to 31, outside the build (it runs at `55481cb`) |
 | `scripts/` | Restricted-kit builder, SLVT counter, floorplan and utilization checks, port-skew check, route cut, cells by class, own-check runner, LPDDR5 pattern generator |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, command generator, interface, integration notes, design review |
@@ -372,13 +356,12 @@ also needs `rumur` (Debian package), which it installs when missing.
 
     bash .ci/run
 
-This makes the patched copy of the sources (`make patch-src`), runs
-`signoff run signoff/daly_dmc.toml --only lock,design,bench,coverage,mutants`
-on it, the model self-test and the generated-file checks, the SLVT count's and the
-kit builder's bad-input checks, `make prove-refab`, the flow through global
-placement, `signoff run --early` on the placed
-database, the SLVT count and the floorplan check, and ends with a line
-`N passed, M failed`.
+This runs `signoff run signoff/daly_dmc.toml --only
+lock,design,bench,coverage,mutants`, the model self-test and the
+generated-file checks, the SLVT count's and the kit builder's bad-input
+checks, `make prove-refab`, `make reset-skew`, the flow through global
+placement, `signoff run --early` on the placed database, the SLVT count
+and the floorplan check, and ends with a line `N passed, M failed`.
 
 ## Building
 
@@ -389,17 +372,14 @@ database, the SLVT count and the floorplan check, and ends with a line
     make gds              # GDS streamed from the final DEF
     make views            # GDS, abstract LEF, late and early models at SS and FF, netlists, SPEF, SDC, read-back
     make readback-bad-arc # the read-back against a model with one changed arc, which must fail
-    make signoff          # the flow and the ECO, then the full sign-off run (--record) and the own checks
+    make signoff          # the flow, then the full sign-off run (--record) and the own checks
     make own-checks       # utilization, floorplan, port skew, SLVT at every stage, scan shift, four-state check
     make picture picture-routed pin-table
     make route-cut        # horizontal route demand per column and net class, on the global route
     make cell-classes     # cells by class and hold buffers by endpoint group (CLASS_STAGE=6_final)
     make prove-refab      # the refresh-count proof and its failing case
     make model            # Murphi models (outside CI)
-    make patch-src        # release 1.2's RTL, bench and model: eco/*.patch applied to a copy in build/patch/src
-    make patch            # the functional ECO on the final database: synthesis, plan, placement, route, repair rounds, GDS
-    make frozen-except    # the [frozen] table of the ECO's sign-off, from its final stage
-    make patch-bad-input  # the ECO stage on a patch that adds a port, which must stop
+    make reset-skew       # the block with a 50 ps reset skew against a copy, in Icarus
 
 `make` sizes the core for 52% of the synthesized netlist (`OUTLINE=netlist`,
 the default; `OUTLINE=frozen` builds the outline of RTL freeze). It
@@ -416,7 +396,7 @@ faster machine and with one ECO round, 136 minutes to the GDS (detailed route 55
 22.3 GB, the ECO 37 minutes at up to 25.3 GB), 38 minutes of sign-off and
 then the own checks, and `make views NUM_CORES=2` about 12 minutes. The
 thread counts are pinned because the placer and router repeat exactly only
-at a fixed count. On the present outline, release 1.1's stages took about
+at a fixed count. On the outline of its netlist, release 1.1's stages took about
 8 minutes from the kit to scan stitching (run 22), then in run 24 8 for the
 clock tree, 6 for the global route, 51 for the detailed route and its
 extraction (43 minutes of router time at 22.0 GB), 78 and 32 for the two
@@ -425,3 +405,7 @@ minutes to the GDS, then 32 minutes of sign-off, about 5 of own checks and
 8 for `make views NUM_CORES=2`.
 *Daly-DMC integration notes*, section Rebuilding the views, gives the time
 of every stage of the release build.
+Run 33, the present build, took 92 minutes for the same command on 15
+cores: 10 to the clock tree, 21 for the detailed route, 27 and 11 for the
+two ECO rounds, 3 for the final stage and GDS, and 20 for the sign-off and
+the own checks.
