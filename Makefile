@@ -60,7 +60,7 @@ $(BUILD)/hash/detail-route: HASH_EXTRA = $(DROUTE_END_ITER)
 $(BUILD)/hash/detail-route: flow/detail_route.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/eco: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
-$(BUILD)/hash/eco: flow/eco.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
+$(BUILD)/hash/eco: flow/eco.tcl flow/eco_balance.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/final: flow/final.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_hash)

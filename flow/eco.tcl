@@ -83,6 +83,11 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $build/$input.spef
 read_spef -corner fast $build/$input.spef
+
+# client input groups balanced on the extracted tree, ahead of the repair,
+# which then mends the hold that the moved registers need
+source $project/flow/eco_balance.tcl
+
 # Slews are repaired to 5% under their limits: the nets that the repair
 # changes are estimated from placement, and in run 19 three of them came
 # out up to 6 ps over the 320 ps limit once routed.
