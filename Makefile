@@ -52,7 +52,7 @@ $(BUILD)/hash/place: flow/place.tcl flow/scan_swap.tcl flow/common.tcl constrain
 $(BUILD)/hash/scan: flow/scan_stitch.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/cts: HASH_EXTRA = $(PORT_BALANCE)
-$(BUILD)/hash/cts: flow/cts.tcl flow/common.tcl constraints/func.sdc FORCE
+$(BUILD)/hash/cts: flow/cts.tcl flow/clock_arrival.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/global-route: flow/global_route.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
@@ -60,7 +60,7 @@ $(BUILD)/hash/detail-route: HASH_EXTRA = $(DROUTE_END_ITER)
 $(BUILD)/hash/detail-route: flow/detail_route.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/eco: HASH_EXTRA = $(ECO_DROUTE_END_ITER)
-$(BUILD)/hash/eco: flow/eco.tcl flow/eco_balance.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
+$(BUILD)/hash/eco: flow/eco.tcl flow/eco_balance.tcl flow/clock_arrival.tcl flow/routing_layers.tcl flow/common.tcl constraints/func.sdc FORCE
 	$(content_hash)
 $(BUILD)/hash/final: flow/final.tcl flow/common.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_hash)

@@ -27,102 +27,24 @@
 # delay that it showed, and kept only if that comes nearer. The second
 # round sees the first one's route and corrects again.
 #
-# Needs: block, the extracted parasitics read, estimate_parasitics
-# -placement run before them, and the routed wires of the changed nets
-# removed afterwards by the caller.
+# Needs: block, build and input (the extraction read is
+# $build/$input.spef), estimate_parasitics -placement run before the
+# extraction was read, and the routed wires of the changed nets removed
+# afterwards by the caller.
 
 set balance_band 10.0
 set balance_tolerance 4.0
-set balance_weight [expr {27.6 / 52.5}]
+set slow_weight [expr {27.6 / 52.5}]
 set balance_max_stages 3
-set balance_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set balance_count 0
+set balance_touched {}
 set_wire_rc -clock -layer M5
 
-proc balance_sta_name {name} {
-    return [string map {\\ {}} $name]
-}
+source $project/flow/clock_arrival.tcl
 
-# clk arrival at a pin at a corner (fast or slow), midway between early and
-# late as the port budgets' mean takes it, in ps
-proc balance_arrival {pin_name corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins [balance_sta_name $pin_name]] vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]]} {
-                lappend times [expr {[$path arrival] * 1e12}]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        error "eco: no clk arrival at $pin_name at $corner"
-    }
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-# pairs of times {FF SS}
-proc balance_pair {pin_name} {
-    return [list [balance_arrival $pin_name fast] [balance_arrival $pin_name slow]]
-}
-proc balance_sub {a b} {
-    return [list [expr {[lindex $a 0] - [lindex $b 0]}] [expr {[lindex $a 1] - [lindex $b 1]}]]
-}
-proc balance_add {a b} {
-    return [list [expr {[lindex $a 0] + [lindex $b 0]}] [expr {[lindex $a 1] + [lindex $b 1]}]]
-}
-proc balance_scale {a factor} {
+proc pair_scale {a factor} {
     return [list [expr {[lindex $a 0] * $factor}] [expr {[lindex $a 1] * $factor}]]
-}
-proc balance_cost {error} {
-    return [expr {max(abs([lindex $error 0]), $::balance_weight * abs([lindex $error 1]))}]
-}
-proc balance_text {pair} {
-    return [format "%.1f/%.1f" {*}$pair]
-}
-proc balance_mean {registers} {
-    set sum {0.0 0.0}
-    foreach register $registers {
-        set sum [balance_add $sum [balance_pair [$register getName]/CLK]]
-    }
-    return [balance_scale $sum [expr {1.0 / [llength $registers]}]]
-}
-
-# the centre of the band of 2 x half ps that holds the most of the times,
-# and of those the one whose centre is nearest their median
-proc balance_band_centre {times half} {
-    set sorted [lsort -real $times]
-    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-    set best_count 0
-    set last 0
-    for {set first 0} {$first < [llength $sorted]} {incr first} {
-        while {$last + 1 < [llength $sorted] &&
-               [lindex $sorted [expr {$last + 1}]] <= [lindex $sorted $first] + 2 * $half} {
-            incr last
-        }
-        set count [expr {$last - $first + 1}]
-        set centre [expr {([lindex $sorted $first] + [lindex $sorted $last]) / 2}]
-        if {$count > $best_count || ($count == $best_count && abs($centre - $median) < abs($target - $median))} {
-            set best_count $count
-            set target $centre
-        }
-    }
-    return $target
-}
-
-proc balance_centroid {insts} {
-    set x 0
-    set y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
-    }
-    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
 # the chain length {stages estimate cost} that brings a start nearest the
@@ -130,8 +52,8 @@ proc balance_centroid {insts} {
 proc balance_choose {start stage target} {
     set best ""
     for {set stages 1} {$stages <= $::balance_max_stages} {incr stages} {
-        set estimate [balance_add $start [balance_scale $stage $stages]]
-        set cost [balance_cost [balance_sub $estimate $target]]
+        set estimate [pair_add $start [pair_scale $stage $stages]]
+        set cost [pair_cost [pair_sub $estimate $target]]
         if {$best eq "" || $cost < [lindex $best 2]} {
             set best [list $stages $estimate $cost]
         }
@@ -141,7 +63,8 @@ proc balance_choose {start stage target} {
 
 proc balance_estimate {nets} {
     foreach net $nets {
-        est::estimate_parasitic_net [get_nets [balance_sta_name [$net getName]]]
+        lappend ::balance_touched [$net getName]
+        est::estimate_parasitic_net [get_nets [sta_name [$net getName]]]
     }
 }
 
@@ -152,14 +75,7 @@ proc balance_build {registers stages x y} {
     set changed [list $net]
     set buffers {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set name "clkbuf_eco_balance_[incr ::balance_count]"
-        set buffer [odb::dbInst_create $::block $::balance_buffer $name]
-        set output [odb::dbNet_create $::block ${name}_net]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        lassign [new_clock_buffer "clkbuf_eco_balance_[incr ::balance_count]" $x $y $net] buffer output
         lappend buffers $buffer
         lappend changed $output
         set net $output
@@ -231,51 +147,51 @@ for {set client 0} {$client < 8} {incr client} {
     set fast_times {}
     set slow_times {}
     foreach register $registers {
-        set time [balance_pair [$register getName]/CLK]
+        set time [pair_arrival [$register getName]/CLK]
         lappend times $time
         lappend fast_times [lindex $time 0]
         lappend slow_times [lindex $time 1]
     }
-    set target [list [balance_band_centre $fast_times $balance_band] \
-                    [balance_band_centre $slow_times [expr {$balance_band / $balance_weight}]]]
+    set target [list [band_centre $fast_times $balance_band] \
+                    [band_centre $slow_times [expr {$balance_band / $slow_weight}]]]
     set clusters {}
     foreach register $registers time $times {
-        if {[balance_cost [balance_sub $time $target]] > $balance_band} {
+        if {[pair_cost [pair_sub $time $target]] > $balance_band} {
             dict lappend clusters [[$register findITerm CLK] getNet] $register
         }
     }
     puts [format "eco: client %d inputs: %d registers from %.1f to %.1f ps at FF and %.1f to %.1f at SS, band centre %s, %d outside it" \
               $client [llength $registers] [tcl::mathfunc::min {*}$fast_times] [tcl::mathfunc::max {*}$fast_times] \
-              [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times] [balance_text $target] \
+              [tcl::mathfunc::min {*}$slow_times] [tcl::mathfunc::max {*}$slow_times] [pair_text $target] \
               [llength [concat {*}[dict values $clusters]]]]
     dict for {net members} $clusters {
-        lassign [balance_centroid $members] x y
-        set arrival [balance_mean $members]
+        lassign [centroid $members] x y
+        set arrival [mean_arrival $members]
         lassign [balance_choose $arrival $balance_stage $target] stages estimate cost
         set driver [balance_chain_end $net $members]
-        if {$driver ne "NULL" && [balance_cost [balance_sub $arrival $target]] < $cost} {
+        if {$driver ne "NULL" && [pair_cost [pair_sub $arrival $target]] < $cost} {
             # late on a chain of an earlier round: its last buffer taken out
             # if that brings them nearer
-            set shorter [balance_pair [$driver getName]/A]
-            if {[balance_cost [balance_sub $shorter $target]] < [balance_cost [balance_sub $arrival $target]]} {
+            set shorter [pair_arrival [$driver getName]/A]
+            if {[pair_cost [pair_sub $shorter $target]] < [pair_cost [pair_sub $arrival $target]]} {
                 balance_remove $members [list $driver]
                 puts [format "eco: %d registers of client %d at %s on %s: its buffer taken out, now at %s" \
-                          [llength $members] $client [balance_text $arrival] [balance_sta_name [$net getName]] \
-                          [balance_text [balance_mean $members]]]
+                          [llength $members] $client [pair_text $arrival] [sta_name [$net getName]] \
+                          [pair_text [mean_arrival $members]]]
                 continue
             }
         }
         if {$cost > $balance_band} {
             puts [format "eco: %d registers of client %d at %s on %s left: %s" [llength $members] $client \
-                      [balance_text $arrival] [balance_sta_name [$net getName]] \
-                      [expr {[balance_cost [balance_sub $arrival $target]] <= $cost ? "a chain takes them further off" : "the nearest chain, $stages buffers, comes to [balance_text $estimate]"}]]
+                      [pair_text $arrival] [sta_name [$net getName]] \
+                      [expr {[pair_cost [pair_sub $arrival $target]] <= $cost ? "a chain takes them further off" : "the nearest chain, $stages buffers, comes to [pair_text $estimate]"}]]
             continue
         }
         set buffers [balance_build $members $stages $x $y]
         lappend balance_entries [list $client $members $target $net $arrival $x $y $stages $buffers]
         puts [format "eco: %d registers of client %d at %s on %s: %d buffers, estimated %s" \
-                  [llength $members] $client [balance_text $arrival] [balance_sta_name [$net getName]] $stages \
-                  [balance_text $estimate]]
+                  [llength $members] $client [pair_text $arrival] [sta_name [$net getName]] $stages \
+                  [pair_text $estimate]]
     }
 }
 
@@ -283,24 +199,24 @@ for {set client 0} {$client < 8} {incr client} {
 # off, with the stage delay that it showed, kept if nearer
 foreach entry $balance_entries {
     lassign $entry client members target net arrival x y stages buffers
-    set landed [balance_mean $members]
-    set error [balance_sub $landed $target]
-    set text [format "eco: client %d, %s: %d buffers landed at %s against %s" $client [balance_sta_name [$net getName]] \
-                  $stages [balance_text $landed] [balance_text $target]]
-    if {[balance_cost $error] > $balance_tolerance} {
-        set start [balance_pair [[lindex $buffers 0] getName]/A]
-        set stage [balance_scale [balance_sub $landed $start] [expr {1.0 / $stages}]]
+    set landed [mean_arrival $members]
+    set error [pair_sub $landed $target]
+    set text [format "eco: client %d, %s: %d buffers landed at %s against %s" $client [sta_name [$net getName]] \
+                  $stages [pair_text $landed] [pair_text $target]]
+    if {[pair_cost $error] > $balance_tolerance} {
+        set start [pair_arrival [[lindex $buffers 0] getName]/A]
+        set stage [pair_scale [pair_sub $landed $start] [expr {1.0 / $stages}]]
         lassign [balance_choose $start $stage $target] new_stages
         if {$new_stages != $stages} {
             balance_remove $members $buffers
             set new_buffers [balance_build $members $new_stages $x $y]
-            set new_landed [balance_mean $members]
-            if {[balance_cost [balance_sub $new_landed $target]] < [balance_cost $error]} {
-                append text [format "; %d buffers land at %s, kept" $new_stages [balance_text $new_landed]]
+            set new_landed [mean_arrival $members]
+            if {[pair_cost [pair_sub $new_landed $target]] < [pair_cost $error]} {
+                append text [format "; %d buffers land at %s, kept" $new_stages [pair_text $new_landed]]
             } else {
                 balance_remove $members $new_buffers
                 balance_build $members $stages $x $y
-                append text [format "; %d buffers land at %s, the first kept" $new_stages [balance_text $new_landed]]
+                append text [format "; %d buffers land at %s, the first kept" $new_stages [pair_text $new_landed]]
             }
         }
     }
@@ -312,11 +228,27 @@ for {set client 0} {$client < 8} {incr client} {
     set fast_times {}
     set slow_times {}
     foreach register [balance_group $client] {
-        lassign [balance_pair [$register getName]/CLK] fast slow
+        lassign [pair_arrival [$register getName]/CLK] fast slow
         lappend fast_times $fast
         lappend slow_times $slow
     }
     puts [format "eco: client %d inputs now: spread %.1f ps at FF and %.1f ps at SS" $client \
               [expr {[tcl::mathfunc::max {*}$fast_times] - [tcl::mathfunc::min {*}$fast_times]}] \
               [expr {[tcl::mathfunc::max {*}$slow_times] - [tcl::mathfunc::min {*}$slow_times]}]]
+}
+
+# The estimator keeps the nets that the edits above touched as invalid, and
+# the repair refuses to start on that (EST-0104, inconsistent parasitics
+# state). Every net is estimated again, the extraction read again, and the
+# touched nets that remain estimated from placement.
+if {[llength $balance_touched]} {
+    estimate_parasitics -placement
+    read_spef -corner slow $build/$input.spef
+    read_spef -corner fast $build/$input.spef
+    foreach name [lsort -unique $balance_touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            est::estimate_parasitic_net [get_nets [sta_name $name]]
+        }
+    }
 }
