@@ -27,7 +27,7 @@
 # delay that it showed, and kept only if that comes nearer. The second
 # round sees the first one's route and corrects again.
 #
-# Needs: block, build and input (the extraction read is
+# Needs: block, round, build and input (the extraction read is
 # $build/$input.spef), estimate_parasitics -placement run before the
 # extraction was read, and the routed wires of the changed nets removed
 # afterwards by the caller.
@@ -68,6 +68,16 @@ proc balance_estimate {nets} {
     }
 }
 
+# a name for a chain buffer that no cell or net of either round has
+proc balance_name {} {
+    while {1} {
+        set name "clkbuf_eco_balance_${::round}_[incr ::balance_count]"
+        if {[$::block findInst $name] eq "NULL" && [$::block findNet ${name}_net] eq "NULL"} {
+            return $name
+        }
+    }
+}
+
 # a chain of clock buffers beside the registers, fed from their net;
 # returns the chain's buffers; the nets whose pins changed are estimated
 proc balance_build {registers stages x y} {
@@ -75,7 +85,7 @@ proc balance_build {registers stages x y} {
     set changed [list $net]
     set buffers {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        lassign [new_clock_buffer "clkbuf_eco_balance_[incr ::balance_count]" $x $y $net] buffer output
+        lassign [new_clock_buffer [balance_name] $x $y $net] buffer output
         lappend buffers $buffer
         lappend changed $output
         set net $output
