@@ -897,7 +897,8 @@ Defects at the ports
 Three faults of release 1.1's RTL with the completion rule were found at
 the ports after release 1.1. Each was shown by a directed test that fails on
 that RTL and passes on the fixed one, and the block was then built again
-from the fixed RTL (run 32).
+from the fixed RTL (run 33). That layout missed the project's port-skew
+bound on one client input group (PD-4), which run 34 closed.
 
 .. list-table::
    :header-rows: 1
@@ -958,3 +959,24 @@ from the fixed RTL (run 32).
      - Fixed. On the old RTL all five skew cases fail (one ACT-1 without
        ACT-2, one ACT-2 alone, ``REFRESH_INTERVAL`` written as 0); on the
        fixed RTL all five pass
+   * - PD-4
+     - The routed tree spread client 5's input registers 55.6 ps at SS
+       against the 52.5 ps window of the own check ``port-skew`` (run 33;
+       41 of 42 group and corner pairs passed). The clock tree stage
+       balances each group on estimated wires, and there the group spread
+       33.3 ps. Routed and extracted, the ungated leaf of the valid flop
+       came 24 ps earlier at SS than its estimate and the skid gates'
+       leaves about 6 ps; global-route estimates missed the same way.
+     - Each ECO round balances the client input groups again on the
+       extracted route that it reads (``flow/eco_balance.tcl``): registers
+       of one clock net early of their group's band get a chain of one to
+       three clock buffers beside them, fed from their own net. Registers
+       late of the band are left, since an earlier tap on the tree above
+       would route that net again and move every register below it.
+     - Own check ``port-skew`` on run 33 (fails) and on run 34, built by
+       ``make signoff`` from a clean clone with the balance
+     - Fixed in run 34: 42 of 42 pairs pass; client 5's inputs spread
+       19.0 ps at SS and 7.9 ps at FF. Client 3's, which the balance left
+       (its two late class registers sit behind the arrival-stamp gate),
+       are the tightest at 49.9 of 52.5 ps at SS and 25.3 of 27.6 ps at FF
+

@@ -746,7 +746,11 @@ of each other. The maximum delays do not bind: the tightest, 650 ps on
 escalation, leaves 570 ps of the cycle after the setup uncertainty, and a
 register at its pins needs under 100 ps of it at SS. The own check
 ``port-skew`` (``scripts/port_skew.tcl``) holds every port group to these
-bounds at SS and FF. Inside the window, the client input registers still need
+bounds at SS and FF. The flow balances each client's input registers twice:
+the clock tree stage on estimated wires, and each ECO round again on the
+extracted route, where registers of one clock net that came early of their
+group's band get a chain of one to three clock buffers beside them
+(``flow/eco_balance.tcl``). Inside the window, the client input registers still need
 hold buffers, about 1,250 in all, because the 5% OCV alone costs them 20 to
 35 ps against a pin path of about 15 ps.
 

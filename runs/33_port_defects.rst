@@ -99,7 +99,7 @@ the check), floorplan, SLVT at every stage, scan shift through 8 chains
 and the four-state check passed.
 
 ``33_signoff.csv`` and ``33_signoff_excerpt.txt`` hold the figures and
-summary lines, and ``routed.png`` the routed block (``flow/routed_image.py``).
+summary lines, and ``33_routed.png`` the routed block (``flow/routed_image.py``).
 
 Sign-off of the present sources on this layout
 ==============================================

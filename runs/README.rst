@@ -430,13 +430,25 @@ core.
      - 0
      - 10,938 (61%)
      - 66,106
+   * - `The client input groups balanced in the ECO <34_port_balance.rst>`_
+     - ``make cts`` and ``make signoff`` from a fresh clone of ``45d88fe``
+       (moved to ``0f16b07`` between them); ``SIGNOFF OPEN`` on the
+       die-area goal alone (19,392 um², listed in ``signoff/pending``),
+       own checks 0 failed
+     - +11.89
+     - 0
+     - +3.06
+     - 0
+     - 0
+     - 10,940 (61%)
+     - 66,112
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
 passed, written by ``signoff run --record`` from ``make signoff`` (run 24,
 release 1.1), and ``signoff_excerpt.txt`` that run's summary lines and own
 checks; ``24_routed.png`` is run 24's routed block, drawn by
 ``flow/routed_image.py`` (``make picture-routed``), and ``routed.png``
-run 33's, the present build. ``21_signoff.csv``,
+run 34's, the present build. ``21_signoff.csv``,
 ``21_signoff_excerpt.txt`` and ``21_routed.png`` are the same three files
 of run 21, and ``18_signoff.csv`` and ``18_signoff_excerpt.txt`` those of
 run 18 (release 1.0), each kept as it stood before the next passing run
@@ -449,8 +461,12 @@ release run, views' read-back and failing read-back, on run 24's build.
 written by ``signoff run --record`` from ``make signoff``, and its summary
 lines and own checks; that sign-off failed, so ``signoff.csv`` stays
 release 1.1's. ``32_*`` and ``33_*`` are the same two files of runs 32
-and 33, whose sign-offs failed too, and ``33_landing_excerpt.txt`` the
-summary lines of the present sources' sign-off on run 33's layout.
+and 33, whose sign-offs failed too, ``33_landing_excerpt.txt`` the
+summary lines of a later sign-off on run 33's layout, and
+``33_routed.png`` run 33's routed block. ``34_signoff.csv`` and
+``34_signoff_excerpt.txt`` are the same two files of run 34, whose
+sign-off ended ``SIGNOFF OPEN`` on the die-area goal, so ``signoff.csv``
+stays release 1.1's.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,25 +11,26 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 33, the present build, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 34, the present build, M2 to M7](runs/routed.png)
 
 The present RTL adds to release 1.1 the completion rule of DR-18 and the
 repairs of PD-1 to PD-3 (*Daly-DMC design review*, sections Plan review and
-later findings, and Defects at the ports). Run 33
-(`runs/33_port_defects.rst`) built it through the whole flow with one
-`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` in a fresh clone
-of `ad9d89d` with an empty build folder. Its sign-off ended `SIGNOFF FAIL` on
-`goals` and `crossings`, and its own checks on `port-skew`. The die-area
-goal is the outline below. The crossing was an entry of the sign-off
-configuration that the new reset structure no longer matches, removed at
-`d1d26ec` (crossings 7 of 7 on the same layout). Client 5's input
-registers spread 55.6 ps at SS against the own check's 52.5 ps. Both
-misses stand in `signoff/pending`. A full sign-off of the present sources
-(`06c1791`, with the later bench cases and the crossing entry removed) on
-run 33's layout ended `SIGNOFF OPEN daly_dmc (not signed off): 27 passed;
-open: goals` (`runs/33_landing_excerpt.txt`). The block is therefore not
-signed off: the die-area goal is open, and the own `port-skew` check
-fails.
+later findings, and Defects at the ports). Run 34
+(`runs/34_port_balance.rst`) built it through the whole flow in a fresh
+clone of `45d88fe` with an empty build folder, with `make cts` and then
+`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10`; between the two
+the clone moved on to `0f16b07`, which changes only the ECO's balance
+script. Its sign-off ended `SIGNOFF OPEN daly_dmc (not signed off): 27
+passed; open: goals`, and its own checks `0 failed`
+(`runs/34_signoff_excerpt.txt`). The one open item is the die-area goal:
+the outline below is over the specification's limit, and stands in
+`signoff/pending` with its derivation. The block is therefore not signed
+off.
+
+The clock tree stage balances the client input groups on estimated wires,
+and each ECO round balances them again on the extracted route that it
+reads (`flow/eco_balance.tcl`; PD-4 in the design review). Run 34 passes
+the own `port-skew` check on all 42 group and corner pairs.
 
 The outline is sized for 52% start utilization of the present netlist, as
 the floorplan stage derives it (specification, section Present outline).
@@ -46,7 +47,7 @@ derivation, so that the limit can be set from it.
 Release 1.1 (run 24) and release 1.0 (run 18) stay buildable from their
 commits (sections below). No release has been cut from the present RTL:
 `signoff run --release`, `make views` and the read-back have not run on
-run 33's block.
+run 34's block.
 
 ## Present build
 
@@ -70,14 +71,23 @@ fails on release 1.1's RTL and passes on the present one:
   of the domain's clock (interface, section Reset and drain; `make
   reset-skew`, `test=clk_reset`, `test=apb_reset`).
 
-Run 33's figures, against release 1.1 (run 24) at every corner: setup
-+13.76 to +11.30 ps at SS, +293.0 to +237.7 ps at TT and +355.6 to
-+310.9 ps at FF; hold +9.24 to +4.09, +6.60 to +5.15 and +3.20 to
-+2.83 ps; static drop 1.13% / 1.25% to 1.01% / 1.08%; power 28.3 to
-29.0 mW; placed cells 63,482 to 66,106; wire 417,434 to 429,595 um; 0
+Run 34's figures, against release 1.1 (run 24) at every corner: setup
++13.76 to +11.89 ps at SS, +293.0 to +237.7 ps at TT and +355.6 to
++311.5 ps at FF; hold +9.24 to +4.14, +6.60 to +5.22 and +3.20 to
++3.06 ps; static drop 1.13% / 1.25% to 1.01% / 1.08%; power 28.3 to
+29.0 mW; placed cells 63,482 to 66,112; wire 417,434 to 429,605 um; 0
 router markers and 0 DRC markers outside the rules that stock blocks
-break. The full table is under Targets and results, and the run's record
-is `runs/33_port_defects.rst`.
+break; coverage 100% of lines and 99.43% of branches; mutants 29 of 30
+and 20 of 20. The full table is under Targets and results, and the run's
+record is `runs/34_port_balance.rst`.
+
+Known weaknesses of the present build: client 3's input group is the
+tightest against the own port-skew bound (49.9 of 52.5 ps at SS, 25.3 of
+27.6 ps at FF), because the balance delays early registers only and its
+two late class registers sit behind the arrival-stamp gate; the statistics
+queue bound rests on a cycle model of the engine and the interface rules
+(`T_RCD` at least 8), not on a formal proof; the reset-skew testbench
+covers one alignment per case.
 
 The functional ECO on release 1.1's routed block (runs 27 to 31) is no
 longer part of the build or CI. Its files stay in the tree as they ran:
@@ -256,22 +266,21 @@ Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
 with hold at SS, TT and FF. The run 24 column is release 1.1 (flow commit
 `7195bd6`, sign-off at `8d4a83c`; `runs/signoff.csv`,
 `runs/signoff_excerpt.txt`), on the outline of release 1.1's netlist. The
-run 33 column is the present build (`make signoff` in a clean clone of
-`ad9d89d`; `runs/33_signoff.csv`, `runs/33_signoff_excerpt.txt`), on the
-outline of the present netlist. Its coverage and mutant figures are those
-of the landing commit's bench on the same layout (section Present build).
+run 34 column is the present build (`make cts` and `make signoff` in a
+clean clone of `45d88fe`, moved on to `0f16b07`; `runs/34_signoff.csv`,
+`runs/34_signoff_excerpt.txt`), on the outline of the present netlist.
 Each figure is from that run's sign-off, own checks or `make views`, as the
 source says. Run 21's figures, the last build on the outline of RTL
 freeze, are in its record and `runs/21_signoff.csv`.
 
-| Target | Specification | Run 24, release 1.1 (`7195bd6`) | Run 33, present build (`ad9d89d`) | Source |
+| Target | Specification | Run 24, release 1.1 (`7195bd6`) | Run 34, present build (`0f16b07`) | Source |
 |---|---|---|---|---|
-| Core clock, setup | 800 MHz (1.25 ns) | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | +11.30 ps at SS, +237.7 ps at TT, +310.9 ps at FF, met | sign-off `slack` |
-| Hold | met at every corner | +9.24, +6.60, +3.20 ps, met | +4.09, +5.15, +2.83 ps, met | sign-off `slack` |
-| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | met; the crossings have their listed schemes (with the entry removed at `d1d26ec`) | `slack`, `crossings` |
+| Core clock, setup | 800 MHz (1.25 ns) | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | +11.89 ps at SS, +237.7 ps at TT, +311.5 ps at FF, met | sign-off `slack` |
+| Hold | met at every corner | +9.24, +6.60, +3.20 ps, met | +4.14, +5.22, +3.06 ps, met | sign-off `slack` |
+| APB clock | 100 MHz, asynchronous | met; the crossings have their listed schemes | met; the crossings have their listed schemes | `slack`, `crossings` |
 | Shift mode | 100 MHz | +5,472 ps, met | +5,404 ps, met | sign-off `slack` |
 | Port budgets (clients 450 ps, DFI 600, completion 550, escalation 650, APB 4 ns) | as specified | `sdc`, `constrained` and `exceptions` pass | the same | sign-off |
-| Port registers' clock arrival | near the mean arrival | 35.0 ps; 42 of 42 pairs (29.2 ps at SS, 19.8 ps at FF) | 47.5 ps; 41 of 42 pairs, client 5's inputs spread 55.6 ps at SS against 52.5 ps, missed | sign-off `clocks`, own check `port-skew` |
+| Port registers' clock arrival | near the mean arrival | 35.0 ps; 42 of 42 pairs (29.2 ps at SS, 19.8 ps at FF) | 47.1 ps; 42 of 42 pairs (49.9 ps at SS and 25.3 ps at FF, client 3), met | sign-off `clocks`, own check `port-skew` |
 | Clock-pin slew | at most 60 ps at TT | 49.4 ps, met | 33.2 ps, met | sign-off `clocks` |
 | Throughput, eight-atom runs | at least 500 atoms per 1,000 cycles | 500 | 500 | `test=workload` |
 | Throttle latency | at most 5 cycles | 3 | 3 | `test=throttle` |
@@ -280,7 +289,7 @@ freeze, are in its record and `runs/21_signoff.csv`.
 | Die area | at most 18,850 um² | 267.786 x 70.200 um = 18,798.6 um², met | 272.052 x 71.280 um = 19,391.9 um², 541.9 um² over, missed (`signoff/pending`) | sign-off `goals` |
 | Static IR drop | 2.5% per rail | 1.13% `VDD`, 1.25% `VSS` at 28.3 mW, met | 1.01% `VDD`, 1.08% `VSS` at 29.0 mW, met | sign-off `power`, `ir` |
 | Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow | 0 opens, violations and shorts; 0 global-route overflow | sign-off `routing` |
-| DRC and LVS | no class of error beyond a stock block's | 0 (44 of 216 windows); LVS passes | 0 (44 of 216 windows); LVS passes | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | 0 (44 of 216 windows); LVS passes | 0 (45 of 224 windows); LVS passes | sign-off `drc`, `lvs` |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | met, every port has its buffer | the same | sign-off `electrical` |
 | Gate-level simulation | bench passes on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | Equivalence | final netlist equal to the synthesized one and the RTL | `equiv` and `rtl` pass | the same | sign-off |
@@ -288,7 +297,7 @@ freeze, are in its record and `runs/21_signoff.csv`.
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100% of lines, 99.4% of branches (the statistics overflow arm, which legal traffic no longer reaches, is not covered) | sign-off and CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors in the design review, AR-2 and AR-3) | 29 of 30, 20 of 20 (survivor 23, shown equivalent, AR-2) | sign-off and CI |
 | Hand-off views | LEF and Liberty read back within 5 ps | 0.95 ps at SS, 0.93 ps at FF over 811 ports | not run | `make views` |
-| Placed cells | about 50,000 (estimate) | 59,686, 63,482 | 61,797, 66,106 | sign-off |
+| Placed cells | about 50,000 (estimate) | 59,686, 63,482 | 61,797, 66,112 | sign-off |
 
 Other rates (with an all-bank refresh, for mixed reads and writes, for
 single-atom requests, and for clients on free bank pairs while two other
@@ -321,7 +330,9 @@ check and the whole IR-drop budget of 2.5% is its own.
 Run outside CI: run 24 (`SIGNOFF PASS`, release 1.1, section Release 1.1),
 run 31 (the functional ECO, `SIGNOFF FAIL` on `electrical`), run 32 (the
 completion rule through the whole flow, `SIGNOFF FAIL` on the die-area goal
-alone) and run 33 (the present build, section Present build). The Murphi
+alone), run 33 (the present RTL, `SIGNOFF FAIL` on the die-area goal and
+a crossing entry, own check `port-skew` failed) and run 34 (the present
+build, section Present build). The Murphi
 models passed `make model` when they last changed and were not run again.
 Every run and its record is listed in `runs/README.rst`.
 
@@ -386,7 +397,9 @@ the default; `OUTLINE=frozen` builds the outline of RTL freeze). It
 balances the client input groups in the clock tree at FF and SS
 (`PORT_BALANCE=both`, the default; `PORT_BALANCE=fast` repeats run 19's
 tree), and runs the ECO in two rounds (`6_3_eco`, `6_4_eco`), each of which
-writes its database and its extraction.
+balances the client input groups again on the extracted route that it
+reads, repairs, routes the changed nets, and writes its database and its
+extraction.
 
 Run 21 used `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` on
 15 cores and 47 GB: 222 minutes to the GDS (detailed route 85 minutes at
@@ -405,7 +418,7 @@ minutes to the GDS, then 32 minutes of sign-off, about 5 of own checks and
 8 for `make views NUM_CORES=2`.
 *Daly-DMC integration notes*, section Rebuilding the views, gives the time
 of every stage of the release build.
-Run 33, the present build, took 92 minutes for the same command on 15
-cores: 10 to the clock tree, 21 for the detailed route, 27 and 11 for the
-two ECO rounds, 3 for the final stage and GDS, and 20 for the sign-off and
-the own checks.
+Run 34, the present build, took 111 minutes for the same thread counts on
+15 cores: 8 to the clock tree, 3 for the global route, 19 for the detailed
+route, 35 and 15 for the two ECO rounds, 5 for the final stage and GDS,
+and 23 for the sign-off and the own checks.
