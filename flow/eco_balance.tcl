@@ -19,9 +19,10 @@
 # Only the registers' own net and the chain's nets change, so the routed
 # tree above them stays as it is. Registers late of the band on such a
 # chain lose its last buffer if that brings them nearer; others late of
-# the band are reported and left, since an earlier clock would need a tap on the tree above,
-# whose new route moves every register below it (tried on run 33's route:
-# the estimate of such a tap moved client 0's other registers by 10 ps).
+# the band are reported and left, since an earlier clock would need a tap
+# on the tree above, whose new route moves every register below it (tried
+# on run 33's route: the estimate of such a tap moved client 0's other
+# registers by up to 10 ps).
 # The changed nets are estimated from placement among the extracted others,
 # and a chain that lands more than 4 ps off is chosen again with the stage
 # delay that it showed, and kept only if that comes nearer. The second

@@ -307,7 +307,7 @@ their averaging windows in the specification, section Pattern arithmetic.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`06c1791`, with an empty HOME, ended `12 passed, 0 failed` in 349 s):
+`624cbc5`, with an empty HOME, ended `12 passed, 0 failed` in 385 s):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
