@@ -418,7 +418,7 @@ minutes to the GDS, then 32 minutes of sign-off, about 5 of own checks and
 8 for `make views NUM_CORES=2`.
 *Daly-DMC integration notes*, section Rebuilding the views, gives the time
 of every stage of the release build.
-Run 34, the present build, took 111 minutes for the same thread counts on
+Run 34, the present build, took 106 minutes for the same thread counts on
 15 cores: 8 to the clock tree, 3 for the global route, 19 for the detailed
 route, 35 and 15 for the two ECO rounds, 5 for the final stage and GDS,
 and 23 for the sign-off and the own checks.
