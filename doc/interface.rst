@@ -628,9 +628,13 @@ edge at which the input is high.
 for the drain. The reset clears ``CTRL.enable``, so the ports open only after
 software has set it again. If it is set during the drain, each port turns ready
 after the drain as soon as it holds a context slot and a tracker entry. If it
-is set later, every port is first ready one edge after the edge that ends the
-write's decode cycle, all eight in the same cycle, because the ports take their
-slots and entries from the end of the drain whether or not the bit is set.
+is set later, a port is first ready one edge after the edge that ends the
+write's decode cycle, or as soon as it holds its slot and entry if that comes
+later. The ports take their slots and entries one per cycle in client order
+from the end of the drain, whether or not the bit is set, so port *c* can be
+ready from ``clk`` edge 1,029 + *c* after the release on, and all eight from
+edge 1,036 on; a write whose decode cycle ends at edge 1,035 or later opens
+all eight in the same cycle.
 
 An APB access that starts within 80 ``clk`` cycles after the release of
 ``rst_n`` may complete with ``apb_pslverr`` and no effect, and from 80 cycles
