@@ -898,7 +898,8 @@ Three faults of release 1.1's RTL with the completion rule were found at
 the ports after release 1.1. Each was shown by a directed test that fails on
 that RTL and passes on the fixed one, and the block was then built again
 from the fixed RTL (run 33). That layout missed the project's port-skew
-bound on one client input group (PD-4), which run 34 closed.
+bound on one client input group (PD-4), which run 34 closed. Release 1.2
+(run 35) carries all four repairs.
 
 .. list-table::
    :header-rows: 1

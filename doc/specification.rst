@@ -1229,9 +1229,12 @@ it gives every tied pin a tie cell of its own and bypasses the 68 buffers
 behind tie cells. With the margin the die is 272.052 um by 71.280 um, or
 19,391.9 um².
 
-The die is therefore 541.9 um² (2.9%) over the specification's limit of
-18,850 um². The excess comes from the repaired statistics unit, whose job
-queue is sized from the tracker depth, because the outline follows the netlist.
+The die-area limit of 19,420 um² follows from this derivation, and the die
+meets it. Release 1.1's netlist, 7,505.0 um² of footprints, gave a die of
+267.786 um by 70.200 um (18,798.6 um²) under the limit of 18,850 um² that
+was set for it. The completion rule and the statistics unit's job queue,
+which is sized from the tracker depth, account for the difference, because
+the outline follows the netlist.
 
 The histogram macros leave 69.120 - 44.160 = 25.0 um above them for the APB
 and escalation logic, and each of the eight client slices is

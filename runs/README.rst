@@ -442,31 +442,38 @@ core.
      - 0
      - 10,940 (61%)
      - 66,112
+   * - `Release 1.2 from a clean clone <35_release_1_2.rst>`_
+     - ``make signoff`` from a fresh clone of ``f80861a``: ``SIGNOFF
+       PASS``, own checks 0 failed, the release run passed and the views
+       read back within 0.82 ps; release 1.2
+     - +11.89
+     - 0
+     - +3.06
+     - 0
+     - 0
+     - 10,940 (61%)
+     - 66,112
 
 ``signoff.csv`` holds the figures of the last full sign-off run that
-passed, written by ``signoff run --record`` from ``make signoff`` (run 24,
-release 1.1), and ``signoff_excerpt.txt`` that run's summary lines and own
-checks; ``24_routed.png`` is run 24's routed block, drawn by
-``flow/routed_image.py`` (``make picture-routed``), and ``routed.png``
-run 34's, the present build. ``21_signoff.csv``,
-``21_signoff_excerpt.txt`` and ``21_routed.png`` are the same three files
-of run 21, and ``18_signoff.csv`` and ``18_signoff_excerpt.txt`` those of
-run 18 (release 1.0), each kept as it stood before the next passing run
-replaced it. ``23_signoff.csv``, ``23_signoff_excerpt.txt`` and
-``23_routed.png`` are the same three files of run 23, whose sign-off failed
-``slack``. Runs 19, 20 and 22 ran no full sign-off.
-``24_release_excerpt.txt`` holds the summary lines of release 1.1's
-release run, views' read-back and failing read-back, on run 24's build.
-``31_signoff.csv`` and ``31_signoff_excerpt.txt`` are run 31's figures,
-written by ``signoff run --record`` from ``make signoff``, and its summary
-lines and own checks; that sign-off failed, so ``signoff.csv`` stays
-release 1.1's. ``32_*`` and ``33_*`` are the same two files of runs 32
-and 33, whose sign-offs failed too, ``33_landing_excerpt.txt`` the
-summary lines of a later sign-off on run 33's layout, and
-``33_routed.png`` run 33's routed block. ``34_signoff.csv`` and
-``34_signoff_excerpt.txt`` are the same two files of run 34, whose
-sign-off ended ``SIGNOFF OPEN`` on the die-area goal, so ``signoff.csv``
-stays release 1.1's.
+passed, written by ``signoff run --record`` from ``make signoff`` (run 35,
+release 1.2), and ``signoff_excerpt.txt`` that run's summary lines and own
+checks. ``35_release_excerpt.txt`` holds the summary lines of release 1.2's
+release run, views' read-back and failing read-back. ``routed.png`` is run
+35's routed block, drawn by ``flow/routed_image.py`` (``make
+picture-routed``), and equal to run 34's. ``24_signoff.csv`` and
+``24_signoff_excerpt.txt`` are the same two files of run 24 (release 1.1),
+``21_signoff.csv`` and ``21_signoff_excerpt.txt`` those of run 21, and
+``18_signoff.csv`` and ``18_signoff_excerpt.txt`` those of run 18 (release
+1.0), each kept as it stood before the next passing run replaced it.
+``24_routed.png`` and ``21_routed.png`` are the routed blocks of runs 24 and
+21, and ``24_release_excerpt.txt`` holds the summary lines of release 1.1's
+release run, views' read-back and failing read-back. The ``signoff.csv``
+and ``signoff_excerpt.txt`` files of runs 23, 31, 32, 33 and 34 are kept
+under their run numbers, although those sign-offs did not pass (run 34's
+ended ``SIGNOFF OPEN`` on the die-area limit of release 1.1's netlist).
+``33_landing_excerpt.txt`` holds the summary lines of a later sign-off on
+run 33's layout, and ``23_routed.png`` and ``33_routed.png`` the routed
+blocks of runs 23 and 33. Runs 19, 20 and 22 ran no full sign-off.
 
 The second run of the list placed the RTL before the arbiter and the command
 generator existed, with small register-only modules in their place, so its

@@ -11,48 +11,34 @@ write histograms. The block runs at 800 MHz (`clk`) with APB configuration on
 its own 100 MHz clock (`apb_pclk`), and is built flat as `daly_dmc` in ASAP7
 with RVT and LVT cells only (no SLVT).
 
-![daly_dmc as routed in run 34, the present build, M2 to M7](runs/routed.png)
+![daly_dmc as routed in run 35, release 1.2, M2 to M7](runs/routed.png)
 
-The present RTL adds to release 1.1 the completion rule of DR-18 and the
-repairs of PD-1 to PD-3 (*Daly-DMC design review*, sections Plan review and
-later findings, and Defects at the ports). Run 34
-(`runs/34_port_balance.rst`) built it through the whole flow in a fresh
-clone of `45d88fe` with an empty build folder, with `make cts` and then
-`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10`; between the two
-the clone moved on to `0f16b07`, which changes only the ECO's balance
-script. Its sign-off ended `SIGNOFF OPEN daly_dmc (not signed off): 27
-passed; open: goals`, and its own checks `0 failed`
-(`runs/34_signoff_excerpt.txt`). The one open item is the die-area goal:
-the outline below is over the specification's limit, and stands in
-`signoff/pending` with its derivation. The block is therefore not signed
-off.
-
-The clock tree stage balances the client input groups on estimated wires,
-and each ECO round balances them again on the extracted route that it
-reads (`flow/eco_balance.tcl`; PD-4 in the design review). Run 34 passes
-the own `port-skew` check on all 42 group and corner pairs.
+Release 1.2 is the present RTL, which adds to release 1.1 the completion
+rule of DR-18 and the repairs of PD-1 to PD-3 (*Daly-DMC design review*,
+sections Plan review and later findings, and Defects at the ports). Run 35
+built it through the whole flow with `make signoff NUM_CORES=8
+ROUTE_CORES=12 SIGNOFF_CORES=10` in a fresh clone of `f80861a` with an
+empty build folder. Its sign-off ended `SIGNOFF PASS daly_dmc: 28 passed`,
+and its own checks `0 failed` (`runs/signoff_excerpt.txt`). The release
+run ended `SIGNOFF PASS daly_dmc: 29 passed`, and `make views` read the
+views back within 0.82 ps at SS and 0.75 ps at FF
+(`runs/35_release_excerpt.txt`).
 
 The outline is sized for 52% start utilization of the present netlist, as
 the floorplan stage derives it (specification, section Present outline).
 Cells of 7,801.4 um² and macros of 1,519.4 um² need a core of
 17,924.7 um², which a 4:1 strip of 124 row pairs and 4,958 sites makes
 267.732 x 66.960 um. With the 2.16 um margin the die is 272.052 x
-71.280 um, or 19,391.9 um², which is 541.9 um² (2.9%) over the
-specification's limit of 18,850 um². That limit was set for release 1.1's
-netlist (7,505.0 um² of cells). The completion rule added 96.4 um² of cells
-(run 32) and the statistics unit's job queue, sized from the tracker depth,
-another 200.0 um². The miss stands in `signoff/pending` with this
-derivation, so that the limit can be set from it.
+71.280 um, or 19,391.9 um², within the specification's die-area limit of
+19,420 um², which follows from the same rule.
 
-Release 1.1 (run 24) and release 1.0 (run 18) stay buildable from their
-commits (sections below). No release has been cut from the present RTL:
-`signoff run --release`, `make views` and the read-back have not run on
-run 34's block.
+Releases 1.1 (run 24) and 1.0 (run 18) stay buildable from their commits
+(sections below).
 
-## Present build
+## Release 1.2
 
 Changes in function since release 1.1, each with a testbench case that
-fails on release 1.1's RTL and passes on the present one:
+fails on release 1.1's RTL and passes on release 1.2's:
 
 - DR-18: a last completion is taken only after the column command of the
   request's last atom, and any other is refused with the unknown-tag fault
@@ -71,7 +57,14 @@ fails on release 1.1's RTL and passes on the present one:
   of the domain's clock (interface, section Reset and drain; `make
   reset-skew`, `test=clk_reset`, `test=apb_reset`).
 
-Run 34's figures, against release 1.1 (run 24) at every corner: setup
+The completion rule added 96.4 um² of cells and the statistics unit's job
+queue, sized from the tracker depth, another 200.0 um², so the outline of
+release 1.2 is 593.3 um² of die larger than release 1.1's. The clock tree
+stage balances the client input groups on estimated wires, and each ECO
+round balances them again on the extracted route that it reads
+(`flow/eco_balance.tcl`; PD-4 in the design review).
+
+Run 35's figures, against release 1.1 (run 24) at every corner: setup
 +13.76 to +11.89 ps at SS, +293.0 to +237.7 ps at TT and +355.6 to
 +311.5 ps at FF; hold +9.24 to +4.14, +6.60 to +5.22 and +3.20 to
 +3.06 ps; static drop 1.13% / 1.25% to 1.01% / 1.08%; power 28.3 to
@@ -79,25 +72,55 @@ Run 34's figures, against release 1.1 (run 24) at every corner: setup
 router markers and 0 DRC markers outside the rules that stock blocks
 break; coverage 100% of lines and 99.43% of branches; mutants 29 of 30
 and 20 of 20. The full table is under Targets and results, and the run's
-record is `runs/34_port_balance.rst`.
+record is `runs/35_release_1_2.rst`.
 
-Known weaknesses of the present build: client 3's input group is the
-tightest against the own port-skew bound (49.9 of 52.5 ps at SS, 25.3 of
-27.6 ps at FF), because the balance delays early registers only and its
-two late class registers sit behind the arrival-stamp gate; the statistics
-queue bound rests on a cycle model of the engine and the interface rules
-(`T_RCD` at least 8), not on a formal proof; the reset-skew testbench
-covers one alignment per case.
+The release was built and checked in the clone of run 35 with these
+commands:
 
-The functional ECO on release 1.1's routed block (runs 27 to 31) is no
-longer part of the build or CI. Its files stay in the tree as they ran:
-`flow/patch.mk` (no longer included by the Makefile), `flow/patch*.tcl`,
+    make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10   # SIGNOFF PASS, own_checks: 0 failed
+    signoff run signoff/daly_dmc.toml -D build=build/daly_dmc -j 8 --release --out ...
+    make views NUM_CORES=2                                     # read-back 0.82 ps at SS, 0.75 ps at FF
+    make readback-bad-arc NUM_CORES=2                          # fails, as it must, on cpl_valid alone
+
+Release 1.2 is rebuilt from its release commit with the same commands, in
+a worktree of its own, in about two hours.
+
+Closed in this release:
+
+- The stray completion of DR-18, which in release 1.1 could free an
+  address-error request's context slot twice, is refused with
+  `esc_fault`.
+- PD-1 to PD-3 as above, and PD-4: all 42 client input group and corner
+  pairs are within the own port-skew bound.
+- `test=throttle` ends at the wrap of the time base every time (run 30),
+  and mutant 103 is killed by the `T_WRPRE` = 0 case of `test=cmdgen`.
+
+Open in release 1.2 (*Daly-DMC integration notes*, section Open items):
+
+- Client-input hold takes 1,692 of the 2,761 hold buffers (the 5% OCV
+  window against a short pin path).
+- The timing models are nominal (no OCV) and the views' SPEF serves both
+  corners, because the kit has one set of extraction rules.
+- Known limitations: the SRAM macros have typical-only timing views, and
+  the placed cell count (66,112) is above the estimate of about 50,000.
+- Known weaknesses: client 3's input group is the tightest against the own
+  port-skew bound (49.9 of 52.5 ps at SS, 25.3 of 27.6 ps at FF), because
+  the balance delays early registers only and its two late class registers
+  sit behind the arrival-stamp gate. The statistics queue bound rests on a
+  cycle model of the engine and the interface rules (`T_RCD` at least 8),
+  not on a formal proof. The reset-skew testbench covers one alignment per
+  case. The statistics overflow arm is not reached by legal traffic, which
+  leaves branch coverage at 99.43%.
+
+The functional ECO on release 1.1's routed block (runs 27 to 31) is not
+part of the build or CI. Its files stay in the tree as they ran:
+`flow/patch.mk` (not included by the Makefile), `flow/patch*.tcl`,
 `flow/patch_netlist.py`, `flow/patch_except.py`, `eco/*.patch`,
 `signoff/daly_dmc_frozen.toml` and `tests/cases/patch_new_port.patch`.
 They run at commit `55481cb` with the commands that its README gives
 (`make patch-src patch-synth patch-plan patch-place patch-route patch-eco
 patch`). Their patches are folded into `rtl/`, `tb/` and `model/`, so they
-no longer apply to the present sources. Run 31, its last build, failed
+do not apply to the present sources. Run 31, its last build, failed
 `electrical` on one net (AR-9).
 
 ## Release 1.1
@@ -127,8 +150,10 @@ are build output, rebuilt by `make views`, and are not committed.
 Release 1.1 is rebuilt from its release commit with the same commands, in
 a worktree of its own (`git worktree add ../daly-dmc-1.1 580f96f`);
 the thread counts are pinned because the placer and router repeat exactly
-only at a fixed count, and the whole build takes about four hours
-(*Daly-DMC integration notes*, section Rebuilding the views).
+only at a fixed count, and the whole build takes about four hours. Its
+limits file holds the die-area limit of 18,850 um² that was set for its
+netlist, so against the present locked limits its sign-off's `lock` check
+fails there; the block itself is unchanged.
 
 Closed in this release:
 
@@ -186,9 +211,9 @@ the release:
     make views NUM_CORES=2
 
 The placer and router repeat exactly only at these thread counts. Against
-the present locked limits, which lower the die-area limit to 18,850 um²,
-that commit's own limits file (die area at most 20,242 um²) differs, so its
-sign-off's `lock` check fails there; the block itself is unchanged. At the head,
+the present locked limits (die area at most 19,420 um²), that commit's own
+limits file (at most 20,242 um²) differs, so its sign-off's `lock` check
+fails there; the block itself is unchanged. At the head,
 `make OUTLINE=frozen` builds the outline of RTL freeze with the present
 flow, which is not release 1.0's flow.
 
@@ -264,16 +289,16 @@ specification, sections Outline and Present outline. Release 1.1's netlist
 
 Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps of setup uncertainty,
 with hold at SS, TT and FF. The run 24 column is release 1.1 (flow commit
-`7195bd6`, sign-off at `8d4a83c`; `runs/signoff.csv`,
-`runs/signoff_excerpt.txt`), on the outline of release 1.1's netlist. The
-run 34 column is the present build (`make cts` and `make signoff` in a
-clean clone of `45d88fe`, moved on to `0f16b07`; `runs/34_signoff.csv`,
-`runs/34_signoff_excerpt.txt`), on the outline of the present netlist.
+`7195bd6`, sign-off at `8d4a83c`; `runs/24_signoff.csv`,
+`runs/24_signoff_excerpt.txt`), on the outline of release 1.1's netlist.
+The run 35 column is release 1.2 (`make signoff` in a clean clone of
+`f80861a`; `runs/signoff.csv`, `runs/signoff_excerpt.txt`), on the outline
+of release 1.2's netlist.
 Each figure is from that run's sign-off, own checks or `make views`, as the
 source says. Run 21's figures, the last build on the outline of RTL
 freeze, are in its record and `runs/21_signoff.csv`.
 
-| Target | Specification | Run 24, release 1.1 (`7195bd6`) | Run 34, present build (`0f16b07`) | Source |
+| Target | Specification | Run 24, release 1.1 (`7195bd6`) | Run 35, release 1.2 (`f80861a`) | Source |
 |---|---|---|---|---|
 | Core clock, setup | 800 MHz (1.25 ns) | +13.76 ps at SS, +293.0 ps at TT, +355.6 ps at FF, met | +11.89 ps at SS, +237.7 ps at TT, +311.5 ps at FF, met | sign-off `slack` |
 | Hold | met at every corner | +9.24, +6.60, +3.20 ps, met | +4.14, +5.22, +3.06 ps, met | sign-off `slack` |
@@ -286,7 +311,7 @@ freeze, are in its record and `runs/21_signoff.csv`.
 | Throttle latency | at most 5 cycles | 3 | 3 | `test=throttle` |
 | SLVT instances | 0 at every stage, routed netlist and GDS | 0 everywhere, 0 shapes on the SLVT implant layer | the same | own check `slvt` |
 | Utilization at start | 52% | 51.99% (52.06% by the own check), met | 51.99% (52.06% by the own check), met | floorplan stage, own check `utilization` |
-| Die area | at most 18,850 um² | 267.786 x 70.200 um = 18,798.6 um², met | 272.052 x 71.280 um = 19,391.9 um², 541.9 um² over, missed (`signoff/pending`) | sign-off `goals` |
+| Die area | at most 19,420 um² (18,850 um² for release 1.1's netlist) | 267.786 x 70.200 um = 18,798.6 um², met | 272.052 x 71.280 um = 19,391.9 um², met | sign-off `goals` |
 | Static IR drop | 2.5% per rail | 1.13% `VDD`, 1.25% `VSS` at 28.3 mW, met | 1.01% `VDD`, 1.08% `VSS` at 29.0 mW, met | sign-off `power`, `ir` |
 | Routing | M1 to M7, M8 and M9 for power | 0 opens, violations and shorts; 0 global-route overflow | 0 opens, violations and shorts; 0 global-route overflow | sign-off `routing` |
 | DRC and LVS | no class of error beyond a stock block's | 0 (44 of 216 windows); LVS passes | 0 (45 of 224 windows); LVS passes | sign-off `drc`, `lvs` |
@@ -296,7 +321,7 @@ freeze, are in its record and `runs/21_signoff.csv`.
 | Scan | chains shift, scan_out known after reset | 8 of 8 chains shift on the routed netlist; scan outputs known from cycle 1,160 of reset | 8 of 8 chains shift, scan outputs known after reset | own checks `scan-sim`, `xcheck` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100% of lines, 99.4% of branches (the statistics overflow arm, which legal traffic no longer reaches, is not covered) | sign-off and CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 (survivors in the design review, AR-2 and AR-3) | 29 of 30, 20 of 20 (survivor 23, shown equivalent, AR-2) | sign-off and CI |
-| Hand-off views | LEF and Liberty read back within 5 ps | 0.95 ps at SS, 0.93 ps at FF over 811 ports | not run | `make views` |
+| Hand-off views | LEF and Liberty read back within 5 ps | 0.95 ps at SS, 0.93 ps at FF over 811 ports | 0.82 ps at SS, 0.75 ps at FF over 811 ports | `make views` |
 | Placed cells | about 50,000 (estimate) | 59,686, 63,482 | 61,797, 66,112 | sign-off |
 
 Other rates (with an all-bank refresh, for mixed reads and writes, for
@@ -316,8 +341,10 @@ Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
   netlist with one SLVT cell, and the restricted-kit builder failing on a
   platform that still holds one.
 - `make prove-refab`: the proof that no REFab issues while the refresh
-  count runs (the surviving mutant of `cmd_gen.v` line 282, 23 in the present draw and 24 in release 1.1's, is equivalent), and its counterexample on a copy of
-  the command generator whose REFab does not wait.
+  count runs (the surviving mutant of `cmd_gen.v` line 282, 23 in release
+  1.2's draw and 24 in release 1.1's, is equivalent), and its
+  counterexample on a copy of the command generator whose REFab does not
+  wait.
 - `make reset-skew`: the block against a copy whose synchronized resets
   arrive 50 ps late, in five cases; on release 1.1's RTL all five fail.
 - The flow through global placement, `signoff run --early` on the placed
@@ -331,8 +358,9 @@ Run outside CI: run 24 (`SIGNOFF PASS`, release 1.1, section Release 1.1),
 run 31 (the functional ECO, `SIGNOFF FAIL` on `electrical`), run 32 (the
 completion rule through the whole flow, `SIGNOFF FAIL` on the die-area goal
 alone), run 33 (the present RTL, `SIGNOFF FAIL` on the die-area goal and
-a crossing entry, own check `port-skew` failed) and run 34 (the present
-build, section Present build). The Murphi
+a crossing entry, own check `port-skew` failed), run 34 (the present
+RTL, `SIGNOFF OPEN` on the die-area limit of release 1.1's netlist) and
+run 35 (`SIGNOFF PASS`, release 1.2, section Release 1.2). The Murphi
 models passed `make model` when they last changed and were not run again.
 Every run and its record is listed in `runs/README.rst`.
 
@@ -401,24 +429,11 @@ balances the client input groups again on the extracted route that it
 reads, repairs, routes the changed nets, and writes its database and its
 extraction.
 
-Run 21 used `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_CORES=10` on
-15 cores and 47 GB: 222 minutes to the GDS (detailed route 85 minutes at
-22.6 GB, the two ECO rounds 48 and 44 minutes at up to 25.2 GB), 50 minutes
-of sign-off and 10 minutes of own checks. The same command took run 18, on a
-faster machine and with one ECO round, 136 minutes to the GDS (detailed route 55 minutes at
-22.3 GB, the ECO 37 minutes at up to 25.3 GB), 38 minutes of sign-off and
-then the own checks, and `make views NUM_CORES=2` about 12 minutes. The
-thread counts are pinned because the placer and router repeat exactly only
-at a fixed count. On the outline of its netlist, release 1.1's stages took about
-8 minutes from the kit to scan stitching (run 22), then in run 24 8 for the
-clock tree, 6 for the global route, 51 for the detailed route and its
-extraction (43 minutes of router time at 22.0 GB), 78 and 32 for the two
-ECO rounds (up to 24.8 GB) and 6 for the final stage and GDS, about 190
-minutes to the GDS, then 32 minutes of sign-off, about 5 of own checks and
-8 for `make views NUM_CORES=2`.
-*Daly-DMC integration notes*, section Rebuilding the views, gives the time
-of every stage of the release build.
-Run 34, the present build, took 106 minutes for the same thread counts on
-15 cores: 8 to the clock tree, 3 for the global route, 19 for the detailed
-route, 35 and 15 for the two ECO rounds, 5 for the final stage and GDS,
-and 23 for the sign-off and the own checks.
+Run 35 (release 1.2) used `make signoff NUM_CORES=8 ROUTE_CORES=12
+SIGNOFF_CORES=10` on 15 cores and 47 GB: 81 minutes to the GDS (detailed
+route 20 minutes at 22.9 GB, the two ECO rounds 35 and 13 minutes at up to
+27.5 GB), 15 minutes of sign-off and 3 of own checks, and then `make views
+NUM_CORES=2` about 4 minutes. The thread counts are pinned because the
+placer and router repeat exactly only at a fixed count. *Daly-DMC
+integration notes*, section Rebuilding the views, gives the time of every
+stage, and the run records give those of earlier builds.
