@@ -22,7 +22,7 @@ empty build folder. Its sign-off ended `SIGNOFF PASS daly_dmc: 28 passed`,
 and its own checks `0 failed` (`runs/signoff_excerpt.txt`). The release
 run ended `SIGNOFF PASS daly_dmc: 29 passed`, and `make views` read the
 views back within 0.82 ps at SS and 0.75 ps at FF
-(`runs/35_release_excerpt.txt`).
+(`runs/35_release_excerpt.txt`). The release commit is `4c00ef1`.
 
 The outline is sized for 52% start utilization of the present netlist, as
 the floorplan stage derives it (specification, section Present outline).
@@ -82,8 +82,12 @@ commands:
     make views NUM_CORES=2                                     # read-back 0.82 ps at SS, 0.75 ps at FF
     make readback-bad-arc NUM_CORES=2                          # fails, as it must, on cpl_valid alone
 
-Release 1.2 is rebuilt from its release commit with the same commands, in
-a worktree of its own, in about two hours.
+The same clone, moved on to the release commit, ran `make signoff` once
+more: no stage ran again, and the sign-off ended `SIGNOFF PASS daly_dmc: 28
+passed` with the same figures (`runs/signoff.csv` unchanged) and the own
+checks `0 failed`. Release 1.2 is rebuilt from its release commit with the
+same commands, in a worktree of its own (`git worktree add ../daly-dmc-1.2
+4c00ef1`), in about two hours.
 
 Closed in this release:
 
