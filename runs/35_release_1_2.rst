@@ -117,5 +117,10 @@ back against the flat block within 0.82 ps at SS and 0.75 ps at FF
 over 811 ports, and ``make readback-bad-arc`` failed, as it must, on
 ``cpl_valid`` alone (``35_release_excerpt.txt``).
 
+The clone then moved on to the release commit, ``4c00ef1``, and ran
+``make signoff`` once more (22 minutes): no stage ran again, and the
+sign-off ended ``SIGNOFF PASS daly_dmc: 28 passed`` with ``signoff.csv``
+unchanged and the own checks ``0 failed``.
+
 Not run: any measurement of the models against the flat block with the
 derates kept, which was last made on the outline of RTL freeze.

@@ -336,7 +336,7 @@ their averaging windows in the specification, section Pattern arithmetic.
 ## Status
 
 Checked on every landing (CI, `bash .ci/run`; a clean-clone run of
-`624cbc5`, with an empty HOME, ended `12 passed, 0 failed` in 385 s):
+`457b21c`, with an empty HOME, ended `12 passed, 0 failed` in 413 s):
 
 - `signoff run --only lock,design,bench,coverage,mutants`: all bench runs
   pass, coverage and the mutant draw pass their bars.
